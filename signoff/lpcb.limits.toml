@@ -1,0 +1,88 @@
+# lpcb bridge, the specification's limits
+kind = "block"
+kit = "asap7"
+
+# about 48,000 placed cells planned; twice that as the ceiling
+cells = 96000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeregfile_64x64 = 1.5
+fakeregfile_128x64 = 2.5
+
+[timing]
+max_delay_ns = 1.176
+
+# clocks
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
+
+# port budgets
+[[timing.port]]
+name = ["tl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["axi_*", "axil_*"]
+modes = ["func"]
+input_ns = [0.0, 0.645]
+output_ns = [0.0, 0.645]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["func"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# throughput and latency
+[[goal]]
+figure = "bench_write_cycles_per_line"
+max = 2.0
+
+[[goal]]
+figure = "bench_read_cycles_per_line"
+max = 2.0
+
+[[goal]]
+figure = "bench_command_latency_cycles"
+max = 8
