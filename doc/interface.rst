@@ -569,6 +569,11 @@ While ``hrst_n`` is asserted the AHB slave accepts no transfer and holds
 ``ahb_hreadyout`` high and ``ahb_irq`` low. The registers in the ``clk`` domain
 keep their values, and a register access in flight is dropped on both sides.
 
-``rst_n`` must be held low for at least 16 ``clk`` cycles and 4 ``hclk``
-cycles, and ``hrst_n`` for at least 4 ``hclk`` cycles and 4 ``clk`` cycles. The
+``rst_n`` must be held low for at least 16 ``clk`` cycles and 5 ``hclk``
+cycles, and ``hrst_n`` for at least 4 ``hclk`` cycles and 5 ``clk`` cycles. The
 specification derives both.
+
+The first AHB transfer after ``hrst_n`` is released gets two extra wait
+states. After ``rst_n`` is released, register accesses are answered with ERROR
+for up to 4 ``clk`` and 4 ``hclk`` cycles more, until each side has seen the
+other out of reset.

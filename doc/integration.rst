@@ -1,0 +1,271 @@
+Integration notes
+=================
+
+The chip has two host ports, and each is served by its own instance of the
+same hardened ``lpcb`` block. Each instance wraps its port's TL and data-link
+controller, which is placed in the notch of the bridge's L outline, so the TL
+interface between the two runs across the notch's two inner edges. The
+bridge's AXI4 and AXI4-Lite ports face west toward the accelerator fabric,
+and its AHB-Lite, clock, reset and scan pins are on the south edge. The
+Specification describes the design, its floorplan and the derivations of the
+figures used here. The Interface document defines every port and register.
+
+Placement
+---------
+
+Both instances are placed in R0. A mirrored instance would move the notch and
+the pin sides and would take its supply straps off the bump lattice. Each
+instance's origin, the southwest corner of its bounding box, must sit 5 um
+west and 5 um south of a VDD bump site of the chip, so that the block's M8 and
+M9 straps land on the chip's bump rows and columns.
+
+The link controller fills the notch and abuts both inner edges. Its TL pins
+must mirror the bridge's pin order on those edges, which is given in the
+Specification, section Floorplan. The chip routes no signal over the bridge on
+M1 to M7, which belong to the block. Above it the chip has only its M8 and M9
+power straps, which continue the block's own.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - edge
+     - interface
+     - layer
+   * - notch west edge
+     - TL command in (south, by the inner corner), TL data in (north)
+     - M4
+   * - notch south edge
+     - TL response out (west, by the inner corner), TL read data out (east)
+     - M5
+   * - west edge
+     - AXI4 write channels (north), AXI4-Lite, AXI4 read channels (south)
+     - M4
+   * - south edge, west half
+     - AHB-Lite, scan, clocks and resets (at the middle)
+     - M5
+
+The north edge, the east edge and the south edge of the south arm have no
+pins.
+
+Link controller
+---------------
+
+The TL ports are budgeted at 470 ps outside the bridge in each direction, so
+the link controller's TL registers must stand next to the notch edges. Both
+budgets, and the 645 ps of the AXI ports, count from the mean clock arrival at
+the bridge's registers. The chip's clock tree must deliver ``clk`` to the
+neighbours' registers at that same mean arrival, or take any difference out of
+the neighbour's own budget.
+
+The link must send a command or a data beat only when it holds a credit for
+it, and a data beat within 5 cycles of receiving its credit if the bridge is to
+take one beat per cycle. For the full read rate it must grant one response
+credit every two cycles and one read data credit every cycle. It may hold back
+egress credits, and the bridge then stalls its responses without loss.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - func mode
+     - shift mode
+     - relation
+   * - ``clk``
+     - 850 MHz
+     - 100 MHz
+     - the TL link controller and the AXI fabric ports are synchronous to it
+   * - ``hclk``
+     - 400 MHz
+     - 100 MHz
+     - asynchronous to ``clk``, and synchronous to the AHB-Lite fabric
+
+Both clocks enter at the middle of the south edge, where the two arms of the L
+meet. The bridge takes no divided or generated clock.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and must also reset the port's link
+controller and the AXI4 and AXI4-Lite neighbours, which the bridge assumes are
+reset with it. ``hrst_n`` resets only the AHB-Lite slave. Both are active low,
+may be asserted asynchronously and are released through the bridge's own
+synchronizers. The AHB-Lite fabric must start no transfer to the bridge
+within 3 ``hclk`` cycles after ``hrst_n`` rises, while the slave is still in
+reset, and a transfer within 3 ``clk`` and 3 ``hclk`` cycles after ``rst_n``
+rises can still be answered with ERROR. Their minimum lengths are given in the Interface document,
+section Resets, and derived in the Specification.
+
+Credits after a reset follow the order of the Interface document, section
+Credits. The link comes out of reset holding no credits and grants no egress
+credit before it has seen the bridge's first ingress credit. The bridge waits
+16 cycles after its synchronized release before that first credit, so the
+skew between the link's reset synchronizer and the bridge's must stay below 16
+cycles.
+
+Tie-offs
+--------
+
+The AXI4 and AXI4-Lite fields that the bridge does not vary are not ports. The
+chip ties them at the fabric side as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - field
+     - value
+   * - AXI4 AW and AR
+     - ``AxSIZE``
+     - 0b101 (32-byte beats)
+   * - AXI4 AW and AR
+     - ``AxBURST``
+     - 0b01 (INCR)
+   * - AXI4 AW and AR
+     - ``AxLOCK``
+     - 0
+   * - AXI4 AW and AR
+     - ``AxCACHE``
+     - 0b0011
+   * - AXI4 AW and AR
+     - ``AxPROT``
+     - 0b000
+   * - AXI4 AW and AR
+     - ``AxQOS``
+     - 0
+   * - AXI4-Lite AW and AR
+     - ``AxPROT``
+     - 0b001 (privileged data access)
+
+``AxREGION`` and user signals, where the fabric has them, are tied to 0. The
+fabric must return ``bid`` 0 for every write and keep the write responses in
+order. The AHB-Lite slave has no ``HPROT``, ``HBURST`` or ``HMASTLOCK`` input
+and treats every beat of a burst as a single transfer.
+
+Scan
+----
+
+The bridge has 16 scan chains, stitched by location. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - shift clock
+     - length
+   * - 0 to 14
+     - ``clk``
+     - about 725 each, balanced within 10% (estimate)
+   * - 15
+     - ``hclk``
+     - about 150 (estimate)
+
+The lengths become fixed at the first scan insertion and are then stated in
+the Specification, section Test and clock gating.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - ``rst_n``, ``hrst_n``
+   * - func
+     - 0
+     - 0
+     - 850 and 400 MHz
+     - functional
+   * - shift
+     - 1
+     - 1
+     - both 100 MHz from the tester
+     - held high
+
+``scan_en`` is also the test enable of every clock gate, so all gated clocks
+run in shift. ``test_mode`` bypasses the reset synchronizers, so in test mode
+the reset pins act directly on the flops. The scan ports are budgeted at 30% of
+the shift period outside the block, in each direction.
+
+Power
+-----
+
+The block's grid reaches from the M1 and M2 rails to M8 and M9 straps, and its
+supply pins, VDD and VSS, are on M9. The M8 straps run east to west and the M9
+straps north to south, 1.6 um wide, on a 25 um pitch that alternates between
+VDD and VSS, so each rail has a strap every 50 um in each direction. The chip
+ties its own M8 and M9 power to these straps.
+
+The IR analysis feeds each rail only at the chip's bump sites over the block.
+Each rail's bumps lie on a 50 um grid, and the VSS grid is offset from the VDD
+grid by 25 um in both directions. In block coordinates, with the origin at the
+southwest corner of the bounding box, VDD bumps are at (5 + 50i, 5 + 50j) um
+and VSS bumps at (30 + 50i, 30 + 50j) um. The sites used are those inside the
+L and at least 4 um from its edges, and each is one feed point on its rail's
+M9 strap. For the trial outline, a 184 um box with a 92 um notch, these are
+the sites.
+
+.. list-table:: Feed points, trial outline
+   :header-rows: 1
+   :widths: 12 88
+
+   * - rail
+     - sites (x, y) in um
+   * - VDD
+     - (5, 5), (55, 5), (105, 5), (155, 5), (5, 55), (55, 55), (105, 55),
+       (155, 55), (5, 105), (55, 105), (5, 155), (55, 155)
+   * - VSS
+     - (30, 30), (80, 30), (130, 30), (180, 30), (30, 80), (80, 80),
+       (130, 80), (180, 80), (30, 130), (80, 130), (30, 180), (80, 180)
+
+When the outline is frozen, the list is taken again from the same lattice and
+rule.
+
+The block's limit is a static drop of 3% per rail, from the bump sites to every
+cell and macro pin inside it. Drop ahead of the sites, in the bumps and the
+package, is the chip's share and comes on top. The analysis takes each 64x64
+macro at 1.5 mW and each 128x64 macro at 2.5 mW, and the logic at the power of
+the sign-off workload run.
+
+Hand-off views
+--------------
+
+Every view is delivered for the frozen block and for its ECO version. The ECO
+changes one behaviour, a partial write's command credit returns once its bytes
+are in the line buffer rather than when it is accepted, and keeps the outline,
+pins and macro placement of the frozen block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - content
+   * - GDS
+     - the full layout. The kit has no layout for the register-file macros, so
+       their cells are empty.
+   * - netlist
+     - scan-inserted Verilog of the final layout, kit cells and macros
+   * - SDC
+     - one file for each mode, func and shift
+   * - LEF abstract
+     - outline with the notch, pins, routing obstructions on M1 to M7, and
+       the M9 supply pins
+   * - Liberty model
+     - timing model of the block at SS, TT and FF, each written on its own
+   * - SPEF
+     - parasitics extracted from the final layout, one file for each corner
+
+Estimates
+---------
+
+The macros have a typical Liberty view only. Their timing is derated by 10% at
+every corner, so every slack and every Liberty arc that passes through a macro
+is an estimate. The macro powers are given figures, not analysed ones. Until
+the outline is frozen, the box size, the feed points and the chain lengths are
+estimates as well. The figures measured on each delivered version are listed
+in the README and in the run records.

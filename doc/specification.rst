@@ -1,0 +1,1003 @@
+Specification
+=============
+
+The bridge (``lpcb``) joins one OpenCAPI 3.1 host port to the accelerator.
+Host MMIO and LPC memory commands arrive from the port's transaction layer
+(TL) on credit-based channels. Memory traffic leaves as AXI4 with 256-bit data
+toward accelerator memory, and MMIO leaves as 64-bit AXI4-Lite toward the
+accelerator's registers. The bridge's own configuration and error status are
+reached over AHB-Lite on the fabric clock. The chip has two host ports with one
+bridge at each. The bridge is one flat ASAP7 block at 850 MHz, and its module,
+layout level and sign-off configuration are all named ``lpcb``.
+
+The bridge moves one 256-bit beat per cycle in each direction. That is one
+64-byte line every two cycles, or 27.2 GB/s each way, which is above the
+25.6 GB/s of an x8 link at 25.6 Gb/s per lane. A command that meets no
+contention has its AXI4 or AXI4-Lite request valid on the pins at most 8 cycles
+after the cycle in which it was valid on the TL pins.
+
+Ports, flit formats, registers and the ordering seen by the host are defined in
+the Interface document. This document describes how the bridge meets them.
+
+Data flow
+---------
+
+Commands and write data beats are captured in input registers at the TL pins
+and enter a command FIFO of 8 entries and a data FIFO of 8 beats, both built
+from flops. The command at the head of the FIFO is decoded, checked against the
+two address windows and given one of 64 tags. A memory write is compared with
+every open line of the merge unit. It merges into the open line with its line
+address or takes a free line, and its bytes are written into the line buffer.
+The host's write response is sent as soon as the bytes are in the line buffer.
+A line that closes is queued for draining and leaves as one AXI4 write burst
+(AW, then one or two W beats). Its B response arrives later and is counted
+against the line, not against the host command.
+
+A memory read is written into the tag table and the command queue and issues
+as an AXI4 read with the tag as ARID. Read data returns on R, out of order
+between tags, and is written into the response buffer at row {tag, beat}. The
+response scheduler sends each finished tag back as a response flit followed by
+its data beats. An MMIO command takes the same queue and is carried out by the
+AXI4-Lite master, one at a time. A command that fails decode takes a tag, is
+answered with a fail response and reaches no AXI port.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 28 52
+
+   * - unit
+     - module
+     - function
+   * - ingress
+     - ``lpcb_ingress``
+     - TL input registers, command and data FIFOs, decode, window check
+   * - merge
+     - ``lpcb_merge``
+     - line table and compare, accept-or-stall decision, byte-enable check,
+       line closing, drain and drain numbers
+   * - line buffer
+     - ``lpcb_line_buffer``
+     - eight line data macros and the byte-valid macro
+   * - tag table
+     - ``lpcb_tag_table``
+     - free tag pool and per-tag context in two macros
+   * - command queue
+     - ``lpcb_cmd_queue``
+     - reads and MMIO commands in order, in two macros, with the waits on
+       drain numbers
+   * - AXI4 master
+     - ``lpcb_axi_master``
+     - AW, W, B, AR and R pin registers with skid registers
+   * - MMIO
+     - ``lpcb_mmio``
+     - AXI4-Lite master, one request outstanding
+   * - response buffer
+     - ``lpcb_rsp_buffer``
+     - read data in four macros indexed by tag and beat
+   * - response scheduler
+     - ``lpcb_rsp_sched``
+     - picks finished tags, formats response flits and data beats, frees tags
+   * - credits
+     - ``lpcb_credit``
+     - ingress credit returns and egress credit counts
+   * - registers
+     - ``lpcb_csr``, ``lpcb_ahb``
+     - register file on ``clk``, AHB-Lite slave on ``hclk``, handshake between
+       them
+   * - wrappers
+     - ``lpcb_ram_64x64``, ``lpcb_ram_128x64``, ``lpcb_clock_gate``,
+       ``lpcb_sync``, ``lpcb_reset_sync``
+     - macros, clock gates, synchronizers
+
+Pipeline
+--------
+
+Cycles are counted on ``clk`` from the cycle in which the command is valid on
+the TL pins (cycle 0). The command is captured in the input register at the end
+of cycle 0. In cycle 1 the decision is made at the head of the command FIFO,
+which is the input register itself when the FIFO is empty. Decode, the window
+check, tag allocation and the compare against every line all run in that
+cycle. An accepted command's credit is registered at the end of cycle 1 and
+pulses on ``tl_cmd_credit`` in cycle 2.
+
+The table gives the schedule of each command type without contention. The
+write beats of a full-line write are on ``tl_dat`` in cycles 0 and 1, and the
+beat of a partial write in cycle 0.
+
+.. list-table:: Command schedule
+   :header-rows: 1
+   :widths: 6 23 23 24 24
+
+   * - cycle
+     - memory read
+     - MMIO read or write
+     - full-line write
+     - partial write
+   * - 0
+     - on the TL pins
+     - on the TL pins
+     - on the TL pins
+     - on the TL pins
+   * - 1
+     - decision: no line holds the address and its hash counter is zero, so
+       the read needs no wait
+     - decision: no line is open, so the fence is met at once and the command
+       records the last drain number
+     - decision: a line is taken and closes at once, its index enters the
+       drain FIFO, both half-used flags are set
+     - decision: a line is taken and opens, one half-used flag is set
+   * - 2
+     - tag context and queue entry written, the entry bypasses the empty
+       queue to its head
+     - as for a read
+     - byte-enable check, beat 0 written, the drain FIFO head selects the
+       line address and burst length
+     - byte-enable check, beat written, the line closes by the idle rule
+   * - 3
+     - head issues, AR pin register loaded
+     - head issues, AXI4-Lite pin registers loaded
+     - beat 1 written, AW pin register loaded
+     - the drain FIFO head selects the AW fields
+   * - 4
+     - ``axi_arvalid`` on the pins
+     - ``axil_arvalid``, or ``axil_awvalid`` and ``axil_wvalid``, on the pins
+     - ``axi_awvalid`` on the pins
+     - AW pin register loaded
+   * - 5
+     -
+     -
+     - W beats follow once the line has no pending write
+     - ``axi_awvalid`` on the pins
+
+The AW path from the drain logic at the inner corner to the AW pin registers on
+the west edge is about 140 um long. A repeated wire crosses it in about 200 ps
+at SS, so it takes no stage of its own.
+
+.. list-table:: Latency without contention, pin to pin
+   :header-rows: 1
+
+   * - command
+     - request
+     - on the pins in cycle
+     - cycles to spare against 8
+   * - ``rd_mem``, ``pr_rd_mem`` to memory
+     - AR
+     - 4
+     - 4
+   * - ``pr_rd_mem``, ``pr_wr_mem`` to MMIO
+     - AXI4-Lite AR, or AW and W
+     - 4
+     - 4
+   * - ``write_mem``, and ``write_mem.be`` with all 64 enables set
+     - AW
+     - 4
+     - 4
+   * - ``pr_wr_mem`` and any other ``write_mem.be`` to memory
+     - AW
+     - 5
+     - 3
+
+"Without contention" means that the FIFOs and the command queue are empty, a
+free line and a free tag exist, the AXI ready inputs are high, and a write's
+data arrives no later than shown above. For a read it also means that no line
+or pending B response matches its address, and for an MMIO command that no line
+is open and no write waits for its B response. The latency run checks every
+type against the limit of 8 cycles. The cycle numbers in the table are the
+design's schedule, and the run does not hold the RTL to them.
+
+Throughput
+~~~~~~~~~~
+
+Writes reach one line every two cycles. At that rate the command channel is
+half used and the data channel is fully used. The decision takes one command
+per cycle. Each of the eight line data macros has its own write port, and beat
+0 of a line is written to macros 0 to 3 while beat 1 goes to macros 4 to 7, so
+one beat enters per cycle. The drain reads one beat per cycle through the read
+ports of the same macros. The byte-valid macro's single read port serves the
+byte-enable check, once per write command, and the drain, at most once per
+line. At one full-line write every two cycles that is at most two reads in two
+cycles. AW carries one burst per line and W one beat per cycle. A line is freed
+when its last W beat has been read from the line buffer, so a line is held for
+about eight cycles without contention and 64 lines do not limit the rate.
+Writes awaiting their B response are tracked outside the lines, in a FIFO of 128
+entries, which covers a B latency of up to about 250 cycles at full rate. The
+workload run uses a B latency of 150 cycles.
+
+A beat whose command has been accepted leaves the data FIFO, and its credit is
+returned, at most 3 cycles after the beat was on the pins. The 8 data credits therefore sustain one beat per cycle only if the link
+sends a beat within 5 cycles of receiving a credit. The command channel needs
+one command every two cycles and has the same 8 credits, so it has twice the
+margin.
+
+Reads reach one line every two cycles. AR carries one request per line, R
+delivers one beat per cycle, and the response buffer writes one beat and reads
+one beat per cycle, each beat across all four macros. ``tl_rdat`` sends one
+beat per cycle with the response flit in the cycle of the first beat. A tag is
+held from its decision cycle until its last beat has left, so 64 tags cover 128
+cycles at one line every two cycles. The bridge's own part of that loop is
+about 12 cycles (estimate), so the full read rate holds while the memory's
+latency from AR to the first R beat stays below about 115 cycles. The link must
+also grant one response credit every two cycles and one read data credit every
+cycle.
+
+Merge unit
+----------
+
+The merge unit holds ``MERGE_LINES`` lines, 64 in this design. Every field that
+the decision compares is in flops, because all lines are compared in one cycle.
+The line data and byte-valid rows are in the line buffer macros.
+
+.. list-table:: Line table, per line
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - field
+     - bits
+     - meaning
+   * - line address
+     - 42
+     - AXI4 address bits 47 to 6
+   * - state
+     - 2
+     - free, open or closed
+   * - full
+     - 1
+     - all 64 bytes are valid
+   * - age
+     - 4
+     - time since the line opened, in steps of 16 cycles
+   * - half used
+     - 2
+     - some write accepted into the line has an enable in bytes 0 to 31, or in
+       bytes 32 to 63
+   * - pending writes
+     - 4
+     - writes accepted into the line whose data is not yet in the line buffer
+
+The table holds 64 lines of 55 bits, or 3,520 flops.
+
+Decision
+~~~~~~~~
+
+In the decision cycle the head command's line address is compared with every
+line. A write that hits an open line merges into it. A write that hits no open
+line takes a free line, whose index is found one cycle ahead and held in a
+register. A write does not merge into a closed line. Two lines with one address
+can exist only when the older one is closed, because a write to an address that
+has an open line always merges. A ``write_mem.be`` whose enables are all zero
+takes no line and merges nothing. It is answered like any other write.
+
+The head command stalls in these cases:
+
+* a write hits no open line and no line is free,
+* no tag is free,
+* the drain has reserved the byte-valid read port for the next cycle,
+* a read or MMIO command finds the command queue full,
+* an MMIO command finds a line open, while the fence closes them,
+* an MMIO write's data beat is not yet at the head of the data FIFO,
+* a write finds 15 writes already pending on its line.
+
+Only the first case forces a line to close, and the line chosen is the oldest
+open one. The MMIO case closes lines because the command is a fence. The other
+stalls wait without closing anything, so a shortage of tags or of the
+byte-valid port does not collapse merging. A memory write does not
+wait for its data beats. It is accepted without them and is counted as pending
+on its line until they are written.
+
+An accepted command returns its command credit through a register loaded in the
+decision cycle. The link's credit loop has no room for a further stage, so no
+register may be added between the FIFO head and that credit register. The
+compare, the stall decision and the credit form the merge cone, whose budget is
+derived under Budgets.
+
+Byte-enable check
+~~~~~~~~~~~~~~~~~
+
+One cycle after the decision the line's byte-valid row is read, with a bypass
+from the two writes to the same line that are still in flight. The new bytes
+are written into the line data macros under their byte enables. A byte that was
+already valid is overwritten, so a line always holds the last accepted write to
+each byte. Each write that replaces a valid byte increments
+``OVERLAP_COUNT``. A write that takes a new line writes the whole byte-valid
+row with its own byte enables as data, so allocation needs no separate clear. A
+write that merges writes ones under its byte enables with the macro's bit mask.
+A line whose 64 bytes are valid is marked full.
+
+Closing lines
+~~~~~~~~~~~~~
+
+A line is closed in the cycle in which its index enters the drain
+FIFO, and at most one index enters per cycle. A line closes for one of these
+reasons:
+
+* it is full, which a full-line write knows in its decision cycle,
+* a read hits it,
+* it is the oldest open line and a write needs a free line,
+* software writes ``CONTROL.flush``,
+* an MMIO command is at the FIFO head,
+* its age passes the merge window in ``CONTROL``,
+* the drain FIFO and the AW channel are idle and no write waits in the command
+  FIFO (the idle rule).
+
+When several lines want the drain FIFO in one cycle, the current command's own
+close goes first and the others follow one per cycle. A line waiting for its
+turn is still open and still takes merges. Because a second line with one
+address opens only after the first has closed, lines with one address enter
+the drain FIFO in the order in which they opened. A line that closes in a cycle
+is no longer open to that cycle's compare, so a write in that cycle takes a new
+line. The age counts in steps of 16 cycles, so with a window of W cycles the
+window closes a line between W - 16 and W + 16 cycles after it opened, plus
+any wait for its turn. The idle rule closes a partial line without waiting for
+the window, which keeps a lone partial write within the latency limit. The
+window only bounds how long a line can stay open while the write channel is
+busy.
+
+Drain
+~~~~~
+
+Lines drain strictly in the order of the drain FIFO. The AW of the line at the
+head may leave at once. Its address and burst length come from the two
+half-used flags, which are final when the line closes because no write merges
+into a closed line. With both flags set the burst is two beats at the line
+address. With one flag set it is one beat at the address of that half. The
+byte-valid row is not used for the burst length, because writes still on
+their way to the line buffer have not yet set it.
+
+The W beats are read from the line buffer only when the line's pending write
+count is zero, so every write that was accepted into the line, and answered, is
+in the data. WSTRB is the line's byte-valid row, read together with the W
+beats. The line is freed when its last W beat has been read. Every write
+burst uses AWID 0, so the fabric keeps the bursts in order and their B
+responses return in order.
+
+Drain numbers and waits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each line that enters the drain FIFO gets the next drain number from a 16-bit
+counter, and the first line after reset gets number 1. The AXI4 master counts B
+responses in a second 16-bit counter. Since bursts and B responses stay in
+order, the k-th B response belongs to line k. A waiting queue entry with number
+S is satisfied when ``b_count - S``, taken as a signed 16-bit value, is zero or
+more. The command queue evaluates only its head and keeps a satisfied flag
+once the head has been satisfied. The comparison holds while fewer than 32,768
+lines drain between a command's acceptance and its turn at the head of the
+queue.
+
+A B response with ``bresp`` other than OKAY, or with a ``bid`` other than 0,
+sets ``STATUS.write_error`` and records its drain number in ``ERROR_SEQ``,
+because the host has already been answered.
+
+Each line that closes also increments one of 64 counters, chosen by a 6-bit
+hash of its line address (the XOR of bits 47 to 6 taken in 6-bit groups), and
+pushes that hash into a FIFO of 128 entries. Each B response pops the FIFO and
+decrements the counter. A line cannot close while the FIFO is full.
+
+A read waits as follows:
+
+* If a line holds its address, open or closed, the read waits for the drain
+  number of the youngest such line. An open line is closed by the read itself,
+  first in the cycle's order, so its number is the drain counter plus 1. For a
+  closed line the last number issued may be used, which is not smaller, so
+  that lines need not keep their numbers.
+* If no line holds its address but its hash counter is not zero, the read
+  waits for the last number issued.
+* Otherwise it does not wait.
+
+The read therefore returns every byte of every write accepted before it. It
+always waits for a fixed number, never for a counter to reach zero, so writes
+accepted after it cannot hold it back. A write accepted after a read may or may
+not be seen by that read.
+
+An MMIO command is a fence. It stays at the FIFO head while every open line is
+closed, one per cycle, and is accepted only when no line is open. It then
+waits in the command queue for the last number issued at its acceptance, so
+that the AXI4-Lite request follows the B response of every write accepted
+before it. The queue issues in order, so a waiting command also holds back the
+reads and MMIO commands behind it. Writes are not in the queue and go on
+merging.
+
+Size
+~~~~
+
+``MERGE_LINES`` is 64. The line buffer holds 64 lines in eight macros of 64
+rows, so with these macros the parameter can only move down, to no fewer than
+48. It is set after the first synthesis to bring the placed cell count nearest
+48,000. If the count is still off at 64, the planned size is corrected here and
+no logic is added or removed to meet it. Throughput does not depend on the
+number of lines, only the number of write streams that merge at once does.
+
+Memories
+--------
+
+All 17 macros are 1R1W with a per-bit write mask, and ``clk`` drives both
+their read and write clocks. A read is synchronous, with the data valid one
+cycle after the read enable and held until the next read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 19 7 42
+
+   * - use
+     - module
+     - macro
+     - count
+     - organization
+   * - tag context
+     - ``lpcb_tag_table``
+     - ``fakeregfile_64x64``
+     - 2
+     - 64 tags of 128 bits
+   * - command queue
+     - ``lpcb_cmd_queue``
+     - ``fakeregfile_64x64``
+     - 2
+     - 64 entries of 128 bits
+   * - line data
+     - ``lpcb_line_buffer``
+     - ``fakeregfile_64x64``
+     - 8
+     - 64 lines of 512 bits, bytes 8k to 8k+7 of each line in macro k
+   * - byte valid
+     - ``lpcb_line_buffer``
+     - ``fakeregfile_64x64``
+     - 1
+     - 64 lines of 64 bits
+   * - response buffer
+     - ``lpcb_rsp_buffer``
+     - ``fakeregfile_128x64``
+     - 4
+     - 128 rows of 256 bits, row {tag, beat}, bytes 8k to 8k+7 of each beat
+       in macro k
+
+The 64x64 macro is 8.36 um by 28.0 um and the 128x64 macro 8.36 um by
+33.6 um. Each has all its signal pins on one long edge, on M4, and its VDD and
+VSS pins as M4 stripes across its width.
+
+The kit's models of these macros have other ports, so the project simulates
+its own behavioural models (``models/fakeregfile_64x64.sv`` and
+``models/fakeregfile_128x64.sv``) with the LEF's pin names. In these models a
+read of a row that is written in the same cycle returns unknown data, and the
+RTL must bypass or avoid every such case:
+
+* the byte-enable check reads a row that an earlier write to the same line may
+  be writing, and bypasses it,
+* the drain reads line data and byte-valid rows only when the line has no
+  pending write,
+* a tag becomes ready for the scheduler in the cycle after its last beat is
+  written,
+* a tag's context is read no earlier than the cycle after it is written, which
+  matters for a failed command that is answered at once,
+* the command queue does not read its tail row in the cycle in which it is
+  written, and an entry for an empty queue bypasses the macros.
+
+No state of the bridge is held in macro contents alone. Every valid bit,
+pointer and counter is a flop, so a reset needs no pass over the macros.
+
+The macros have a typical Liberty view only. Their timing is derated by 10% at
+every corner, and every figure that depends on it is an estimate.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - drives
+   * - ``clk``
+     - func
+     - 1.176 ns (850 MHz)
+     - TL, merge, line buffer, AXI4, AXI4-Lite, register file
+   * - ``hclk``
+     - func
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - AHB-Lite slave only
+   * - ``clk``, ``hclk``
+     - shift
+     - 10 ns (100 MHz)
+     - scan shift
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The register file is on ``clk`` and the AHB-Lite slave on ``hclk``. An AHB
+access crosses as a request toggle from ``hclk`` to ``clk`` and returns as an
+acknowledge toggle. The address, write data and write flag are held stable from
+the request until the acknowledge, and the read data and response are held by
+the ``clk`` side likewise. The slave inserts wait states until the acknowledge
+returns. Status, counters and the other read-only registers are read the same
+way, and ``ahb_irq`` is the interrupt level carried into ``hclk`` by a
+two-stage synchronizer.
+
+A reset on one side must not produce a toggle edge that the other side takes
+as a request or an acknowledge. Each side therefore sends its reset status to
+the other through a two-stage synchronizer, and the handshake obeys these
+rules:
+
+* A received toggle passes through two more registers after its synchronizer.
+  The reset status is asserted at its source no later than any toggle that a
+  reset clears, and either synchronizer can add one cycle, so the status is
+  always seen first.
+* A side compares a received toggle with a reference register, and an edge is
+  a difference between them. The ``clk`` side loads its reference from the
+  received request while it is in reset and while it sees the ``hclk`` side's
+  reset status. The ``hclk`` side loads its reference from the received
+  acknowledge while it is in reset, while it sees the ``clk`` side's status,
+  and for two ``hclk`` cycles after either ends.
+* The synchronizer and the two registers that carry a toggle into a side are
+  not cleared by that side's reset, so the reference loaded in reset is the
+  level that the toggle will have afterwards.
+* While the ``hclk`` side sees the ``clk`` side's reset status it starts no
+  request, answers every register access with ERROR and answers the access in
+  flight, if any, with ERROR. An access that the ``clk`` side has already
+  carried out when the ``hclk`` side resets stays done, and its acknowledge is
+  absorbed.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - signal
+     - direction
+     - scheme
+   * - ``rst_n``
+     - pin to ``clk``
+     - reset synchronizer, asynchronous assertion, two-stage release
+   * - ``hrst_n``
+     - pin to ``hclk``
+     - reset synchronizer, asynchronous assertion, two-stage release
+   * - reset status of each side
+     - both ways
+     - two-stage synchronizer
+   * - request toggle
+     - ``hclk`` to ``clk``
+     - two-stage synchronizer and two registers
+   * - acknowledge toggle
+     - ``clk`` to ``hclk``
+     - two-stage synchronizer and two registers
+   * - address, write data, write flag
+     - ``hclk`` to ``clk``
+     - held while the request is pending
+   * - read data, response
+     - ``clk`` to ``hclk``
+     - held until the next request
+   * - interrupt level
+     - ``clk`` to ``hclk``
+     - two-stage synchronizer
+
+Every path into a synchronizer and every held word is bounded to 1.176 ns,
+one ``clk`` period. A held word is sampled no earlier than three destination
+periods after its toggle left, which is at least 3.5 ns, so all of its bits
+have settled by then.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously and released through its two-stage
+synchronizer. The kit's scan flops have no asynchronous reset, so every other
+flop takes the synchronized reset as a synchronous input. In test mode the
+synchronizers are bypassed and the reset pins act directly.
+
+A reset of ``clk`` alone (``rst_n``) returns every ``clk`` register to its
+reset value. All lines and tags become free, the FIFOs and queues empty, the
+drain counters zero and the registers take their reset values. Writes that were
+answered but had not reached memory are lost, and the TL and AXI neighbours
+are reset by the same pin. While it is asserted the bridge returns no credit,
+drives no TL or AXI valid, holds the AXI4 and AXI4-Lite ``bready`` and
+``rready`` low, and the AHB-Lite slave answers register accesses with ERROR
+from the time it sees the reset status until it sees the status clear. That is
+up to 3 ``clk`` and 3 ``hclk`` cycles after ``rst_n`` rises, so an access that
+starts in that window can still be answered with ERROR. After release the
+bridge holds its credits for 16 cycles and then returns 8 command and 8 data
+credits, one of each per cycle. It starts with no egress credits.
+
+A reset of ``hclk`` alone (``hrst_n``) clears the AHB-Lite slave. The slave
+accepts no transfer, holds ``ahb_hreadyout`` high and ``ahb_irq`` low, and
+the access in flight is dropped on both sides. The ``clk`` domain keeps
+running, traffic is not disturbed and the registers keep their values. The
+slave leaves reset when its synchronizer releases, 2 or 3 ``hclk`` cycles after
+``hrst_n`` rises, and serves an access in its first cycle out of reset. No
+master may start a transfer to it before then.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must last long enough for every register of its domain to see it, and
+for the handshake to settle on both sides. In the bounds below, T\ :sub:`c` is
+the ``clk`` period and T\ :sub:`h` the ``hclk`` period. A change at the source
+appears at a two-stage synchronizer's output after more than one and at most
+three destination periods, and at the end of the two further toggle registers
+after at most five. The synchronized reset is released more than one period
+after its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - what the reset must clear
+     - ``rst_n``
+     - ``hrst_n``
+   * - own registers, one edge with the synchronized reset low
+     - T\ :sub:`c`
+     - T\ :sub:`h`
+   * - own toggle, cleared by the reset, reaches the other side while that
+       side still loads its reference
+     - 2 T\ :sub:`h`
+     - 4 T\ :sub:`c`
+   * - the other side's last toggle before it saw the reset, received while
+       this side still loads its reference
+     - 3 T\ :sub:`h` + 4 T\ :sub:`c` = 12.2 ns
+     - 3 T\ :sub:`c` + 2 T\ :sub:`h` = 8.5 ns
+   * - longest, at the specified clocks
+     - 12.2 ns, 10.4 ``clk`` or 4.9 ``hclk`` cycles
+     - 8.5 ns, 3.4 ``hclk`` or 7.3 ``clk`` cycles
+   * - minimum in the Interface document
+     - 16 ``clk`` and 4 ``hclk`` cycles, 18.8 ns
+     - 4 ``hclk`` and 4 ``clk`` cycles, 10 ns
+
+The last toggle of the other side bounds both resets. For ``rst_n`` the
+``hclk`` side may start a request up to three ``hclk`` periods after
+``rst_n`` falls, before it sees the status, and the toggle then needs up to five
+``clk`` periods to reach the ``clk`` side, which must still be in reset. For
+``hrst_n`` the ``clk`` side may acknowledge up to three ``clk`` periods after
+``hrst_n`` falls, and the ``hclk`` side's two-cycle tail absorbs that toggle if
+the reset lasts 3 T\ :sub:`c` + 2 T\ :sub:`h`.
+
+The ``rst_n`` minimum of 16 ``clk`` and 4 ``hclk`` cycles covers
+3 T\ :sub:`h` + 4 T\ :sub:`c` at any ratio of the two clocks. The spare time at
+the specified clocks is left to the TL link and the AXI neighbours, which share
+the pin. The ``hrst_n`` minimum of 4 ``hclk`` cycles covers
+3 T\ :sub:`c` + 2 T\ :sub:`h` only while the ``hclk`` period is at least 1.5
+times the ``clk`` period, which holds at 400 and 850 MHz with 1.5 ns to spare.
+Without the two-cycle tail on the ``hclk`` side, ``hrst_n`` would need
+3 T\ :sub:`c` + 4 T\ :sub:`h`, or 13.5 ns.
+
+Test and clock gating
+---------------------
+
+Every flop except those of the two reset synchronizers is a scan flop. The
+flops are stitched into 16 chains by location after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length
+   * - 0 to 14
+     - ``clk``
+     - balanced, the longest at most 10% longer than the shortest, about 725
+       each (estimate)
+   * - 15
+     - ``hclk``
+     - every scan flop of the ``hclk`` domain, about 150 (estimate)
+
+Chain 15 cannot be balanced with the others, because the ``hclk`` domain is
+small and its flops must shift on their own clock. Its length is fixed by the
+first scan insertion and recorded here. No chain ends on the first stage of a
+synchronizer.
+
+The two modes are func (``scan_en`` = 0, ``test_mode`` = 0) and shift
+(``scan_en`` = 1, ``test_mode`` = 1). Clock gates are the kit's ICG cells behind
+``lpcb_clock_gate``, with the test enable tied to ``scan_en``. Every register
+group with a load enable is gated: each line's address and state, the data
+staging registers, the FIFOs and the register file.
+
+The flow's SDC leaves ``scan_en`` and ``test_mode`` free. The timer passes no
+clock edge through a gate whose test enable is held at 1, so case analysis in
+the flow would leave the gated registers' shift paths without hold repair. The
+sign-off modes set both pins by case analysis. The flow allows the kit's scan
+flops and clock gates, which the platform bars by default, and bars
+``DFFHQx4``, which has no scan twin.
+
+Floorplan
+---------
+
+The outline is an L, a square bounding box with a square notch taken from its
+northeast corner. The notch is a quarter of the box and holds the port's TL
+and data-link controller, which the bridge wraps on the west and south. The
+trial box is 184 um square with a 92 um notch (estimate, derived under
+Budgets). The first synthesis corrects it, and the outline is frozen with the
+RTL. All coordinates below are for the trial box, with the origin at its
+southwest corner, so the inner corner of the L is at (92, 92).
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 32 68
+
+   * - region
+     - contents
+   * - around the inner corner
+     - ingress FIFOs, decode, the line table and decision, credit returns
+   * - north part of the west arm
+     - line buffer, drain, AXI4 write pin registers
+   * - south part of the west arm
+     - tag table and command queue macros, AXI4 read channel, AXI4-Lite,
+       register file
+   * - south arm, under the notch
+     - response buffer, response scheduler, TL egress registers
+   * - along the south edge, west of the middle
+     - AHB-Lite slave, crossings, reset synchronizers, clock entry
+
+The merge cone wants to sit by the TL command pins, and so do the line-buffer
+macros with their 256-bit write data. The command pins therefore take the south
+end of the notch's west edge, next to the inner corner, and the line table
+fills the standard-cell area around the corner. The data pins take the north
+end of that edge, and the line-buffer stacks stand west and north of the line
+table, so that their write data does not cross it. A line's data then flows
+from east to west, in at the TL data pins and out at the AXI4 W pins.
+
+Macros
+~~~~~~
+
+Every macro has its signal pins on one long edge, so it stands upright in R0,
+pins facing west, or MY, pins facing east, and is not turned by 90 degrees.
+Its pin edge faces the logic it serves. A macro is flush with a core edge,
+abuts another macro along edges without pins, or keeps a channel of at least
+12.96 um (48 rows) for pin access and hold buffers. Soft blockages keep the
+placer from packing the channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - group
+     - arrangement
+     - placement
+   * - line buffer
+     - three stacks of three 64x64 macros, 84 um tall. West stack MY, middle
+       stack R0, facing each other across one channel. East stack MY, back to
+       back with the middle stack, facing a channel on its east side. The
+       byte-valid macro is at the foot of the east stack.
+     - flush with the north core edge, the east channel ending at the notch's
+       west edge. The block is about 51 um wide with its channels.
+   * - tag table and command queue
+     - two columns of two 64x64 macros, west column MY and east column R0,
+       facing one channel, tag table in one column and queue in the other
+     - south part of the west arm, clear of the AHB strip
+   * - response buffer
+     - two columns of two 128x64 macros, west column MY and east column R0,
+       facing one channel that opens north. The block is 29.7 um wide and
+       67.2 um tall.
+     - flush with the south core edge in the west half of the south arm,
+       leaving 24.8 um under the notch's south edge for the scheduler and the
+       TL egress registers
+
+The macros' clock pins are joined to the register clock tree after the tree is
+built, so that the macros are not clocked early and their inputs need less
+hold repair.
+
+Pins
+~~~~
+
+Pins on the west edge and the notch's west edge are on M4, and pins on the
+south edge and the notch's south edge on M5. Buses run in ascending bit order
+in the direction given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 50 12
+
+   * - edge
+     - direction of order
+     - pins in order
+     - count
+   * - notch west edge
+     - from the inner corner north
+     - ``tl_cmd_valid``, ``tl_cmd_flit`` bits 94 to 157 (the address), bits 0
+       to 93, bits 158 to 167, ``tl_cmd_credit``, then ``tl_dat_valid``,
+       ``tl_dat_flit``, ``tl_dat_credit``
+     - 428
+   * - notch south edge
+     - from the inner corner east
+     - ``tl_rsp_valid``, ``tl_rsp_flit``, ``tl_rsp_credit``, then
+       ``tl_rdat_valid``, ``tl_rdat_flit``, ``tl_rdat_credit``
+     - 324
+   * - west edge
+     - from north to south
+     - AXI4 AW, W, B, then AXI4-Lite AW, W, B, AR, R, then AXI4 AR, R. Within a
+       channel the valid and ready come first, then ID, control and data.
+     - 910
+   * - south edge
+     - from west to east, ending at the middle
+     - ``ahb_*``, then ``scan_en``, ``test_mode``, ``scan_in`` and
+       ``scan_out`` of chain 15, then chains 0 to 14, then ``hclk``,
+       ``hrst_n``, ``rst_n``, ``clk``
+     - 125
+
+The 910 west-edge pins average 0.20 um apart, about four M4 tracks. No pin is
+placed on the north edge, the east edge, or the south edge under the response
+buffer.
+
+Power grid and IR drop
+----------------------
+
+The grid ties into the chip's M8 and M9 power, and the block's supply pins
+(VDD, VSS) are on M9. Signals and clocks route on M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - use
+   * - M1, M2
+     - along rows
+     - kit's
+     - every row
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um, denser over macros
+     - straps, and over each macro the link to its M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - straps
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um, 5.4 um over the line-buffer stacks
+     - straps
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 25 um, VDD and VSS alternating
+     - straps on the rows of the bump sites
+   * - M9
+     - vertical
+     - 1.6 um
+     - 25 um, VDD and VSS alternating
+     - straps on the columns of the bump sites, supply pins
+
+The widths and pitches are the starting values of the grid script. The M8 and
+M9 straps follow the chip's bump lattice, so every bump site lies on a crossing
+of its own rail's M8 and M9 straps. The sites are listed in the Integration
+notes, section Power.
+
+Static IR drop is judged at most 3% per rail, fed from the bump sites only,
+not from whole straps. The macros are taken at 1.5 mW for each 64x64 and
+2.5 mW for each 128x64, 29.5 mW in all. The line-buffer stacks carry 13.5 mW in
+2,107 um\ :sup:`2` (6.4 W/mm\ :sup:`2`) and the response buffer 10 mW in
+1,124 um\ :sup:`2` (8.9 W/mm\ :sup:`2`), so the M5 and M7 straps are denser
+over them. The logic's power comes from the sign-off power analysis of
+the workload run.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - budget
+     - value
+     - basis
+   * - ``clk`` period
+     - 1,176 ps
+     - 850 MHz, setup uncertainty 35 ps, hold uncertainty 8 ps
+   * - ``hclk`` period
+     - 2,500 ps
+     - 400 MHz, setup uncertainty 75 ps, hold uncertainty 8 ps
+   * - TL input and output delay
+     - 470 ps
+     - the link controller abuts the notch, 671 ps remain inside
+   * - AXI4 and AXI4-Lite input and output delay
+     - 645 ps
+     - the fabric is across the die, about 470 ps remain inside after OCV
+   * - AHB-Lite input and output delay
+     - 1,100 ps
+     - 1,325 ps remain inside
+   * - shift-mode port delay
+     - 30% of 10 ns
+     - tester interface, 6.9 ns remain inside
+   * - merge decision cone
+     - about 720 ps at SS with 5% OCV (estimate)
+     - about 420 ps of the 1,141 ps remain for wire and skew
+   * - crossings and held words
+     - 1,176 ps
+     - sampled no earlier than 3.5 ns after launch
+   * - macro input hold
+     - about 50 ps at FF on 2,422 inputs
+     - two to five delay cells an input, 4,800 to 12,100 cells
+   * - Vt
+     - SLVT at most 25% of cells
+     - LVT for flops and clock buffers, SLVT on critical paths only
+   * - placed standard cells
+     - about 48,000 (estimate)
+     - derived below
+   * - outline
+     - 184 um box, 92 um notch, 25,392 um\ :sup:`2` (estimate)
+     - 52% utilization of the L
+   * - static IR drop
+     - 3% per rail
+     - fed from the bump sites
+
+Ports
+~~~~~
+
+Every port meets one register next to its pin, so the time left inside is
+the period less the outside delay and the setup uncertainty. On the TL ports
+that is 1,176 - 470 - 35 = 671 ps, and on AHB-Lite 2,500 - 1,100 - 75 = 1,325
+ps. On AXI4 and AXI4-Lite it is 1,176 - 645 - 35 = 496 ps, about 470 ps after
+the 5% derate.
+
+The AXI ready inputs are the tightest ports. A ready is used in the cycle it
+arrives, because a registered ready would take each beat twice or halve the
+rate, and it drives only the hold-or-advance select of its channel's pin and
+skid registers. On W those are 289 bits each (data, strobes, last), so
+``axi_wready`` reaches 578 selects. Five buffer levels with a fan-out of four
+reach 1,024 loads, which fits in the 470 ps with the registers placed along
+the W pins.
+
+Merge cone
+~~~~~~~~~~
+
+The cone runs from the FIFO head register to the credit register and to the
+load enables and clock gates of the 64 lines. Each of the 42 line address bits
+fans out to 64 comparators, 2,688 loads in all. The 64 equality results and the
+64 free flags each reduce to one signal in three levels of four-input gates.
+The decision combines these with the tag, port and queue conditions and fans
+back out to 64 line enables. The cone is estimated at about 720 ps at SS with
+5% OCV. Of the 1,141 ps left after uncertainty, that leaves about 420 ps for
+the wires of a cone spread around the inner corner and for clock skew. The
+first placement replaces this estimate.
+
+Macro hold
+~~~~~~~~~~
+
+A 64x64 macro has 142 signal inputs (6 + 6 address, 2 enables, 64 data, 64
+mask) and a 128x64 macro 144, so the 17 macros have 13 x 142 + 4 x 144 =
+2,422. Each needs about 50 ps of hold at FF, which can take two to five delay
+cells an input, 4,800 to 12,100 cells. The estimate below allows about 6,000 of
+them, the rest of its 7,000 being the clock tree. A macro clocked ahead of its
+source registers would need more, so the macro clock pins join the register
+tree. The repair uses the kit's delay cells.
+
+Cells
+~~~~~
+
+The count compared with 48,000 is the placed standard cells of the final
+layout, without fill, tap and decap cells. It includes clock tree and hold
+cells.
+
+.. list-table:: Cell estimate
+   :header-rows: 1
+
+   * - group
+     - cells
+     - basis
+   * - scan flops
+     - 11,000
+     - line table 3,520 (64 x 55), ingress FIFOs 3,392 (8 x 168 + 8 x 256),
+       about 4,100 in pin and skid registers, drain FIFO, hash counters,
+       queues and registers
+   * - other logic
+     - 30,000
+     - compare, decision, muxes and control
+   * - clock tree and hold
+     - 7,000
+     - hold mostly on the macro inputs
+   * - total
+     - 48,000
+     -
+
+The first synthesis and the first placement replace these figures.
+
+Outline
+~~~~~~~
+
+The 17 macros cover 13 x 234.1 + 4 x 280.9 = 4,167 um\ :sup:`2`. At an
+average of 0.18 um\ :sup:`2` a cell (a scan flop is 0.36 um\ :sup:`2`), the
+48,000 cells cover about 8,800 um\ :sup:`2`, so cells and macros come to about
+13,000 um\ :sup:`2` (estimate). At 52% utilization the L must cover about
+25,000 um\ :sup:`2`. An L with a notch of half the side covers three quarters
+of its box, so the box side is 182.6 um, rounded up to 184 um with a 92 um
+notch. That L covers 25,392 um\ :sup:`2`, of which 52% is 13,204
+um\ :sup:`2`.

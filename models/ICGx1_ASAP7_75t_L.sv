@@ -1,0 +1,18 @@
+// local simulation only; sign-off models the cell from its Liberty
+
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch
+    if (!CLK)
+      enable_latch = ENA || SE;
+
+  assign GCLK = CLK && enable_latch;
+
+endmodule
