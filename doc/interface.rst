@@ -287,6 +287,10 @@ other opcode is answered with a fail response and reaches no AXI port. Data
 beats that belong to a failed write are taken from the data channel and
 dropped. An unknown opcode is taken to carry no data.
 
+Where a command breaks several rules, one code is given, in this order:
+unsupported opcode (0xE), ``end`` set or no window hit (0xB), bad ``dl`` or
+``pl`` for the window (0x9), and last a misaligned address (0xB).
+
 Data beats
 ~~~~~~~~~~
 
@@ -295,7 +299,8 @@ beat may arrive before, with or after its command. A full-line write has two
 beats, bytes 0 to 31 of the line and then bytes 32 to 63. A partial write has
 one beat, and its bytes sit in their own lanes of the 32-byte half, lane
 ``pa[4:0]`` onward. ``write_mem.be`` writes only the bytes whose ``be`` bit is
-set, and a ``be`` of all zeros is accepted and writes nothing.
+set. A ``be`` of all zeros is accepted, takes no line, drops its beats and is
+answered with ``mem_wr_response``.
 
 Read data beats leave on ``tl_rdat`` in the order of their response flits. The
 beats of one response are sent in consecutive cycles, the first in the cycle of
@@ -375,7 +380,8 @@ Credits
      - granted by the link, at most 128 held
      - the bridge sends a read data beat
 
-The link sends a command or a data beat only when it holds a credit for it. A
+The link sends a command or a data beat only when it holds a credit for it,
+and it may spend a credit in the cycle in which the credit pulse is on the pin. A
 flit that arrives without a credit is dropped and sets an overflow bit in
 ``STATUS``. The bridge sends a response only when it holds a response credit
 and a read data credit for each of its beats.
