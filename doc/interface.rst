@@ -528,9 +528,29 @@ Register map
      - RW
      - 0x8000_0020
      - [5:0] N, [31] enable
+   * - 0x040
+     - ``ERROR_ADDR_LO``
+     - RO
+     - 0
+     - address bits 31:0 of the recorded command
+   * - 0x044
+     - ``ERROR_ADDR_HI``
+     - RO
+     - 0
+     - [15:0] address bits 47:32 of the recorded command
 
-A value of N outside its range is clipped to the range. Writes to read-only
-registers are ignored with an OKAY response.
+A value of N outside its range is clipped to the range when it is written,
+so a read returns the clipped value. Writes to read-only registers are ignored
+with an OKAY response. Offsets 0x01C, 0x02C, 0x03C and 0x048 upward are
+unmapped. An event in the same cycle as a write of 1 to its ``STATUS`` bit
+wins, and the bit stays set.
+
+``ERROR_ADDR_LO`` and ``ERROR_ADDR_HI`` record ``pa[47:0]`` of the first
+command answered with fail code 0x8 since ``STATUS`` bits 1 (read_error) and 2
+(mmio_error) were last both clear. Both bits are clear after reset. The two
+registers are loaded together when the response flit is sent and keep their
+value until the next load. ``ERROR_SEQ`` is loaded by the first bad B response
+while ``write_error`` is clear.
 
 Ordering
 --------
@@ -571,15 +591,22 @@ low, and answers an AHB access to a register with ERROR. Every ``clk`` register
 returns to its reset value. The neighbours on the TL, AXI4 and AXI4-Lite ports
 are reset with it.
 
-While ``hrst_n`` is asserted the AHB slave accepts no transfer and holds
-``ahb_hreadyout`` high and ``ahb_irq`` low. The registers in the ``clk`` domain
-keep their values, and a register access in flight is dropped on both sides.
+While ``hrst_n`` is asserted the AHB slave accepts no transfer, and from the
+second rising edge of ``hclk`` after ``hrst_n`` falls it holds
+``ahb_hreadyout`` high and ``ahb_irq`` low. The master must drive IDLE on
+``ahb_htrans`` while ``hrst_n`` is asserted, as AHB-Lite requires. The
+registers in the ``clk`` domain keep their values, and a register access in
+flight is dropped on both sides.
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles and 5 ``hclk``
 cycles, and ``hrst_n`` for at least 4 ``hclk`` cycles and 5 ``clk`` cycles. The
 specification derives both.
 
-The first AHB transfer after ``hrst_n`` is released gets two extra wait
-states. After ``rst_n`` is released, register accesses are answered with ERROR
+The slave's synchronized reset is released 2 or 3 ``hclk`` cycles after
+``hrst_n`` rises, and a transfer may start in the first cycle after ``hrst_n``
+rises. A transfer whose address phase is sampled before the release is held
+with ``ahb_hreadyout`` low and is served once the slave is out of reset, so
+the first transfer after ``hrst_n`` gets up to three wait states more than a
+later one. After ``rst_n`` is released, register accesses are answered with ERROR
 for up to 4 ``clk`` and 4 ``hclk`` cycles more, until each side has seen the
 other out of reset.

@@ -119,9 +119,11 @@ module lpcb #(
   logic         evt_data_overflow;
   logic         evt_overlap;
   logic         evt_decode_fail;
+  logic         evt_error_addr_valid;
+  logic [47:0]  evt_error_addr;
   logic         req_toggle;
   logic         req_write;
-  logic [5:2]   req_address;
+  logic [6:2]   req_address;
   logic [31:0]  req_wdata;
   logic         hclk_ready;
   logic         ack_toggle;
@@ -156,34 +158,36 @@ module lpcb #(
   );
 
   lpcb_csr u_csr (
-    .clk                (clk),
-    .reset_n            (reset_n),
-    .test_enable        (scan_en),
-    .req_toggle         (req_toggle),
-    .req_write          (req_write),
-    .req_address        (req_address),
-    .req_wdata          (req_wdata),
-    .hclk_ready         (hclk_ready),
-    .ack_toggle         (ack_toggle),
-    .ack_rdata          (ack_rdata),
-    .clk_ready          (clk_ready),
-    .irq_level          (irq_level),
-    .cfg_mem_base       (cfg_mem_base),
-    .cfg_mem_size       (cfg_mem_size),
-    .cfg_mem_enable     (cfg_mem_enable),
-    .cfg_mmio_base      (cfg_mmio_base),
-    .cfg_mmio_size      (cfg_mmio_size),
-    .cfg_mmio_enable    (cfg_mmio_enable),
-    .cfg_merge_window   (cfg_merge_window),
-    .cfg_flush          (cfg_flush),
-    .evt_write_error    (evt_write_error),
-    .evt_write_error_seq(evt_write_error_seq),
-    .evt_read_error     (evt_read_error),
-    .evt_mmio_error     (evt_mmio_error),
-    .evt_cmd_overflow   (evt_cmd_overflow),
-    .evt_data_overflow  (evt_data_overflow),
-    .evt_overlap        (evt_overlap),
-    .evt_decode_fail    (evt_decode_fail)
+    .clk                 (clk),
+    .reset_n             (reset_n),
+    .test_enable         (scan_en),
+    .req_toggle          (req_toggle),
+    .req_write           (req_write),
+    .req_address         (req_address),
+    .req_wdata           (req_wdata),
+    .hclk_ready          (hclk_ready),
+    .ack_toggle          (ack_toggle),
+    .ack_rdata           (ack_rdata),
+    .clk_ready           (clk_ready),
+    .irq_level           (irq_level),
+    .cfg_mem_base        (cfg_mem_base),
+    .cfg_mem_size        (cfg_mem_size),
+    .cfg_mem_enable      (cfg_mem_enable),
+    .cfg_mmio_base       (cfg_mmio_base),
+    .cfg_mmio_size       (cfg_mmio_size),
+    .cfg_mmio_enable     (cfg_mmio_enable),
+    .cfg_merge_window    (cfg_merge_window),
+    .cfg_flush           (cfg_flush),
+    .evt_write_error     (evt_write_error),
+    .evt_write_error_seq (evt_write_error_seq),
+    .evt_read_error      (evt_read_error),
+    .evt_mmio_error      (evt_mmio_error),
+    .evt_cmd_overflow    (evt_cmd_overflow),
+    .evt_data_overflow   (evt_data_overflow),
+    .evt_overlap         (evt_overlap),
+    .evt_decode_fail     (evt_decode_fail),
+    .evt_error_addr_valid(evt_error_addr_valid),
+    .evt_error_addr      (evt_error_addr)
   );
 
   // credits
@@ -235,7 +239,6 @@ module lpcb #(
   logic [63:0]  head_be;
   logic         head_be_low;
   logic         head_be_high;
-  logic [5:0]   head_hash;
   logic [3:0]   head_fail_code;
   logic         write_waiting;
   logic [47:0]  mem_addr_mask;
@@ -289,7 +292,6 @@ module lpcb #(
     .head_be          (head_be),
     .head_be_low      (head_be_low),
     .head_be_high     (head_be_high),
-    .head_hash        (head_hash),
     .head_fail_code   (head_fail_code),
     .head_pop         (cmd_pop),
     .write_waiting    (write_waiting),
@@ -306,11 +308,10 @@ module lpcb #(
   logic         tag_alloc;
   logic [15:0]  ctx_capptag;
   logic [2:0]   ctx_kind;
-  logic [2:0]   ctx_pl;
-  logic [4:0]   ctx_offset;
   logic [3:0]   ctx_fail_code;
   logic         cq_enq_valid;
   logic         cq_full;
+  logic [47:0]  ctx_addr;
   logic [5:0]   cq_enq_tag;
   logic [1:0]   cq_enq_kind;
   logic [47:0]  cq_enq_addr;
@@ -375,7 +376,6 @@ module lpcb #(
     .head_be         (head_be),
     .head_be_low     (head_be_low),
     .head_be_high    (head_be_high),
-    .head_hash       (head_hash),
     .head_fail_code  (head_fail_code),
     .head_pop        (cmd_pop),
     .write_waiting   (write_waiting),
@@ -393,12 +393,11 @@ module lpcb #(
     .tag_alloc       (tag_alloc),
     .ctx_capptag     (ctx_capptag),
     .ctx_kind        (ctx_kind),
-    .ctx_pl          (ctx_pl),
-    .ctx_offset      (ctx_offset),
     .ctx_fail_code   (ctx_fail_code),
     .cq_enq_valid    (cq_enq_valid),
     .cq_full         (cq_full),
     .cq_enq_tag      (cq_enq_tag),
+    .ctx_addr        (ctx_addr),
     .cq_enq_kind     (cq_enq_kind),
     .cq_enq_addr     (cq_enq_addr),
     .cq_enq_wait     (cq_enq_wait),
@@ -470,8 +469,7 @@ module lpcb #(
   logic [15:0]  ctx_rd_capptag;
   logic [2:0]   ctx_rd_kind;
   logic [3:0]   ctx_rd_fail_code;
-  logic [2:0]   ctx_rd_pl;
-  logic [4:0]   ctx_rd_offset;
+  logic [47:0]  ctx_rd_addr;
   logic         tag_release;
   logic [5:0]   tag_release_tag;
 
@@ -483,16 +481,14 @@ module lpcb #(
     .tag_alloc       (tag_alloc),
     .ctx_capptag     (ctx_capptag),
     .ctx_kind        (ctx_kind),
-    .ctx_pl          (ctx_pl),
-    .ctx_offset      (ctx_offset),
     .ctx_fail_code   (ctx_fail_code),
+    .ctx_addr        (ctx_addr),
     .ctx_rd_en       (ctx_rd_en),
     .ctx_rd_tag      (ctx_rd_tag),
     .ctx_rd_capptag  (ctx_rd_capptag),
     .ctx_rd_kind     (ctx_rd_kind),
     .ctx_rd_fail_code(ctx_rd_fail_code),
-    .ctx_rd_pl       (ctx_rd_pl),
-    .ctx_rd_offset   (ctx_rd_offset),
+    .ctx_rd_addr     (ctx_rd_addr),
     .tag_release     (tag_release),
     .tag_release_tag (tag_release_tag)
   );
@@ -679,39 +675,42 @@ module lpcb #(
   );
 
   lpcb_rsp_sched u_rsp_sched (
-    .clk             (clk),
-    .reset_n         (reset_n),
-    .test_enable     (scan_en),
-    .rd_done_valid   (rd_done_valid),
-    .rd_done_tag     (rd_done_tag),
-    .rd_done_beats   (rd_done_beats),
-    .rd_done_error   (rd_done_error),
-    .mmio_done_valid (mmio_done_valid),
-    .mmio_done_tag   (mmio_done_tag),
-    .mmio_done_beats (mmio_done_beats),
-    .mmio_done_error (mmio_done_error),
-    .wr_rsp_valid    (wr_rsp_valid),
-    .wr_rsp_tag      (wr_rsp_tag),
-    .fail_rsp_valid  (fail_rsp_valid),
-    .fail_rsp_tag    (fail_rsp_tag),
-    .ctx_rd_en       (ctx_rd_en),
-    .ctx_rd_tag      (ctx_rd_tag),
-    .ctx_rd_capptag  (ctx_rd_capptag),
-    .ctx_rd_kind     (ctx_rd_kind),
-    .ctx_rd_fail_code(ctx_rd_fail_code),
-    .buf_rd_en       (buf_rd_en),
-    .buf_rd_row      (buf_rd_row),
-    .buf_rd_data     (buf_rd_data),
-    .eg_rsp_credits  (eg_rsp_credits),
-    .eg_rdat_credits (eg_rdat_credits),
-    .eg_rsp_take     (eg_rsp_take),
-    .eg_rdat_take    (eg_rdat_take),
-    .tag_release     (tag_release),
-    .tag_release_tag (tag_release_tag),
-    .tl_rsp_valid    (tl_rsp_valid),
-    .tl_rsp_flit     (tl_rsp_flit),
-    .tl_rdat_valid   (tl_rdat_valid),
-    .tl_rdat_flit    (tl_rdat_flit)
+    .clk                 (clk),
+    .reset_n             (reset_n),
+    .test_enable         (scan_en),
+    .rd_done_valid       (rd_done_valid),
+    .rd_done_tag         (rd_done_tag),
+    .rd_done_beats       (rd_done_beats),
+    .rd_done_error       (rd_done_error),
+    .mmio_done_valid     (mmio_done_valid),
+    .mmio_done_tag       (mmio_done_tag),
+    .mmio_done_beats     (mmio_done_beats),
+    .mmio_done_error     (mmio_done_error),
+    .wr_rsp_valid        (wr_rsp_valid),
+    .wr_rsp_tag          (wr_rsp_tag),
+    .fail_rsp_valid      (fail_rsp_valid),
+    .fail_rsp_tag        (fail_rsp_tag),
+    .ctx_rd_en           (ctx_rd_en),
+    .ctx_rd_tag          (ctx_rd_tag),
+    .ctx_rd_capptag      (ctx_rd_capptag),
+    .ctx_rd_kind         (ctx_rd_kind),
+    .ctx_rd_fail_code    (ctx_rd_fail_code),
+    .ctx_rd_addr         (ctx_rd_addr),
+    .buf_rd_en           (buf_rd_en),
+    .buf_rd_row          (buf_rd_row),
+    .buf_rd_data         (buf_rd_data),
+    .eg_rsp_credits      (eg_rsp_credits),
+    .eg_rdat_credits     (eg_rdat_credits),
+    .eg_rsp_take         (eg_rsp_take),
+    .eg_rdat_take        (eg_rdat_take),
+    .tag_release         (tag_release),
+    .tag_release_tag     (tag_release_tag),
+    .tl_rsp_valid        (tl_rsp_valid),
+    .tl_rsp_flit         (tl_rsp_flit),
+    .tl_rdat_valid       (tl_rdat_valid),
+    .tl_rdat_flit        (tl_rdat_flit),
+    .evt_error_addr_valid(evt_error_addr_valid),
+    .evt_error_addr      (evt_error_addr)
   );
 
 endmodule

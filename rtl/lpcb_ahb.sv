@@ -19,7 +19,7 @@ module lpcb_ahb (
   // register file in the clk domain
   output logic        req_toggle,
   output logic        req_write,
-  output logic [5:2]  req_address,
+  output logic [6:2]  req_address,
   output logic [31:0] req_wdata,
   output logic        hclk_ready,
   input  logic        ack_toggle,
@@ -33,7 +33,8 @@ module lpcb_ahb (
     STATE_DECODE,
     STATE_WAIT,
     STATE_ERROR,
-    STATE_ERROR_END
+    STATE_ERROR_END,
+    STATE_EARLY
   } state_t;
 
   state_t      state;
@@ -60,13 +61,15 @@ module lpcb_ahb (
   assign transfer = accept && ahb_hsel && ahb_hready && ahb_htrans[1];
   assign address_error = ahb_hsize != 3'd2
                       || ahb_haddr[1:0] != 2'd0
-                      || ahb_haddr[11:6] != 6'd0
-                      || ahb_haddr[5:2] == 4'd7
-                      || ahb_haddr[5:2] == 4'd11
-                      || ahb_haddr[5:2] == 4'd15;
+                      || ahb_haddr[11:7] != 5'd0
+                      || ahb_haddr[6] && ahb_haddr[5:3] != 3'd0
+                      || ahb_haddr[6:2] == 5'd7
+                      || ahb_haddr[6:2] == 5'd11
+                      || ahb_haddr[6:2] == 5'd15;
 
   // held request, never reset so that a request already on its way to the
-  // clk domain keeps its address and data through an hclk reset
+  // clk domain keeps its address and data through an hclk reset, and so that a
+  // transfer that arrives while the synchronized reset is still low is kept
   assign address_load = transfer;
 
   lpcb_clock_gate u_address_gate (
@@ -77,7 +80,7 @@ module lpcb_ahb (
   );
 
   always_ff @(posedge address_clk) begin
-    req_address <= ahb_haddr[5:2];
+    req_address <= ahb_haddr[6:2];
     req_write <= ahb_hwrite;
     transfer_error <= address_error;
   end
@@ -137,11 +140,24 @@ module lpcb_ahb (
   // data phase
   always_ff @(posedge hclk)
     if (!hreset_n) begin
-      state <= STATE_IDLE;
-      ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       req_toggle <= 1'b0;
       ack_seen <= 1'b0;
+
+      // the master drives IDLE while hrst_n is low, so a transfer seen here
+      // came after the pin rose and waits with hreadyout low for the release
+      // (at most one more edge), and a hold still in reset at the second edge
+      // belongs to a new pin reset and is dropped
+      if (transfer) begin
+        state <= STATE_EARLY;
+        ahb_hreadyout <= 1'b0;
+      end else if (state == STATE_EARLY) begin
+        state <= STATE_DECODE;
+        ahb_hreadyout <= 1'b0;
+      end else begin
+        state <= STATE_IDLE;
+        ahb_hreadyout <= 1'b1;
+      end
     end else begin
       if (!clk_ready_sync) begin
         req_toggle <= 1'b0;
@@ -149,13 +165,15 @@ module lpcb_ahb (
       end
 
       case (state)
-        STATE_DECODE:
+        STATE_DECODE, STATE_EARLY:
           if (transfer_error || status_known && !clk_ready_sync) begin
             state <= STATE_ERROR;
             ahb_hresp <= 1'b1;
           end else if (status_known) begin
             state <= STATE_WAIT;
             req_toggle <= !req_toggle;
+          end else begin
+            state <= STATE_DECODE;
           end
 
         STATE_WAIT:

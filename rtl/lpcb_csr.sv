@@ -6,7 +6,7 @@ module lpcb_csr (
   // requests from lpcb_ahb
   input  logic         req_toggle,
   input  logic         req_write,
-  input  logic [5:2]   req_address,
+  input  logic [6:2]   req_address,
   input  logic [31:0]  req_wdata,
   input  logic         hclk_ready,
   output logic         ack_toggle,
@@ -32,24 +32,28 @@ module lpcb_csr (
   input  logic         evt_cmd_overflow,
   input  logic         evt_data_overflow,
   input  logic         evt_overlap,
-  input  logic         evt_decode_fail
+  input  logic         evt_decode_fail,
+  input  logic         evt_error_addr_valid,
+  input  logic [47:0]  evt_error_addr
 );
 
   localparam logic [31:0] BRIDGE_ID = 32'h4C50_4342;
 
-  localparam logic [5:2] WORD_BRIDGE_ID = 4'd0;
-  localparam logic [5:2] WORD_CONTROL = 4'd1;
-  localparam logic [5:2] WORD_STATUS = 4'd2;
-  localparam logic [5:2] WORD_IRQ_ENABLE = 4'd3;
-  localparam logic [5:2] WORD_ERROR_SEQ = 4'd4;
-  localparam logic [5:2] WORD_OVERLAP_COUNT = 4'd5;
-  localparam logic [5:2] WORD_FAIL_COUNT = 4'd6;
-  localparam logic [5:2] WORD_MEM_BASE_LO = 4'd8;
-  localparam logic [5:2] WORD_MEM_BASE_HI = 4'd9;
-  localparam logic [5:2] WORD_MEM_SIZE = 4'd10;
-  localparam logic [5:2] WORD_MMIO_BASE_LO = 4'd12;
-  localparam logic [5:2] WORD_MMIO_BASE_HI = 4'd13;
-  localparam logic [5:2] WORD_MMIO_SIZE = 4'd14;
+  localparam logic [6:2] WORD_BRIDGE_ID = 5'd0;
+  localparam logic [6:2] WORD_CONTROL = 5'd1;
+  localparam logic [6:2] WORD_STATUS = 5'd2;
+  localparam logic [6:2] WORD_IRQ_ENABLE = 5'd3;
+  localparam logic [6:2] WORD_ERROR_SEQ = 5'd4;
+  localparam logic [6:2] WORD_OVERLAP_COUNT = 5'd5;
+  localparam logic [6:2] WORD_FAIL_COUNT = 5'd6;
+  localparam logic [6:2] WORD_MEM_BASE_LO = 5'd8;
+  localparam logic [6:2] WORD_MEM_BASE_HI = 5'd9;
+  localparam logic [6:2] WORD_MEM_SIZE = 5'd10;
+  localparam logic [6:2] WORD_MMIO_BASE_LO = 5'd12;
+  localparam logic [6:2] WORD_MMIO_BASE_HI = 5'd13;
+  localparam logic [6:2] WORD_MMIO_SIZE = 5'd14;
+  localparam logic [6:2] WORD_ERROR_ADDR_LO = 5'd16;
+  localparam logic [6:2] WORD_ERROR_ADDR_HI = 5'd17;
 
   logic        req_sync;
   logic [1:0]  req_delay;
@@ -62,8 +66,11 @@ module lpcb_csr (
   logic [4:0]  status;
   logic [4:0]  status_events;
   logic [4:0]  status_clear;
+  logic [4:0]  status_next;
   logic [4:0]  irq_enable;
   logic [15:0] error_seq;
+  logic [47:0] error_addr;
+  logic        error_addr_armed;
   logic [31:0] overlap_count;
   logic [31:0] fail_count;
   logic [31:12] mem_base_lo;
@@ -77,6 +84,7 @@ module lpcb_csr (
   logic        status_load;
   logic        irq_enable_load;
   logic        error_seq_load;
+  logic        error_addr_load;
   logic        overlap_load;
   logic        fail_load;
   logic        mem_base_lo_load;
@@ -91,6 +99,7 @@ module lpcb_csr (
   logic        status_clk;
   logic        irq_enable_clk;
   logic        error_seq_clk;
+  logic        error_addr_clk;
   logic        overlap_clk;
   logic        fail_clk;
   logic        mem_base_lo_clk;
@@ -174,6 +183,7 @@ module lpcb_csr (
   // status, write one to clear, an event in the same cycle wins
   assign status_events = {evt_data_overflow, evt_cmd_overflow, evt_mmio_error, evt_read_error, evt_write_error};
   assign status_clear = write_access && req_address == WORD_STATUS ? req_wdata[4:0] : 5'd0;
+  assign status_next = (status & ~status_clear) | status_events;
   assign status_load = |status_events || |status_clear || !reset_n;
 
   lpcb_clock_gate u_status_gate (
@@ -187,7 +197,7 @@ module lpcb_csr (
     if (!reset_n)
       status <= 5'd0;
     else
-      status <= (status & ~status_clear) | status_events;
+      status <= status_next;
 
   assign irq_enable_load = write_access && req_address == WORD_IRQ_ENABLE || !reset_n;
 
@@ -225,6 +235,31 @@ module lpcb_csr (
       error_seq <= 16'd0;
     else
       error_seq <= evt_write_error_seq;
+
+  // error address
+  // read_error and mmio_error are set when the error arrives, ahead of the
+  // response that carries the address, so clearing both bits arms the load
+  // rather than gating it
+  assign error_addr_load = evt_error_addr_valid && error_addr_armed || !reset_n;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      error_addr_armed <= 1'b1;
+    else
+      error_addr_armed <= status_next[2:1] == 2'd0 || error_addr_armed && !evt_error_addr_valid;
+
+  lpcb_clock_gate u_error_addr_gate (
+    .clk        (clk),
+    .enable     (error_addr_load),
+    .test_enable(test_enable),
+    .gated_clk  (error_addr_clk)
+  );
+
+  always_ff @(posedge error_addr_clk)
+    if (!reset_n)
+      error_addr <= 48'd0;
+    else
+      error_addr <= evt_error_addr;
 
   // saturating counters
   assign overlap_load = evt_overlap && overlap_count != 32'hFFFF_FFFF || !reset_n;
@@ -377,6 +412,8 @@ module lpcb_csr (
       WORD_MMIO_BASE_LO: read_data = {mmio_base_lo, 12'd0};
       WORD_MMIO_BASE_HI: read_data = mmio_base_hi;
       WORD_MMIO_SIZE: read_data = {cfg_mmio_enable, 25'd0, cfg_mmio_size};
+      WORD_ERROR_ADDR_LO: read_data = error_addr[31:0];
+      WORD_ERROR_ADDR_HI: read_data = {16'd0, error_addr[47:32]};
       default: read_data = 32'd0;
     endcase
 

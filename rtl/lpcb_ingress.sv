@@ -39,7 +39,6 @@ module lpcb_ingress (
   output logic [63:0]  head_be,
   output logic         head_be_low,
   output logic         head_be_high,
-  output logic [5:0]   head_hash,
   output logic [3:0]   head_fail_code,
   input  logic         head_pop,
   output logic         write_waiting,
@@ -52,7 +51,7 @@ module lpcb_ingress (
   input  logic         dat_pop
 );
 
-  localparam int ENTRY_WIDTH = 154;
+  localparam int ENTRY_WIDTH = 148;
 
   // window masks, clipped to the legal sizes
   logic [5:0]  mem_bits;
@@ -208,7 +207,6 @@ module lpcb_ingress (
   logic                   decoded_mmio_write;
   logic                   decoded_fail_write;
   logic [1:0]             decoded_beats;
-  logic [5:0]             decoded_hash;
   logic [ENTRY_WIDTH-1:0] decoded_entry;
 
   assign decoded_write = !fail && mem_hit && op_write && line_be != 64'd0;
@@ -221,18 +219,10 @@ module lpcb_ingress (
   assign decoded_fail_write = op_write;
   assign decoded_beats = op_pr_wr_mem ? 2'd1 : ((op_write_mem || op_write_mem_be) ? 2'd2 : 2'd0);
 
-  // line address hash, also computed by the merge unit on drained lines
-  always_comb begin
-    decoded_hash = 6'd0;
-    for (int i = 6; i < 48; i += 6) begin
-      decoded_hash = decoded_hash ^ pa[i +: 6];
-    end
-  end
-
   assign decoded_entry = {
     decoded_write, decoded_full, decoded_null, decoded_read, decoded_read_part, decoded_mmio, decoded_mmio_write,
     fail, decoded_fail_write, decoded_beats, in_flit[23:8], pl, pa[47:0], line_be,
-    |line_be[31:0], |line_be[63:32], decoded_hash, fail_code
+    |line_be[31:0], |line_be[63:32], fail_code
   };
 
   // command FIFO
@@ -304,7 +294,7 @@ module lpcb_ingress (
   assign {
     head_write, head_full, head_null, head_read, head_read_part, head_mmio, head_mmio_write,
     head_fail, head_fail_write, head_beats, head_capptag, head_pl, head_addr, head_be,
-    head_be_low, head_be_high, head_hash, head_fail_code
+    head_be_low, head_be_high, head_fail_code
   } = head_entry;
 
   // data input register and FIFO, written the same way

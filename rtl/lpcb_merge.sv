@@ -22,7 +22,6 @@ module lpcb_merge #(
   input  logic [63:0]  head_be,
   input  logic         head_be_low,
   input  logic         head_be_high,
-  input  logic [5:0]   head_hash,
   input  logic [3:0]   head_fail_code,
   output logic         head_pop,
   input  logic         write_waiting,
@@ -43,8 +42,7 @@ module lpcb_merge #(
   output logic         tag_alloc,
   output logic [15:0]  ctx_capptag,
   output logic [2:0]   ctx_kind,
-  output logic [2:0]   ctx_pl,
-  output logic [4:0]   ctx_offset,
+  output logic [47:0]  ctx_addr,
   output logic [3:0]   ctx_fail_code,
 
   output logic         cq_enq_valid,
@@ -94,6 +92,10 @@ module lpcb_merge #(
   localparam int DESC_DEPTH = 8;
   localparam int B_DEPTH = 128;
 
+  function automatic logic [11:0] line_hash(input logic [41:0] line);
+    return line[11:0] ^ line[23:12] ^ line[35:24] ^ {6'd0, line[41:36]};
+  endfunction
+
   // line table
   logic [41:0]      line_addr [LINES];
   logic [LINES-1:0] line_open;
@@ -102,16 +104,10 @@ module lpcb_merge #(
   logic [LINES-1:0] line_high;
   logic [LINES-1:0] line_full;
   logic [LINES-1:0] line_close_req;
-  logic [7:0]       line_remaining [LINES];
-  logic [3:0]       line_pending [LINES];
+  logic [1:0]       line_age [LINES];
   logic [LINES-1:0] line_live;
-  logic [LINES-1:0] pending_zero;
 
   assign line_live = line_open | line_closed;
-
-  for (genvar i = 0; i < LINES; i++) begin : g_pending_zero
-    assign pending_zero[i] = line_pending[i] == 4'd0;
-  end
 
   // registered choices for the decision cycle
   logic             free_valid;
@@ -123,6 +119,9 @@ module lpcb_merge #(
   logic             byte_valid_hold;
   logic             desc_room;
   logic             beats_owed;
+
+  assign free_slot = LINES'(free_valid) << free_index;
+  assign close_slot = LINES'(close_valid) << close_index;
 
   // address compare against every line
   // the background close candidate is left out of the compare because it
@@ -185,8 +184,7 @@ module lpcb_merge #(
   // tag and context, written by the tag table
   assign tag_alloc = accept;
   assign ctx_capptag = head_capptag;
-  assign ctx_pl = head_pl;
-  assign ctx_offset = head_addr[4:0];
+  assign ctx_addr = head_addr;
   assign ctx_fail_code = head_fail_code;
 
   always_comb begin
@@ -206,12 +204,9 @@ module lpcb_merge #(
   logic [LINES-1:0] line_allocate;
   logic [LINES-1:0] line_closing;
   logic [LINES-1:0] line_freeing;
-  logic [LINES-1:0] line_landed;
   logic [LINES-1:0] line_filled;
-  logic [7:0]       window_load;
   logic             flush_pending;
-
-  assign window_load = cfg_merge_window != 8'd0 ? cfg_merge_window : 8'hff;
+  logic             age_tick;
 
   for (genvar i = 0; i < LINES; i++) begin : g_line
     assign line_allocate[i] = allocate && free_slot[i];
@@ -245,8 +240,6 @@ module lpcb_merge #(
         line_high[i] <= 1'b0;
         line_full[i] <= 1'b0;
         line_close_req[i] <= 1'b0;
-        line_remaining[i] <= 8'd0;
-        line_pending[i] <= 4'd0;
       end else begin
         line_open[i] <= (line_open[i] && !line_closing[i]) || (line_allocate[i] && !head_full);
         line_closed[i] <= (line_closed[i] && !line_freeing[i]) || line_closing[i];
@@ -264,13 +257,15 @@ module lpcb_merge #(
         line_close_req[i] <= !line_allocate[i] && !line_closing[i]
                           && (line_close_req[i] || (flush_pending && line_open[i]) || line_filled[i]);
 
-        if (line_allocate[i]) begin
-          line_remaining[i] <= window_load;
-        end else if (line_open[i] && line_remaining[i] != 8'd0) begin
-          line_remaining[i] <= line_remaining[i] - 8'd1;
-        end
+      end
+    end
 
-        line_pending[i] <= line_pending[i] + {3'd0, line_write[i]} - {3'd0, line_landed[i]};
+    // the age is only read while the line is open, so it needs no reset
+    always_ff @(posedge clk) begin
+      if (line_allocate[i]) begin
+        line_age[i] <= 2'd0;
+      end else if (age_tick && line_open[i] && line_age[i] != 2'd3) begin
+        line_age[i] <= line_age[i] + 2'd1;
       end
     end
   end
@@ -304,93 +299,52 @@ module lpcb_merge #(
     if (!reset_n) begin
       free_valid <= 1'b0;
       free_index <= 6'd0;
-      free_slot <= '0;
     end else if (!free_valid || allocate) begin
       free_valid <= free_mask != '0;
       free_index <= free_next;
-      free_slot <= free_lowest;
     end
   end
 
-  // oldest open line, the one nearest its deadline, in two registered steps
-  logic       group_valid [8];
-  logic [7:0] group_remaining [8];
-  logic [5:0] group_index [8];
-  logic       group_valid_q [8];
-  logic [7:0] group_remaining_q [8];
-  logic [5:0] group_index_q [8];
-  logic       oldest_valid;
-  logic [5:0] oldest_index;
+  // merge window ageing
+  // a tick every ceil(window / 2) cycles, and a line expires at its third
+  // tick, so it stays open for at least one window and at most one and a half
+  logic       window_on;
+  logic [6:0] tick_count;
+  logic [6:0] tick_reload;
 
-  always_comb begin
-    logic       level_valid [64];
-    logic [7:0] level_remaining [64];
-    logic [5:0] level_index [64];
-    for (int i = 0; i < 64; i++) begin
-      level_valid[i] = i < LINES ? line_open[i % LINES] : 1'b0;
-      level_remaining[i] = line_remaining[i % LINES];
-      level_index[i] = 6'(i);
-    end
-    for (int step = 1; step <= 3; step++) begin
-      for (int n = 0; n < (64 >> step); n++) begin
-        if (level_valid[2*n+1] && (!level_valid[2*n] || level_remaining[2*n+1] < level_remaining[2*n])) begin
-          level_valid[n] = 1'b1;
-          level_remaining[n] = level_remaining[2*n+1];
-          level_index[n] = level_index[2*n+1];
-        end else begin
-          level_valid[n] = level_valid[2*n];
-          level_remaining[n] = level_remaining[2*n];
-          level_index[n] = level_index[2*n];
-        end
-      end
-    end
-    for (int g = 0; g < 8; g++) begin
-      group_valid[g] = level_valid[g];
-      group_remaining[g] = level_remaining[g];
-      group_index[g] = level_index[g];
-    end
-  end
+  assign window_on = cfg_merge_window != 8'd0;
+  assign tick_reload = 7'((cfg_merge_window - 8'd1) >> 1);
+  assign age_tick = window_on && tick_count == 7'd0;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) begin
-      group_valid_q[g] <= group_valid[g];
-      group_remaining_q[g] <= group_remaining[g];
-      group_index_q[g] <= group_index[g];
+    if (!reset_n || !window_on) begin
+      tick_count <= 7'd0;
+    end else if (tick_count == 7'd0) begin
+      tick_count <= tick_reload;
+    end else begin
+      tick_count <= tick_count - 7'd1;
     end
   end
 
-  logic       final_valid;
-  logic [5:0] final_index;
+  // oldest open lines, the first of them is closed when forced
+  logic [LINES-1:0] age_level [4];
+  logic [LINES-1:0] oldest;
 
   always_comb begin
-    logic       level_valid [8];
-    logic [7:0] level_remaining [8];
-    logic [5:0] level_index [8];
-    for (int g = 0; g < 8; g++) begin
-      level_valid[g] = group_valid_q[g];
-      level_remaining[g] = group_remaining_q[g];
-      level_index[g] = group_index_q[g];
-    end
-    for (int step = 1; step <= 3; step++) begin
-      for (int n = 0; n < (8 >> step); n++) begin
-        if (level_valid[2*n+1] && (!level_valid[2*n] || level_remaining[2*n+1] < level_remaining[2*n])) begin
-          level_valid[n] = 1'b1;
-          level_remaining[n] = level_remaining[2*n+1];
-          level_index[n] = level_index[2*n+1];
-        end else begin
-          level_valid[n] = level_valid[2*n];
-          level_remaining[n] = level_remaining[2*n];
-          level_index[n] = level_index[2*n];
-        end
+    for (int a = 0; a < 4; a++) begin
+      for (int i = 0; i < LINES; i++) begin
+        age_level[a][i] = line_open[i] && line_age[i] == 2'(a);
       end
     end
-    final_valid = level_valid[0];
-    final_index = level_index[0];
-  end
-
-  always_ff @(posedge clk) begin
-    oldest_valid <= final_valid;
-    oldest_index <= final_index;
+    if (age_level[3] != '0) begin
+      oldest = age_level[3];
+    end else if (age_level[2] != '0) begin
+      oldest = age_level[2];
+    end else if (age_level[1] != '0) begin
+      oldest = age_level[1];
+    end else begin
+      oldest = age_level[0];
+    end
   end
 
   // background close candidate
@@ -401,25 +355,23 @@ module lpcb_merge #(
   logic             force_close;
   logic             fence;
   logic             idle;
-  logic             window_on;
   logic [LINES-1:0] line_expired;
   logic [LINES-1:0] close_request;
   logic [LINES-1:0] close_lowest;
   logic [5:0]       close_next;
   logic             aw_valid;
-  logic [6:0]       push_ptr;
-  logic [6:0]       aw_ptr;
+  logic [15:0]      drain_count;
+  logic [15:0]      aw_number;
 
-  assign window_on = cfg_merge_window != 8'd0;
   assign fence = head_valid && head_mmio;
-  assign idle = !write_waiting && aw_ptr == push_ptr && !aw_valid && !close_valid;
+  assign idle = !write_waiting && aw_number[6:0] == drain_count[6:0] && !aw_valid && !close_valid;
 
   for (genvar i = 0; i < LINES; i++) begin : g_expired
-    assign line_expired[i] = window_on && line_remaining[i] == 8'd0;
+    assign line_expired[i] = window_on && line_age[i] == 2'd3;
   end
 
-  assign close_request = line_open & (line_close_req | line_expired | {LINES{fence || idle}})
-                       & ~(close_slot & {LINES{close_valid}});
+  assign close_request = line_open & ~close_slot
+                       & (line_close_req | line_expired | {LINES{fence || idle}} | (oldest & {LINES{force_close}}));
   assign close_lowest = close_request & (~close_request + 1'b1);
 
   always_comb begin
@@ -436,35 +388,26 @@ module lpcb_merge #(
       force_close <= 1'b0;
       close_valid <= 1'b0;
       close_index <= 6'd0;
-      close_slot <= '0;
     end else begin
       force_close <= head_valid && head_write && !hit_any && line_open == '1 && !close_valid && close_request == '0;
-      if (force_close && oldest_valid && line_open[oldest_index]) begin
-        close_valid <= 1'b1;
-        close_index <= oldest_index;
-        close_slot <= LINES'(1) << oldest_index;
-      end else begin
-        close_valid <= close_request != '0;
-        close_index <= close_next;
-        close_slot <= close_lowest;
-      end
+      close_valid <= close_request != '0;
+      close_index <= close_next;
     end
   end
 
   // drain FIFO of closed line indices, in close order
   logic [5:0]  drain_entry [64];
   logic [6:0]  w_ptr;
-  logic [15:0] drain_count;
   logic        drain_full;
 
-  assign drain_full = push_ptr - w_ptr == 7'd64;
+  assign drain_full = drain_count[6:0] - w_ptr == 7'd64;
 
   for (genvar k = 0; k < 64; k++) begin : g_drain_entry
     logic entry_clk;
 
     lpcb_clock_gate u_gate (
       .clk        (clk),
-      .enable     (push_ptr[5:0] == 6'(k) && !drain_full),
+      .enable     (drain_count[5:0] == 6'(k) && !drain_full),
       .test_enable(test_enable),
       .gated_clk  (entry_clk)
     );
@@ -480,48 +423,42 @@ module lpcb_merge #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      push_ptr <= 7'd0;
       drain_count <= 16'd0;
     end else if (close_push) begin
-      push_ptr <= push_ptr + 7'd1;
       drain_count <= drain_count + 16'd1;
     end
   end
 
   // write address channel
-  // a line's AW leaves as soon as it reaches the head of the FIFO, and its
-  // hash is counted until the B response, which returns in AW order
+  // a line's AW leaves as soon as it reaches the head of the FIFO. AW numbers
+  // follow drain numbers, because lines leave the drain FIFO in order.
   logic [47:0] aw_addr;
   logic        aw_len;
-  logic [5:0]  aw_hash;
   logic        aw_load;
+  logic        aw_loaded;
   logic        aw_done;
   logic [5:0]  aw_line;
   logic [41:0] aw_line_addr;
-  logic [5:0]  aw_line_hash;
-  logic [7:0]  b_count_held;
+  logic [7:0]  b_number;
+  logic [7:0]  outstanding;
   logic        aw_clk;
 
+  assign outstanding = aw_number[7:0] - b_number;
   assign aw_done = aw_valid && dr_aw_ready;
-  assign aw_load = (!aw_valid || dr_aw_ready) && aw_ptr != push_ptr && b_count_held < 8'(B_DEPTH - 1);
-  assign aw_line = drain_entry[aw_ptr[5:0]];
+  assign aw_load = (!aw_valid || dr_aw_ready) && aw_number[6:0] != drain_count[6:0] && !outstanding[7];
+  assign aw_line = drain_entry[aw_number[5:0]];
   assign aw_line_addr = line_addr[aw_line] & mem_addr_mask[47:6];
-
-  always_comb begin
-    aw_line_hash = 6'd0;
-    for (int i = 0; i < 42; i += 6) begin
-      aw_line_hash = aw_line_hash ^ line_addr[aw_line][i +: 6];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       aw_valid <= 1'b0;
-      aw_ptr <= 7'd0;
+      aw_loaded <= 1'b0;
+      aw_number <= 16'd0;
     end else begin
+      aw_loaded <= aw_load;
       if (aw_load) begin
         aw_valid <= 1'b1;
-        aw_ptr <= aw_ptr + 7'd1;
+        aw_number <= aw_number + 16'd1;
       end else if (aw_done) begin
         aw_valid <= 1'b0;
       end
@@ -538,68 +475,53 @@ module lpcb_merge #(
   always_ff @(posedge aw_clk) begin
     aw_addr <= {aw_line_addr, line_high[aw_line] && !line_low[aw_line], 5'd0};
     aw_len <= line_high[aw_line] && line_low[aw_line];
-    aw_hash <= aw_line_hash;
   end
 
   assign dr_aw_valid = aw_valid;
   assign dr_aw_addr = aw_addr;
   assign dr_aw_len = aw_len;
 
-  // hashes of lines written but not yet answered
-  logic [5:0] b_hash [B_DEPTH];
-  logic [6:0] b_wr_ptr;
-  logic [6:0] b_rd_ptr;
-  logic [5:0] b_head_hash;
-  logic [7:0] hash_count [64];
-  logic [63:0] hash_nonzero;
+  // writes issued but not answered
+  // entry k holds the address hash of the write whose AW number is k modulo
+  // 128. It is filled the cycle after its AW is loaded, while the line is
+  // still in the table, and emptied by its B response, which returns in order.
+  logic [11:0]        outstanding_hash [B_DEPTH];
+  logic [B_DEPTH-1:0] outstanding_valid;
+  logic [B_DEPTH-1:0] outstanding_fill;
+  logic [B_DEPTH-1:0] outstanding_answer;
 
-  for (genvar k = 0; k < B_DEPTH; k++) begin : g_b_entry
+  assign outstanding_fill = B_DEPTH'(aw_loaded) << aw_number[6:0];
+  assign outstanding_answer = B_DEPTH'(b_done) << 7'(b_number[6:0] + 7'd1);
+
+  for (genvar k = 0; k < B_DEPTH; k++) begin : g_outstanding
     logic entry_clk;
 
     lpcb_clock_gate u_gate (
       .clk        (clk),
-      .enable     (aw_done && b_wr_ptr == 7'(k)),
+      .enable     (outstanding_fill[k]),
       .test_enable(test_enable),
       .gated_clk  (entry_clk)
     );
 
-    logic [5:0] entry;
+    logic [11:0] entry;
 
     always_ff @(posedge entry_clk) begin
-      entry <= aw_hash;
+      entry <= line_hash(aw_addr[47:6]);
     end
 
-    assign b_hash[k] = entry;
+    assign outstanding_hash[k] = entry;
   end
-
-  assign b_head_hash = b_hash[b_rd_ptr];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      b_wr_ptr <= 7'd0;
-      b_rd_ptr <= 7'd0;
-      b_count_held <= 8'd0;
+      outstanding_valid <= '0;
+      b_number <= 8'd0;
     end else begin
-      if (aw_done) begin
-        b_wr_ptr <= b_wr_ptr + 7'd1;
-      end
+      outstanding_valid <= (outstanding_valid & ~outstanding_answer) | outstanding_fill;
       if (b_done) begin
-        b_rd_ptr <= b_rd_ptr + 7'd1;
-      end
-      b_count_held <= b_count_held + {7'd0, aw_done} - {7'd0, b_done};
-    end
-  end
-
-  for (genvar h = 0; h < 64; h++) begin : g_hash
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        hash_count[h] <= 8'd0;
-      end else begin
-        hash_count[h] <= hash_count[h] + {7'd0, aw_done && aw_hash == 6'(h)} - {7'd0, b_done && b_head_hash == 6'(h)};
+        b_number <= b_number + 8'd1;
       end
     end
-
-    assign hash_nonzero[h] = hash_count[h] != 8'd0;
   end
 
   // write data drain, one line waiting and one issuing its beats
@@ -621,11 +543,13 @@ module lpcb_merge #(
   logic       beat_read;
   logic       line_done;
 
-  assign next_ready = pending_zero[next_line];
+  always_comb begin
+    next_ready = !writes_pending(next_line);
+  end
   assign beat_read = issue_valid && dr_slot_free;
   assign line_done = beat_read && issue_last;
   assign next_move = next_valid && next_ready && (!issue_valid || line_done);
-  assign next_load = (!next_valid || next_move) && w_ptr != aw_ptr;
+  assign next_load = (!next_valid || next_move) && w_ptr != aw_number[6:0];
   assign fifo_line = drain_entry[w_ptr[5:0]];
 
   // the byte-valid port is held one cycle ahead of a drain read of a partial line
@@ -705,7 +629,7 @@ module lpcb_merge #(
   logic [5:0]  s1_tag;
   logic [47:0] s1_addr;
   logic [2:0]  s1_pl;
-  logic [5:0]  s1_hash;
+  logic [11:0] s1_hash;
   logic [63:0] s1_be;
   logic        s1_clk;
   logic        s1_queue;
@@ -741,11 +665,54 @@ module lpcb_merge #(
     s1_tag <= tag_next;
     s1_addr <= head_addr;
     s1_pl <= head_pl;
-    s1_hash <= head_hash;
+    s1_hash <= line_hash(head_addr[47:6] & mem_addr_mask[47:6]);
     s1_be <= head_be;
   end
 
   assign s1_queue = s1_valid && (s1_write || ((s1_fail || s1_null) && s1_beats != 2'd0));
+
+  // youngest outstanding write on the read's address
+  // a read that meets a line in the table waits for the last drain number
+  // instead, because lines do not keep their numbers. The match vector is
+  // searched twice over, entries up to the youngest AW first, so that the
+  // highest set bit is the youngest entry modulo 128.
+  logic [B_DEPTH-1:0]   outstanding_match;
+  logic [B_DEPTH-1:0]   outstanding_recent;
+  logic [2*B_DEPTH-1:0] youngest_search;
+  logic                 outstanding_any;
+  logic [7:0]           youngest_index;
+  logic [15:0]          outstanding_seq;
+
+  for (genvar k = 0; k < B_DEPTH; k++) begin : g_outstanding_match
+    assign outstanding_match[k] = outstanding_valid[k] && outstanding_hash[k] == s1_hash;
+  end
+
+  assign outstanding_recent = ~(B_DEPTH'('1) << 8'({1'b0, aw_number[6:0]} + 8'd1));
+  assign youngest_search = {outstanding_match & outstanding_recent, outstanding_match};
+  assign outstanding_any = outstanding_match != '0;
+
+  always_comb begin
+    logic       level_valid [2*B_DEPTH];
+    logic [7:0] level_index [2*B_DEPTH];
+    for (int n = 0; n < 2*B_DEPTH; n++) begin
+      level_valid[n] = youngest_search[n];
+      level_index[n] = 8'(n);
+    end
+    for (int step = 1; step <= 8; step++) begin
+      for (int n = 0; n < (2*B_DEPTH >> step); n++) begin
+        if (level_valid[2*n+1]) begin
+          level_valid[n] = 1'b1;
+          level_index[n] = level_index[2*n+1];
+        end else begin
+          level_valid[n] = level_valid[2*n];
+          level_index[n] = level_index[2*n];
+        end
+      end
+    end
+    youngest_index = level_index[0];
+  end
+
+  assign outstanding_seq = {aw_number[15:7] - {8'd0, !youngest_index[7]}, youngest_index[6:0]};
 
   // command queue entry and fail response
   logic [7:0] mmio_bytes;
@@ -763,8 +730,8 @@ module lpcb_merge #(
   assign cq_enq_tag = s1_tag;
   assign cq_enq_kind = s1_mmio ? {1'b1, s1_mmio_write} : {1'b0, s1_read_part};
   assign cq_enq_addr = s1_mmio ? {16'd0, s1_addr[31:0] & mmio_addr_mask} : s1_addr & mem_addr_mask;
-  assign cq_enq_wait = s1_mmio || s1_match || hash_nonzero[s1_hash];
-  assign cq_enq_wait_seq = drain_count;
+  assign cq_enq_wait = s1_mmio || s1_match || outstanding_any;
+  assign cq_enq_wait_seq = s1_mmio || s1_match ? drain_count : outstanding_seq;
   assign cq_enq_wdata = dat_head_data[64*s1_addr[4:3] +: 64];
   assign cq_enq_wstrb = mmio_bytes << s1_addr[2:0];
 
@@ -944,16 +911,36 @@ module lpcb_merge #(
     landed_line <= desc_line[desc_rd_ptr];
   end
 
-  for (genvar i = 0; i < LINES; i++) begin : g_landed
-    assign line_landed[i] = landed_valid && landed_line == 6'(i);
+  // writes accepted into a line whose data is not yet in the line buffer
+  // these are the write in the decision register, the writes waiting for
+  // their beats and the write whose last beat is being written
+  logic [DESC_DEPTH-1:0] desc_live;
+
+  for (genvar k = 0; k < DESC_DEPTH; k++) begin : g_desc_live
+    assign desc_live[k] = {1'b0, 3'(3'(k) - desc_rd_ptr)} < desc_count && !desc_drop[k];
+  end
+
+  function automatic logic writes_pending(input logic [5:0] line);
+    logic pending;
+    pending = (s1_write && s1_line == line) || (landed_valid && landed_line == line);
+    for (int k = 0; k < DESC_DEPTH; k++) begin
+      pending = pending || (desc_live[k] && desc_line[k] == line);
+    end
+    return pending;
+  endfunction
+
+  logic issue_pending;
+
+  always_comb begin
+    issue_pending = writes_pending(issue_line);
   end
 
   // invariants
   drain_with_pending_writes : assert property (@(posedge clk) disable iff (!reset_n)
-    !(dr_rd_valid && !pending_zero[dr_rd_line]));
+    !(dr_rd_valid && issue_pending));
 
   free_with_pending_writes : assert property (@(posedge clk) disable iff (!reset_n)
-    !(line_done && !pending_zero[issue_line]));
+    !(line_done && issue_pending));
 
   two_byte_valid_readers : assert property (@(posedge clk) disable iff (!reset_n)
     !(dr_rd_byte_valid && s1_write && !s1_allocate));
@@ -965,7 +952,7 @@ module lpcb_merge #(
     (line_closing & ~line_open & ~line_allocate) == '0);
 
   answer_without_write : assert property (@(posedge clk) disable iff (!reset_n)
-    !(b_done && b_count_held == 8'd0));
+    !(b_done && outstanding == 8'd0));
 
   desc_overflow : assert property (@(posedge clk) disable iff (!reset_n)
     !(s1_queue && desc_count == 4'(DESC_DEPTH)));

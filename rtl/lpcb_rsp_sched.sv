@@ -21,6 +21,7 @@ module lpcb_rsp_sched (
   input  logic [15:0]  ctx_rd_capptag,
   input  logic [2:0]   ctx_rd_kind,
   input  logic [3:0]   ctx_rd_fail_code,
+  input  logic [47:0]  ctx_rd_addr,
 
   output logic         buf_rd_en,
   output logic [6:0]   buf_rd_row,
@@ -37,7 +38,10 @@ module lpcb_rsp_sched (
   output logic         tl_rsp_valid,
   output logic [63:0]  tl_rsp_flit,
   output logic         tl_rdat_valid,
-  output logic [255:0] tl_rdat_flit
+  output logic [255:0] tl_rdat_flit,
+
+  output logic         evt_error_addr_valid,
+  output logic [47:0]  evt_error_addr
 );
 
   localparam logic [7:0] OPCODE_RD_RESPONSE = 8'h01;
@@ -244,6 +248,31 @@ module lpcb_rsp_sched (
 
   always_ff @(posedge rdat_clk) begin
     tl_rdat_flit <= buf_rd_data;
+  end
+
+  // address of a response with code 0x8
+  logic error_response;
+  logic error_addr_clk;
+
+  assign error_response = s1_valid && s1_error;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      evt_error_addr_valid <= 1'b0;
+    end else begin
+      evt_error_addr_valid <= error_response;
+    end
+  end
+
+  lpcb_clock_gate u_error_addr_gate (
+    .clk        (clk),
+    .enable     (error_response),
+    .test_enable(test_enable),
+    .gated_clk  (error_addr_clk)
+  );
+
+  always_ff @(posedge error_addr_clk) begin
+    evt_error_addr <= ctx_rd_addr;
   end
 
 endmodule

@@ -7,17 +7,15 @@ module lpcb_tag_table (
   input  logic        tag_alloc,
   input  logic [15:0] ctx_capptag,
   input  logic [2:0]  ctx_kind,
-  input  logic [2:0]  ctx_pl,
-  input  logic [4:0]  ctx_offset,
   input  logic [3:0]  ctx_fail_code,
+  input  logic [47:0] ctx_addr,
 
   input  logic        ctx_rd_en,
   input  logic [5:0]  ctx_rd_tag,
   output logic [15:0] ctx_rd_capptag,
   output logic [2:0]  ctx_rd_kind,
   output logic [3:0]  ctx_rd_fail_code,
-  output logic [2:0]  ctx_rd_pl,
-  output logic [4:0]  ctx_rd_offset,
+  output logic [47:0] ctx_rd_addr,
 
   input  logic        tag_release,
   input  logic [5:0]  tag_release_tag
@@ -63,9 +61,8 @@ module lpcb_tag_table (
   logic [5:0]  write_tag;
   logic [15:0] write_capptag;
   logic [2:0]  write_kind;
-  logic [2:0]  write_pl;
-  logic [4:0]  write_offset;
   logic [3:0]  write_fail_code;
+  logic [47:0] write_addr;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -79,15 +76,14 @@ module lpcb_tag_table (
     write_tag <= tag_next;
     write_capptag <= ctx_capptag;
     write_kind <= ctx_kind;
-    write_pl <= ctx_pl;
-    write_offset <= ctx_offset;
     write_fail_code <= ctx_fail_code;
+    write_addr <= ctx_addr;
   end
 
-  // the response fields in one macro, the request shape in the other
+  // response fields in one macro, the command address in the other
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] response_word;
-  logic [63:0] request_word;
+  logic [63:0] address_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
   lpcb_ram_64x64 u_response_ram (
@@ -101,22 +97,21 @@ module lpcb_tag_table (
     .wr_mask({41'd0, {23{1'b1}}})
   );
 
-  lpcb_ram_64x64 u_request_ram (
+  lpcb_ram_64x64 u_address_ram (
     .clk    (clk),
     .rd_en  (ctx_rd_en),
     .rd_addr(ctx_rd_tag),
-    .rd_data(request_word),
+    .rd_data(address_word),
     .wr_en  (write_valid),
     .wr_addr(write_tag),
-    .wr_data({56'd0, write_offset, write_pl}),
-    .wr_mask({56'd0, {8{1'b1}}})
+    .wr_data({16'd0, write_addr}),
+    .wr_mask({16'd0, {48{1'b1}}})
   );
 
   assign ctx_rd_capptag = response_word[15:0];
   assign ctx_rd_kind = response_word[18:16];
   assign ctx_rd_fail_code = response_word[22:19];
-  assign ctx_rd_pl = request_word[2:0];
-  assign ctx_rd_offset = request_word[7:3];
+  assign ctx_rd_addr = address_word[47:0];
 
   // a ready tag is read at least two cycles after its allocation, so no bypass is needed
   read_during_write : assert property (@(posedge clk) disable iff (!reset_n)
