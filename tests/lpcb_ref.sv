@@ -31,6 +31,8 @@ package lpcb_ref_pkg;
   localparam logic [11:0] REG_MMIO_BASE_LO  = 12'h030;
   localparam logic [11:0] REG_MMIO_BASE_HI  = 12'h034;
   localparam logic [11:0] REG_MMIO_SIZE     = 12'h038;
+  localparam logic [11:0] REG_ERROR_ADDR_LO = 12'h040;
+  localparam logic [11:0] REG_ERROR_ADDR_HI = 12'h044;
   localparam logic [31:0] BRIDGE_ID_VALUE   = 32'h4C50_4342;
   localparam logic [31:0] CONTROL_RESET     = 32'h0000_4000;
 
@@ -236,19 +238,16 @@ package lpcb_ref_pkg;
       entry.offset = int'(command.pa[5:0]);
       entry.rsp_opcode = is_write ? RSP_WR_FAIL : RSP_RD_FAIL;
 
+      // one code where several rules are broken, in the order of the command set
       if (!is_read && !is_write)
         entry.rsp_code = CODE_OPCODE;
-      else if (full && command.dl != 2'd1)
-        entry.rsp_code = CODE_LENGTH;
-      else if (!full && command.pl > 3'd5)
-        entry.rsp_code = CODE_LENGTH;
-      else if (!in_mmio && !in_mem)
+      else if (command.endian || (!in_mmio && !in_mem))
         entry.rsp_code = CODE_ADDRESS;
-      else if (in_mmio && (full || command.pl > 3'd3))
+      else if (full && (command.dl != 2'd1 || in_mmio))
+        entry.rsp_code = CODE_LENGTH;
+      else if (!full && command.pl > (in_mmio ? 3'd3 : 3'd5))
         entry.rsp_code = CODE_LENGTH;
       else if ((command.pa & 64'(entry.length - 1)) != 0)
-        entry.rsp_code = CODE_ADDRESS;
-      else if (command.endian)
         entry.rsp_code = CODE_ADDRESS;
       else if (in_mmio) begin
         mask = ~(~64'h0 << mmio_size);

@@ -271,15 +271,25 @@ module lpcb_tb;
   int unsigned  read_beats_seen = 0;
   longint       answered_cycle[int unsigned];
 
+  // ERROR_ADDR follows the first access failure answered while read_error and mmio_error are clear
+  logic [47:0]  error_address = '0;
+  bit           error_address_armed = 1;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       beats_left = 0;
       response_open = 0;
       response_beats.delete();
+      error_address = '0;
+      error_address_armed = 1;
     end else begin
       if (tl_rsp_valid && tl_rsp_flit[25:24] == 2'd0) begin
         logic [255:0] none[$];
         string message;
+        if (tl_rsp_flit[29:26] == CODE_ACCESS && error_address_armed && model.outstanding.exists(int'(tl_rsp_flit[23:8]))) begin
+          error_address = model.outstanding[int'(tl_rsp_flit[23:8])].command.pa[47:0];
+          error_address_armed = 0;
+        end
         message = model.check_response(tl_rsp_flit, none);
         if (message != "")
           bench_fail(message);
@@ -482,6 +492,8 @@ module lpcb_tb;
   bit          ahb_error_first = 0;
   logic [31:0] ahb_rdata_result = '0;
   int          ahb_waits = 0;
+  realtime     ahb_address_time = 0;
+  longint      ahb_address_hcycle = 0;
 
   always @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
@@ -503,6 +515,8 @@ module lpcb_tb;
             ahb_haddr <= ahb_address_request;
             ahb_hwrite <= ahb_write_request;
             ahb_hsize <= ahb_size_request;
+            ahb_address_time = $realtime;
+            ahb_address_hcycle = hcycle;
             ahb_state = AHB_ADDRESS;
           end
         AHB_ADDRESS:
@@ -544,8 +558,7 @@ module lpcb_tb;
     end
   end
 
-  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata, input logic [2:0] size,
-                              input logic [1:0] trans, output logic [31:0] rdata, output bit error, output bit dropped);
+  function automatic void ahb_request(bit write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size, logic [1:0] trans);
     ahb_write_request = write;
     ahb_address_request = address;
     ahb_wdata_request = wdata;
@@ -555,11 +568,20 @@ module lpcb_tb;
     ahb_dropped = 0;
     ahb_error = 0;
     ahb_start = 1;
+  endfunction
+
+  task automatic ahb_wait(output logic [31:0] rdata, output bit error, output bit dropped);
     while (!ahb_finished)
       @(posedge hclk or negedge hrst_n);
     rdata = ahb_rdata_result;
     error = ahb_error;
     dropped = ahb_dropped;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata, input logic [2:0] size,
+                              input logic [1:0] trans, output logic [31:0] rdata, output bit error, output bit dropped);
+    ahb_request(write, address, wdata, size, trans);
+    ahb_wait(rdata, error, dropped);
   endtask
 
   task automatic reg_write(logic [11:0] address, logic [31:0] value);
@@ -589,6 +611,18 @@ module lpcb_tb;
 
   logic [7:0] merge_window = 8'h40;
   logic [31:0] expected_status = '0;
+
+  task automatic clear_status(logic [31:0] bits);
+    reg_write(REG_STATUS, bits);
+    expected_status &= ~bits;
+    if (expected_status[STATUS_MMIO_ERROR:STATUS_READ_ERROR] == 0)
+      error_address_armed = 1;
+  endtask
+
+  task automatic check_error_address();
+    reg_expect(REG_ERROR_ADDR_LO, error_address[31:0]);
+    reg_expect(REG_ERROR_ADDR_HI, {16'h0, error_address[47:32]});
+  endtask
 
   task automatic set_window(logic [7:0] window);
     merge_window = window;
@@ -754,6 +788,47 @@ module lpcb_tb;
       bench_fail($sformatf("line %h drained %0d times, expected %0d", line, found, masks.size()));
   endfunction
 
+  // the drains of this line carry every byte of the mask exactly once
+  function automatic void expect_bytes_once(logic [47:0] line, logic [63:0] mask);
+    logic [63:0] seen;
+    logic [63:0] strobes;
+    seen = '0;
+    foreach (memory.burst_log[i])
+      if ((memory.burst_log[i].address & ~48'h3F) == line) begin
+        strobes = burst_mask(i);
+        if (strobes == '0)
+          bench_fail($sformatf("line %h drained with no strobe", line));
+        if ((strobes & seen) != '0)
+          bench_fail($sformatf("line %h drained bytes %h twice", line, strobes & seen));
+        seen |= strobes;
+      end
+    if (seen != mask)
+      bench_fail($sformatf("line %h drained bytes %h, expected %h", line, seen, mask));
+  endfunction
+
+  // distinct lines whose address hashes differ in every bit
+  function automatic logic [63:0] spread_line(int index);
+    return 64'h0000_0675_0000_0000 + 64'((32'(index) * 32'h9E37_79B1) & 32'h0FFF_FFFF) * 64;
+  endfunction
+
+  task automatic back_to_back_writes(logic [63:0] base);
+    send(OP_PR_WR_MEM, base, 3'd3);
+    send(OP_PR_WR_MEM, base + 64'h1040 + 16, 3'd3);
+    queue_command(make_command(OP_WRITE_MEM_BE, base + 64'h2000, 3'd0, 64'h0));
+    send(OP_PR_WR_MEM, base + 64'h3000 + 24, 3'd3);
+    send(OP_PR_WR_MEM, base + 64'h4000 + 32, 3'd4);
+    wait_quiet();
+    expect_drains(base[47:0], '{byte_mask(0, 8)});
+    expect_drains(base[47:0] + 48'h1040, '{byte_mask(16, 8)});
+    expect_drains(base[47:0] + 48'h2000, '{});
+    expect_drains(base[47:0] + 48'h3000, '{byte_mask(24, 8)});
+    expect_drains(base[47:0] + 48'h4000, '{byte_mask(32, 16)});
+    send(OP_RD_MEM, base);
+    send(OP_RD_MEM, base + 64'h1040);
+    send(OP_RD_MEM, base + 64'h3000);
+    send(OP_RD_MEM, base + 64'h4000);
+  endtask
+
   function automatic logic [63:0] byte_mask(int offset, int length);
     /* verilator no_inline_task */
     logic [63:0] mask;
@@ -883,18 +958,26 @@ module lpcb_tb;
       bench_fail($sformatf("at the end the link holds %0d command and %0d data credits, expected 8 and 8", command_credits, data_credits));
     reg_expect(REG_STATUS, expected_status);
     reg_expect(REG_FAIL_COUNT, model.fail_count);
+    check_error_address();
   endtask
 
   // workload
 
+  // The measurement covers lines 200 to 800 of 1000, well clear of the first
+  // round trip and of the tail, and its three thirds must agree within 5%.
+  // Reads are bound by the tags here: each of the 64 tags is held for the R
+  // latency of 150 cycles plus the bridge's own part of the loop, about 176
+  // cycles in all at the rate measured, so reads reach about 2.75 cycles per
+  // line instead of 2.0, which needs a round trip of at most 128 cycles.
+  // Writes share the command stream with the reads and follow their rate.
   task automatic test_workload();
     localparam int LINES = 1000;
-    localparam int FROM = 200;
-    localparam int TO = 800;
-    longint write_from;
-    longint write_to;
-    longint read_from;
-    longint read_to;
+    localparam int MARKS = 4;
+    localparam int MARK_LINES[MARKS] = '{200, 400, 600, 800};
+    longint write_mark[MARKS];
+    longint read_mark[MARKS];
+    real write_rate[MARKS - 1];
+    real read_rate[MARKS - 1];
     int unsigned w_start;
     int unsigned r_start;
 
@@ -907,29 +990,40 @@ module lpcb_tb;
       send(OP_RD_MEM, 64'h0000_0200_0000_0000 + 64 * i);
     end
 
-    write_from = 0;
-    write_to = 0;
-    read_from = 0;
-    read_to = 0;
-    for (int i = 0; i < 40000 && (write_to == 0 || read_to == 0); i++) begin
+    foreach (write_mark[m]) begin
+      write_mark[m] = 0;
+      read_mark[m] = 0;
+    end
+    for (int i = 0; i < 40000 && (write_mark[MARKS - 1] == 0 || read_mark[MARKS - 1] == 0); i++) begin
       @(posedge clk);
-      if (write_from == 0 && w_beats_seen - w_start >= 2 * FROM)
-        write_from = cycle;
-      if (write_to == 0 && w_beats_seen - w_start >= 2 * TO)
-        write_to = cycle;
-      if (read_from == 0 && read_beats_seen - r_start >= 2 * FROM)
-        read_from = cycle;
-      if (read_to == 0 && read_beats_seen - r_start >= 2 * TO)
-        read_to = cycle;
+      foreach (write_mark[m]) begin
+        if (write_mark[m] == 0 && w_beats_seen - w_start >= 2 * MARK_LINES[m])
+          write_mark[m] = cycle;
+        if (read_mark[m] == 0 && read_beats_seen - r_start >= 2 * MARK_LINES[m])
+          read_mark[m] = cycle;
+      end
     end
     $display("workload: %0d reads waited %0.1f cycles on average from the TL pins to AR", reads_issued,
              real'(read_issue_cycles) / real'(reads_issued));
-    if (write_to == 0 || read_to == 0)
+    if (write_mark[MARKS - 1] == 0 || read_mark[MARKS - 1] == 0) begin
       bench_fail("workload did not reach its measurement window");
-    else begin
-      $display("FIGURE write_cycles_per_line %0.3f", real'(write_to - write_from) / real'(TO - FROM));
-      $display("FIGURE read_cycles_per_line %0.3f", real'(read_to - read_from) / real'(TO - FROM));
+      return;
     end
+
+    // steady state
+    for (int m = 0; m < MARKS - 1; m++) begin
+      write_rate[m] = real'(write_mark[m + 1] - write_mark[m]) / real'(MARK_LINES[m + 1] - MARK_LINES[m]);
+      read_rate[m] = real'(read_mark[m + 1] - read_mark[m]) / real'(MARK_LINES[m + 1] - MARK_LINES[m]);
+      $display("workload: lines %0d to %0d, %0.3f write and %0.3f read cycles per line", MARK_LINES[m], MARK_LINES[m + 1],
+               write_rate[m], read_rate[m]);
+    end
+    for (int m = 1; m < MARKS - 1; m++)
+      if (write_rate[m] > 1.05 * write_rate[0] || write_rate[m] < 0.95 * write_rate[0]
+          || read_rate[m] > 1.05 * read_rate[0] || read_rate[m] < 0.95 * read_rate[0])
+        bench_fail("workload rate is not steady over the measurement window");
+
+    $display("FIGURE write_cycles_per_line %0.3f", real'(write_mark[MARKS - 1] - write_mark[0]) / real'(MARK_LINES[MARKS - 1] - MARK_LINES[0]));
+    $display("FIGURE read_cycles_per_line %0.3f", real'(read_mark[MARKS - 1] - read_mark[0]) / real'(MARK_LINES[MARKS - 1] - MARK_LINES[0]));
   endtask
 
   // latency
@@ -975,9 +1069,59 @@ module lpcb_tb;
       wait_cycles(7 + round);
     end
     $display("FIGURE command_latency_cycles %0d", worst);
+
+    // each direction alone at one line every two cycles
+    stream_rate("write", 150, 20, STREAM_LIMIT);
+    stream_rate("read", 20, READ_STREAM_LATENCY, STREAM_LIMIT);
+  endtask
+
+  // Reads hold a tag for their round trip, so the read stream runs at an R
+  // latency that keeps the round trip of 64 tags within 128 cycles.
+  localparam real STREAM_LIMIT = 2.05;
+  localparam int READ_STREAM_LATENCY = 80;
+
+  task automatic stream_rate(string direction, int b_latency, int r_latency, real limit);
+    localparam int LINES = 600;
+    localparam int FROM = 100;
+    localparam int TO = 500;
+    longint from_cycle;
+    longint to_cycle;
+    int unsigned start;
+    real rate;
+    bit writes;
+
+    wait_quiet();
+    writes = direction == "write";
+    memory.b_latency = b_latency;
+    memory.r_latency = r_latency;
+    start = writes ? w_beats_seen : read_beats_seen;
+    for (int i = 0; i < LINES; i++)
+      send(writes ? OP_WRITE_MEM : OP_RD_MEM, 64'h0000_0300_0000_0000 + 64 * i);
+    from_cycle = 0;
+    to_cycle = 0;
+    for (int i = 0; i < 10000 && to_cycle == 0; i++) begin
+      @(posedge clk);
+      if (from_cycle == 0 && (writes ? w_beats_seen : read_beats_seen) - start >= 2 * FROM)
+        from_cycle = cycle;
+      if (to_cycle == 0 && (writes ? w_beats_seen : read_beats_seen) - start >= 2 * TO)
+        to_cycle = cycle;
+    end
+    if (to_cycle == 0) begin
+      bench_fail($sformatf("%s stream did not finish", direction));
+      return;
+    end
+    rate = real'(to_cycle - from_cycle) / real'(TO - FROM);
+    $display("%s stream: %0.3f cycles per line", direction, rate);
+    if (rate > limit)
+      bench_fail($sformatf("%s stream at %0.3f cycles per line, above %0.2f", direction, rate, limit));
+    wait_quiet();
   endtask
 
   // merging, overlap and half lines
+
+  // A window of W cycles closes a line between W and 1.5 W cycles after it opened,
+  // and the close reaches the compare a few cycles later.
+  localparam int AGEING_SLACK = 4;
 
   task automatic test_merge();
     logic [63:0] lines[4];
@@ -1046,6 +1190,38 @@ module lpcb_tb;
     wait_quiet();
     masks = '{byte_mask(0, 16), byte_mask(16, 8)};
     expect_drains(line[47:0], masks, '{8'd0, 8'd0});
+
+    // merge window ageing with the write channel busy: a second write less than W cycles
+    // after the first merges, and one from 1.5 W and a few cycles on finds the line closed
+    for (int step = 0; step < 6; step++) begin
+      int window;
+      int spacing[2];
+      window = step == 0 ? 0 : (step == 1 ? 2 : (step == 2 ? 9 : (step == 3 ? 32 : (step == 4 ? 100 : 255))));
+      set_window(8'(window));
+      occupy_aw();
+      for (int round = 0; round < 2; round++) begin
+        if (window == 0)
+          spacing[round] = round == 0 ? 100 : 500;
+        else
+          spacing[round] = round == 0 ? window - 1 : (3 * window + 1) / 2 + AGEING_SLACK;
+        if (spacing[round] < 1)
+          spacing[round] = 1;
+        line = 64'h0000_0550_0000_0000 + 64'h1000 * (2 * step + round);
+        send(OP_PR_WR_MEM, line, 3'd3);
+        send(OP_PR_WR_MEM, line + 8, 3'd3, spacing[round] - 1);
+        wait_sent();
+        wait_cycles(2 * window + 10);
+      end
+      free_aw();
+      wait_quiet();
+      for (int round = 0; round < 2; round++) begin
+        line = 64'h0000_0550_0000_0000 + 64'h1000 * (2 * step + round);
+        if (window == 0 || round == 0)
+          expect_drains(line[47:0], '{byte_mask(0, 16)});
+        else
+          expect_drains(line[47:0], '{byte_mask(0, 8), byte_mask(8, 8)});
+      end
+    end
 
     // half lines leave as one beat
     set_window(8'h40);
@@ -1131,6 +1307,118 @@ module lpcb_tb;
 
     memory.b_latency = 20;
     memory.r_latency = 20;
+
+    // back-to-back partial writes to two lines straight after reset
+    back_to_back_writes(64'h0000_0680_0000_0000);
+
+    // read 1, 2 and 3 cycles after a partial write, data beat with the command and AW ready
+    set_window(0);
+    for (int gap = 1; gap <= 3; gap++)
+      for (int half = 0; half < 2; half++) begin
+        line = 64'h0000_0670_0000_0000 + 64'h1000 * (2 * gap + half);
+        wait_quiet();
+        send(OP_PR_WR_MEM, line + 32 * half + 8, 3'd3);
+        if (half)
+          send(OP_PR_RD_MEM, line + 32, 3'd5, gap - 1);
+        else
+          send(OP_RD_MEM, line, 3'd0, gap - 1);
+        wait_quiet();
+        expect_drains(line[47:0], '{byte_mask(32 * half + 8, 8)}, '{8'd0});
+      end
+
+    // a stream of one-byte writes that window expiry or the idle rule keeps closing, AW ready
+    for (int spacing = 1; spacing <= 3; spacing++)
+      for (int window = 2; window <= 14; window += 4) begin
+        line = 64'h0000_0671_0000_0000 + 64'h1000 * (16 * spacing + window);
+        set_window(8'(window));
+        wait_quiet();
+        for (int i = 0; i < 64; i++)
+          send(OP_PR_WR_MEM, line + (i * 37) % 64, 3'd0, i == 0 ? 0 : spacing - 1);
+        wait_quiet();
+        expect_bytes_once(line[47:0], '1);
+      end
+
+    // forced close 1, 2 and 3 cycles after a write hit on the oldest line, AW ready
+    set_window(0);
+    for (int candidate = 0; candidate < 3; candidate++) begin
+      lines = 64 - 8 * candidate;
+      for (int gap = 1; gap <= 3; gap++) begin
+        base = 64'h0000_0672_0000_0000 + 64'h10_0000 * (3 * candidate + gap);
+        wait_quiet();
+        for (int i = 0; i < lines; i++)
+          send(OP_PR_WR_MEM, base + 64 * i + 8, 3'd3);
+        send(OP_PR_WR_MEM, base + 16, 3'd3);
+        send(OP_PR_WR_MEM, base + 64 * lines + 8, 3'd3, gap - 1);
+        wait_quiet();
+        expect_bytes_once(base[47:0], byte_mask(8, 16));
+        for (int i = 1; i <= lines; i++)
+          expect_drains(base[47:0] + 48'(64 * i), '{byte_mask(8, 8)});
+      end
+    end
+
+    // AW held low while a line's W beats leave, then a read of that line
+    for (int late = 0; late < 8; late++) begin
+      int unsigned beats_before;
+      line = 64'h0000_0673_0000_0000 + 64'h1000 * late;
+      wait_quiet();
+      beats_before = w_beats_seen;
+      memory.aw_hold = 1;
+      if (late % 2 == 0)
+        send(OP_WRITE_MEM, line);
+      else
+        send(OP_PR_WR_MEM, line + 40, 3'd3);
+      send(OP_RD_MEM, line, 3'd0, 2 * late);
+      wait_cycles(40);
+      if (w_beats_seen == beats_before)
+        $display("hazards: no W beat left while AW was held (case %0d)", late);
+      memory.aw_hold = 0;
+      wait_quiet();
+    end
+
+    // write_mem.be without byte enables, then a read of its line
+    for (int gap = 1; gap <= 4; gap++) begin
+      line = 64'h0000_0674_0000_0000 + 64'h1000 * gap;
+      queue_command(make_command(OP_WRITE_MEM_BE, line, 3'd0, 64'h0));
+      send(OP_RD_MEM, line, 3'd0, gap - 1);
+      wait_quiet();
+      expect_drains(line[47:0], '{});
+      occupy_aw();
+      send(OP_PR_WR_MEM, line + 64'h100 + 8 * (gap - 1), 3'd3);
+      queue_command(make_command(OP_WRITE_MEM_BE, line + 64'h100, 3'd0, 64'h0), gap - 1);
+      send(OP_PR_WR_MEM, line + 64'h100 + 32, 3'd3, gap - 1);
+      send(OP_PR_RD_MEM, line + 64'h100, 3'd5, gap - 1);
+      wait_cycles(30);
+      free_aw();
+      wait_quiet();
+      expect_drains(line[47:0] + 48'h100, '{byte_mask(8 * (gap - 1), 8) | byte_mask(32, 8)}, '{8'd1});
+    end
+
+    // more writes waiting for B than the outstanding-write numbering holds, with reads
+    // of lines whose newest write is past the wrap of that numbering
+    memory.b_latency = 700;
+    for (int i = 0; i < 300; i++) begin
+      send(OP_WRITE_MEM, spread_line(i % 150));
+      if (i >= 100 && i % 5 == 0)
+        send(OP_RD_MEM, spread_line((i - 100) % 150));
+    end
+    send(OP_RD_MEM, spread_line(3));
+    send(OP_RD_MEM, spread_line(149));
+    send(OP_PR_RD_MEM, spread_line(100) + 16, 3'd4);
+    wait_quiet();
+
+    // reads of lines that have left the line table and still wait for their B,
+    // two for every place in the outstanding-write numbering. The writes are
+    // spaced, so that each read reaches the head of the in-order command queue
+    // before the B that it must wait for.
+    memory.b_latency = 1100;
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 64; i++)
+        send(OP_WRITE_MEM, spread_line(1000 + 64 * round + i), 3'd0, i == 0 ? 0 : 9);
+      for (int i = 0; i < 64; i++)
+        send(OP_RD_MEM, spread_line(1000 + 64 * round + i));
+      wait_quiet();
+    end
+    memory.b_latency = 20;
 
     // read hit 1, 2 and 3 cycles after a write hit
     set_window(0);
@@ -1361,6 +1649,9 @@ module lpcb_tb;
 
   // errors
 
+  localparam logic [11:0] UNMAPPED_OFFSETS [8] = '{12'h01C, 12'h02C, 12'h03C, 12'h048, 12'h04C, 12'h080, 12'h100, 12'hFFC};
+  localparam logic [11:0] READ_ONLY_OFFSETS [6] = '{12'h000, 12'h010, 12'h014, 12'h018, 12'h040, 12'h044};
+
   task automatic test_errors();
     command_t command;
     logic [63:0] line;
@@ -1369,6 +1660,7 @@ module lpcb_tb;
     bit dropped;
     int quiet;
     int unsigned bad;
+    logic [47:0] first_address;
 
     memory.b_latency = 30;
     memory.r_latency = 30;
@@ -1387,6 +1679,8 @@ module lpcb_tb;
     reg_expect(REG_MMIO_BASE_LO, 0);
     reg_expect(REG_MMIO_BASE_HI, 32'h0001_0000);
     reg_expect(REG_MMIO_SIZE, 32'h8000_0020);
+    reg_expect(REG_ERROR_ADDR_LO, 0);
+    reg_expect(REG_ERROR_ADDR_HI, 0);
 
     // AHB errors
     for (int i = 0; i < 3; i++) begin
@@ -1398,20 +1692,25 @@ module lpcb_tb;
         bench_fail("AHB write of a size other than 32 bits answered OKAY");
     end
     reg_expect(REG_IRQ_ENABLE, 0);
-    for (int i = 0; i < 6; i++) begin
-      logic [11:0] address;
-      address = i == 0 ? 12'h01C : i == 1 ? 12'h02C : i == 2 ? 12'h03C : i == 3 ? 12'h040 : i == 4 ? 12'h100 : 12'hFFC;
-      ahb_transfer(0, address, 0, 3'd2, 2'b10, value, error, dropped);
+    foreach (UNMAPPED_OFFSETS[i]) begin
+      ahb_transfer(0, UNMAPPED_OFFSETS[i], 0, 3'd2, 2'b10, value, error, dropped);
       if (!error)
-        bench_fail($sformatf("AHB read of unmapped %h answered OKAY", address));
-      ahb_transfer(1, address, 32'hFFFF_FFFF, 3'd2, 2'b10, value, error, dropped);
+        bench_fail($sformatf("AHB read of unmapped %h answered OKAY", UNMAPPED_OFFSETS[i]));
+      ahb_transfer(1, UNMAPPED_OFFSETS[i], 32'hFFFF_FFFF, 3'd2, 2'b10, value, error, dropped);
       if (!error)
-        bench_fail($sformatf("AHB write of unmapped %h answered OKAY", address));
+        bench_fail($sformatf("AHB write of unmapped %h answered OKAY", UNMAPPED_OFFSETS[i]));
     end
-    ahb_transfer(1, REG_BRIDGE_ID, 32'h1234_5678, 3'd2, 2'b10, value, error, dropped);
-    if (error)
-      bench_fail("AHB write to a read-only register answered ERROR");
+    foreach (READ_ONLY_OFFSETS[i]) begin
+      ahb_transfer(1, READ_ONLY_OFFSETS[i], 32'h1234_5678, 3'd2, 2'b10, value, error, dropped);
+      if (error)
+        bench_fail($sformatf("AHB write to read-only register %h answered ERROR", READ_ONLY_OFFSETS[i]));
+    end
     reg_expect(REG_BRIDGE_ID, BRIDGE_ID_VALUE);
+    reg_expect(REG_ERROR_SEQ, 0);
+    reg_expect(REG_OVERLAP_COUNT, 0);
+    reg_expect(REG_FAIL_COUNT, 0);
+    reg_expect(REG_ERROR_ADDR_LO, 0);
+    reg_expect(REG_ERROR_ADDR_HI, 0);
     ahb_transfer(0, REG_BRIDGE_ID, 0, 3'd2, 2'b00, value, error, dropped);
     if (error)
       bench_fail("AHB IDLE transfer answered ERROR");
@@ -1461,23 +1760,51 @@ module lpcb_tb;
     send(OP_RD_MEM, line + 64);
     wait_quiet();
 
-    // a write_mem.be with no byte enables
-    memory.allow_empty_strobe = 1;
+    // several rules broken at once: opcode, then end or window, then length, then alignment
+    command = make_command(8'h35, 64'h0002_0000_0000_0003);
+    command.endian = 1;
+    queue_command(command);
+    command = make_command(OP_RD_MEM, line + 8);
+    command.endian = 1;
+    command.dl = 2'd3;
+    queue_command(command);
+    command = make_command(OP_WRITE_MEM, 64'h0002_0000_0000_0010);
+    command.dl = 2'd0;
+    queue_command(command);
+    send(OP_PR_RD_MEM, 64'h0002_0000_0000_0001, 3'd7);
+    command = make_command(OP_PR_WR_MEM, line + 1, 3'd6);
+    command.endian = 1;
+    queue_command(command);
+    command = make_command(OP_RD_MEM, line + 8);
+    command.dl = 2'd0;
+    queue_command(command);
+    send(OP_PR_RD_MEM, line + 3, 3'd6);
+    send(OP_PR_WR_MEM, MMIO_BASE + 64'h21, 3'd4);
+    send(OP_RD_MEM, MMIO_BASE + 64'h8);
+    queue_command(make_command(OP_WRITE_MEM_BE, MMIO_BASE + 64'hC4, 3'd0, 64'hF0));
+    wait_quiet();
+
+    // a write_mem.be with no byte enables takes no line and reaches no port
     queue_command(make_command(OP_WRITE_MEM_BE, line + 128, 3'd0, 64'h0));
     send(OP_RD_MEM, line + 128, 3'd0, 4);
     wait_quiet();
     flush();
     wait_quiet();
-    memory.allow_empty_strobe = 0;
+    expect_drains(line[47:0] + 48'd128, '{});
 
-    // AXI4 read errors
+    // AXI4 read errors: the first one answered is recorded
     send(OP_RD_MEM, 64'(READ_ERROR_BASE));
-    send(OP_PR_RD_MEM, 64'(READ_ERROR_BASE) + 64'h68, 3'd3);
     wait_quiet();
     expected_status[STATUS_READ_ERROR] = 1;
     reg_expect(REG_STATUS, expected_status);
+    check_error_address();
+    if (error_address != READ_ERROR_BASE)
+      bench_fail($sformatf("first read error recorded at %h in the bench", error_address));
+    send(OP_PR_RD_MEM, 64'(READ_ERROR_BASE) + 64'h68, 3'd3);
+    wait_quiet();
+    check_error_address();
 
-    // AXI4 write errors: STATUS, ERROR_SEQ and the interrupt
+    // AXI4 write errors: STATUS, ERROR_SEQ and the interrupt, ERROR_ADDR untouched
     reg_write(REG_IRQ_ENABLE, 32'h1);
     send(OP_WRITE_MEM, line + 64'h1000);
     send(OP_WRITE_MEM, 64'(WRITE_ERROR_BASE));
@@ -1494,8 +1821,7 @@ module lpcb_tb;
     wait_cycles(20);
     if (!ahb_irq)
       bench_fail("irq low with write_error set and enabled");
-    reg_write(REG_STATUS, 32'h1);
-    expected_status[STATUS_WRITE_ERROR] = 0;
+    clear_status(32'h1);
     reg_expect(REG_STATUS, expected_status);
     wait_cycles(20);
     if (ahb_irq)
@@ -1518,14 +1844,64 @@ module lpcb_tb;
       reg_expect(REG_STATUS, expected_status);
       reg_expect(REG_ERROR_SEQ, bad, 32'hFFFF);
     end
+    check_error_address();
 
-    // AXI4-Lite errors
+    // AXI4-Lite errors while read_error is still set leave ERROR_ADDR alone
     send(OP_PR_RD_MEM, MMIO_BASE + 64'(MMIO_ERROR_BASE) + 64'h8, 3'd3);
     send(OP_PR_WR_MEM, MMIO_BASE + 64'(MMIO_ERROR_BASE) + 64'h10, 3'd2);
     send(OP_PR_RD_MEM, MMIO_BASE + 64'h18, 3'd3);
     wait_quiet();
     expected_status[STATUS_MMIO_ERROR] = 1;
     reg_expect(REG_STATUS, expected_status);
+    check_error_address();
+
+    // clearing one of the two bits does not rearm it
+    clear_status(32'h2);
+    send(OP_PR_WR_MEM, MMIO_BASE + 64'(MMIO_ERROR_BASE) + 64'h20, 3'd3);
+    wait_quiet();
+    check_error_address();
+    clear_status(32'h4);
+    send(OP_RD_MEM, 64'(READ_ERROR_BASE) + 64'h200);
+    wait_quiet();
+    expected_status[STATUS_READ_ERROR] = 1;
+    reg_expect(REG_STATUS, expected_status);
+    check_error_address();
+    if (error_address != READ_ERROR_BASE + 48'h200)
+      bench_fail($sformatf("read error after both bits cleared recorded at %h in the bench", error_address));
+
+    // AXI4-Lite error with both bits clear, then a second one and a read error behind it
+    clear_status(32'h6);
+    send(OP_PR_WR_MEM, MMIO_BASE + 64'(MMIO_ERROR_BASE) + 64'h30, 3'd3);
+    wait_quiet();
+    first_address = error_address;
+    send(OP_PR_RD_MEM, MMIO_BASE + 64'(MMIO_ERROR_BASE) + 64'h38, 3'd3);
+    send(OP_RD_MEM, 64'(READ_ERROR_BASE) + 64'h400);
+    send(OP_PR_RD_MEM, 64'(READ_ERROR_BASE) + 64'h444, 3'd2);
+    wait_quiet();
+    expected_status[STATUS_MMIO_ERROR] = 1;
+    expected_status[STATUS_READ_ERROR] = 1;
+    reg_expect(REG_STATUS, expected_status);
+    check_error_address();
+    if (first_address != 48'h0000_DEAD_0030 || error_address != first_address)
+      bench_fail($sformatf("AXI4-Lite error recorded at %h then %h in the bench", first_address, error_address));
+
+    // two read errors in flight together, the one answered first is recorded
+    clear_status(32'h6);
+    send(OP_RD_MEM, 64'(READ_ERROR_BASE) + 64'h800);
+    send(OP_PR_RD_MEM, 64'(READ_ERROR_BASE) + 64'h868, 3'd3);
+    send(OP_PR_RD_MEM, MMIO_BASE + 64'(MMIO_ERROR_BASE) + 64'h40, 3'd3);
+    wait_quiet();
+    expected_status[STATUS_READ_ERROR] = 1;
+    expected_status[STATUS_MMIO_ERROR] = 1;
+    check_error_address();
+
+    // an AXI4-Lite read error alone
+    clear_status(32'h6);
+    send(OP_PR_RD_MEM, MMIO_BASE + 64'(MMIO_ERROR_BASE) + 64'h48, 3'd2);
+    wait_quiet();
+    expected_status[STATUS_MMIO_ERROR] = 1;
+    reg_expect(REG_STATUS, expected_status);
+    check_error_address();
 
     // command and data overflow: fill the tags, then the FIFOs, then send one more of each
     egress_hold = 1;
@@ -1581,9 +1957,9 @@ module lpcb_tb;
     expected_status[STATUS_CMD_OVERFLOW] = 1;
     expected_status[STATUS_DATA_OVERFLOW] = 1;
     reg_expect(REG_STATUS, expected_status);
-    reg_write(REG_STATUS, 32'h1F);
-    expected_status = '0;
+    clear_status(32'h1F);
     reg_expect(REG_STATUS, expected_status);
+    check_error_address();
   endtask
 
   // random traffic and back-pressure
@@ -1656,6 +2032,130 @@ module lpcb_tb;
     hrst_n = 0;
     #(HCLK_PERIOD_NS * hclk_cycles);
     hrst_n = 1;
+  endtask
+
+  // the master drives the transfer at the first hclk edge after hrst_n rises
+  task automatic hreset_then_access(real phase, bit write, logic [31:0] control);
+    logic [31:0] value;
+    bit error;
+    bit dropped;
+    longint release_hcycle;
+    @(posedge hclk);
+    #(HCLK_PERIOD_NS * phase);
+    hrst_n = 0;
+    #(HCLK_PERIOD_NS * 4);
+    ahb_request(write, REG_CONTROL, control, 3'd2, 2'b10);
+    hrst_n = 1;
+    release_hcycle = hcycle;
+    ahb_wait(value, error, dropped);
+    if (ahb_address_hcycle != release_hcycle)
+      bench_fail($sformatf("AHB address phase %0d hclk cycles after hrst_n rose, expected the first", ahb_address_hcycle - release_hcycle + 1));
+    if (error || dropped)
+      bench_fail($sformatf("AHB %s in the first cycle after hrst_n: error %0d dropped %0d", write ? "write" : "read", error, dropped));
+    else if (!write && value != {16'h0, merge_window, 8'h0})
+      bench_fail($sformatf("AHB read in the first cycle after hrst_n returned %h, expected %h", value, {16'h0, merge_window, 8'h0}));
+    if (write) begin
+      model.register_written(REG_CONTROL, control);
+      merge_window = control[15:8];
+      reg_expect(REG_CONTROL, {16'h0, merge_window, 8'h0});
+    end
+  endtask
+
+  // accesses back to back from the first hclk cycle after rst_n rises
+  task automatic reset_then_accesses();
+    logic [31:0] value;
+    bit error;
+    bit dropped;
+    bit served;
+    realtime release_time;
+    realtime settled_time;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    traffic_stop = 1;
+    #(period_ns * 16);
+    settle_after_reset();
+    rst_n = 1;
+    release_time = $realtime;
+    settled_time = release_time + 4 * period_ns + 5 * HCLK_PERIOD_NS;
+    served = 0;
+    for (int i = 0; i < 12; i++) begin
+      ahb_transfer(0, REG_BRIDGE_ID, 0, 3'd2, 2'b10, value, error, dropped);
+      if (i == 0 && ahb_address_time - release_time > HCLK_PERIOD_NS)
+        bench_fail("first AHB access after rst_n not in the first hclk cycle");
+      if (!error && value != BRIDGE_ID_VALUE)
+        bench_fail($sformatf("AHB read %0d after rst_n returned %h", i, value));
+      if (error && (served || ahb_address_time > settled_time))
+        bench_fail($sformatf("AHB read started %0.1f ns after rst_n rose answered ERROR", ahb_address_time - release_time));
+      served = served || !error;
+    end
+    traffic_stop = 0;
+    wait_credits();
+  endtask
+
+  // hrst_n again in one of the cycles after a transfer that came in the first cycle after hrst_n
+  task automatic hreset_twice(int gap);
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] present;
+    logic [31:0] written;
+    bit error;
+    bit dropped;
+    reg_read(REG_CONTROL, previous);
+    written = {16'h0, 8'(8'h2A + gap), 8'h0};
+    @(posedge hclk);
+    #(HCLK_PERIOD_NS * 0.3);
+    hrst_n = 0;
+    #(HCLK_PERIOD_NS * 4);
+    ahb_request(1, REG_CONTROL, written, 3'd2, 2'b10);
+    hrst_n = 1;
+    repeat (gap + 1)
+      @(posedge hclk);
+    #(HCLK_PERIOD_NS * 0.3);
+    hrst_n = 0;
+    #(HCLK_PERIOD_NS * 4);
+    hrst_n = 1;
+    ahb_wait(value, error, dropped);
+    reg_read(REG_CONTROL, present);
+    if (present != previous && present != written)
+      bench_fail($sformatf("CONTROL is %h after a write cut by a second hrst_n, expected %h or %h", present, previous, written));
+    if (!dropped && !error && present != written)
+      bench_fail("AHB write answered OKAY before a second hrst_n, but CONTROL lost it");
+    model.register_written(REG_CONTROL, present);
+    merge_window = present[15:8];
+  endtask
+
+  // both resets in test mode, where the pins act without the synchronizers
+  task automatic test_mode_reset();
+    @(posedge clk);
+    rst_n = 0;
+    hrst_n = 0;
+    traffic_stop = 1;
+    test_mode = 1;
+    wait_cycles(20);
+    settle_after_reset();
+    #0.3;
+    hrst_n = 1;
+    #0.5;
+    rst_n = 1;
+    traffic_stop = 0;
+    wait_credits();
+    expected_status = '0;
+    reg_expect(REG_CONTROL, CONTROL_RESET);
+    send(OP_PR_WR_MEM, 64'h0000_0A40_0000_0008, 3'd3);
+    send(OP_RD_MEM, 64'h0000_0A40_0000_0000);
+    send(OP_PR_RD_MEM, MMIO_BASE + 64'h40, 3'd3);
+    wait_quiet();
+    @(posedge clk);
+    rst_n = 0;
+    hrst_n = 0;
+    wait_cycles(20);
+    test_mode = 0;
+    settle_after_reset();
+    hrst_n = 1;
+    #0.4;
+    rst_n = 1;
+    wait_credits();
   endtask
 
   task automatic check_clk_registers_reset();
@@ -1750,6 +2250,19 @@ module lpcb_tb;
     end
     wait_quiet();
 
+    // an access in the first cycle after each reset ends
+    for (int step = 0; step < 8; step++) begin
+      hreset_then_access(0.05 + step / 8.0, 1, {16'h0, 8'(8'h10 + step), 8'h0});
+      hreset_then_access(0.05 + step / 8.0, 0, 32'h0);
+    end
+    reset_then_accesses();
+    reg_expect(REG_CONTROL, CONTROL_RESET);
+    check_error_address();
+    expected_status = '0;
+    for (int gap = 0; gap < 5; gap++)
+      hreset_twice(gap);
+    hreset_then_access(0.5, 0, 32'h0);
+
     // both resets together from a random point
     for (int round = 0; round < 3; round++) begin
       int clk_length;
@@ -1770,6 +2283,7 @@ module lpcb_tb;
       join
       wait_credits();
       reg_expect(REG_CONTROL, CONTROL_RESET);
+      check_error_address();
       expected_status = '0;
       wait_sent();
       wait_quiet();
@@ -1794,6 +2308,13 @@ module lpcb_tb;
       read_data_target = 128;
       egress_start_delay = 0;
     end
+
+    // back-to-back partial writes straight after rst_n, then a reset in test mode
+    wait_quiet();
+    pulse_rst_n(16);
+    wait_credits();
+    back_to_back_writes(64'h0000_0A50_0000_0000);
+    test_mode_reset();
   endtask
 
   // AHB access with a reset asserted in each cycle of the crossing
