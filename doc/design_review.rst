@@ -10,17 +10,27 @@ merge unit's ordering and the register crossing.
 
 Severity is high for wrong or lost data, a hang or a missed target, medium for
 a target that is met only after a change of plan or at a cost in area or test,
-and low for lost performance on some traffic. A row is covered once a test
-listed for it has run and passed, and open until then.
+and low for lost performance on some traffic. A row is passed once every test
+listed for it has run and passed, missed when one of them has run and fallen
+short, and open while one has not run.
+
+The status below comes from two sets of runs. The bench runs are the ten runs
+of ``make bench`` on the RTL of commit ab6ef05 and the testbench that goes with
+it (workload, latency, merge,
+hazards, mmio, errors, random with seeds 1 and 2, reset and handshake), all of
+which printed BENCH PASS. The model runs are those recorded in the Model check
+document, section Results: both models ran without error and every fault
+variant stopped with an error trace. The layout flow has not yet passed
+placement, so no row that needs a placed database or sign-off is closed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 8 26 22 8
+   :widths: 5 28 7 26 20 14
 
    * - id
      - failing case
      - severity
-     - fix
+     - fix as built
      - covered by
      - status
    * - R1
@@ -29,10 +39,12 @@ listed for it has run and passed, and open until then.
        falls to 48/127 = 0.38 lines a cycle.
      - high
      - A line is freed when its last W beat has been read. Writes awaiting B
-       are counted in 64 counters indexed by a hash of the line address.
+       are held in a 128-entry outstanding-write FIFO outside the lines.
      - workload run with a B latency of 150 cycles, write_cycles_per_line at
        most 2.0
-     - open
+     - missed: workload gives 2.752 write and 2.753 read cycles per line at
+       R latency 150, bound by the 64 tags (Specification, Throughput). The
+       write stream alone gives 2.000 (latency run).
    * - R2
      - Lines 9 (address X, older data) and 3 (address X, newer data) are both
        closed while AWREADY is low. Their ages tie, the lower index wins, and
@@ -40,9 +52,9 @@ listed for it has run and passed, and open until then.
      - high
      - Closed lines drain strictly in the order in which they closed, from a
        64-entry FIFO of line indices.
-     - model/messages.m, merge run (two lines on one address with AWREADY held
-       low, memory checked)
-     - open
+     - message model variant 1, hazards run (two lines on one address with
+       AWREADY held low, memory checked)
+     - passed: model, hazards
    * - R3
      - A partial write to X is answered from the line buffer, and an MMIO
        doorbell then overtakes the open line. The accelerator reads old data
@@ -50,42 +62,42 @@ listed for it has run and passed, and open until then.
      - high
      - An MMIO command closes every open line and waits for the B response of
        every write accepted before it.
-     - model/messages.m, mmio run
-     - open
+     - message model variant 2, mmio run
+     - passed: model, mmio run
    * - R4
      - Tags run out, or the drain holds the byte-valid port. Every stalled
        cycle forces another line to close, and merging collapses across all
        open lines.
      - medium
-     - Only a stall for want of a free line forces a close. Tag and port
-       stalls wait.
-     - backpressure runs (four partial-write streams with response credits
-       withheld, lines close only when full, timed out or needed)
-     - open
+     - Only a write stalled for want of a free line forces a close, and only
+       while every line is open. Tag and port stalls wait.
+     - merge run (four streams of one-byte writes with response credits
+       withheld, no line may close while they stall on tags)
+     - passed: merge
    * - R5
      - A partial write with a merge window above zero reaches AW after the
        window plus 7 cycles, against a limit of 8.
      - medium
-     - A partial line also closes when the drain FIFO and AW are idle and no
-       write waits.
+     - A partial line also closes by the idle rule, when the drain FIFO and
+       AW are idle and no write waits.
      - latency run, including a partial write
-     - open
+     - passed: latency, ``pr_wr_mem`` in 6 cycles, command_latency_cycles 6
    * - R6
      - 32-byte writes that fill one half of a line drain as two beats, which
        halves the W rate for such traffic.
      - low
-     - A line with valid bytes in one half only drains as one beat.
+     - A line with one half used drains as one beat.
      - merge run (half-line writes, AWLEN checked)
-     - open
+     - passed: merge
    * - R7
      - Allocating a line needs a clear and a masked set of its byte-valid row
        in one cycle, on one write port.
      - low
      - Allocation writes the whole row with the write's own byte enables as
        data.
-     - model/pipeline.m, merge run (allocation right after a merge to another
-       line)
-     - open
+     - pipeline model variant 4, merge run (allocation right after a merge to
+       another line)
+     - passed: model, merge
    * - R8
      - The 128x64 macro is 8.36 um by 33.6 um with its pins on a long edge.
        Four of them turned to face north span 134 um in a 92 um arm, and a
@@ -93,17 +105,17 @@ listed for it has run and passed, and open until then.
      - high
      - Macros stand in R0 or MY only. The response buffer is two columns of
        two facing one channel, and the line buffer has two channels.
-     - flow/check_floorplan (orientation, overlap, channel width)
-     - open
+     - floorplan check in CI (orientation, overlap, channel width)
+     - open: no placed database yet
    * - R9
      - A registered AXI ready takes each W beat twice, or halves the rate to
        13.6 GB/s.
      - high
      - Ready inputs are used in the cycle they arrive and drive only the
        select of the pin and skid registers.
-     - backpressure runs (ready toggled at random on every AXI channel), flow
+     - random runs (each ready held high 30 to 100% of cycles at random), flow
        run at placement (ready input paths)
-     - open
+     - open: random runs passed, placement not yet run
    * - R10
      - Counted from the input register, an AW loaded in cycle 7 reaches the
        pins 8 cycles after the command, with no stage to spare.
@@ -111,7 +123,7 @@ listed for it has run and passed, and open until then.
      - Latency is measured pin to pin. AW leaves when the line closes, and the
        long leg to the west edge fits in one cycle.
      - latency run
-     - open
+     - passed: latency, worst 6 cycles pin to pin
    * - R11
      - 2,422 macro inputs with 50 ps of hold at FF need 4,800 to 12,100
        buffers, 16 to 31% above the cell estimate.
@@ -120,25 +132,26 @@ listed for it has run and passed, and open until then.
        delay cells, and the macro clock pins join the register tree.
      - flow runs at placement and after the clock tree (placed cells, hold
        cells, utilization)
-     - open
+     - open: flow not yet past placement
    * - R12
      - The ``hclk`` domain has about 150 flops, so chain 15 cannot come within
        10% of the ``clk`` chains of about 725.
      - medium
      - Chains 0 to 14 are balanced within 10%, and chain 15's length is
        stated.
-     - flow/check_floorplan (chains), scan shift simulation
-     - open
+     - scan check in CI (chains), scan shift simulation
+     - open: no scan-inserted netlist yet
    * - R13
      - A write hits line L in cycle 1 and a read closes L in cycle 2. The
        drain reads L before the write lands and frees it, and the answered
        write is lost.
      - high
-     - W beats are read only when no accepted write to the line lacks its
-       data. A line closing in a cycle is not open to that cycle's compare.
-     - model/pipeline.m, hazard run (read hit, window expiry and forced close
-       in each of the three cycles after a write hit)
-     - open
+     - W beats are read only when no write is pending on the line. A line
+       closing in a cycle is not open to that cycle's compare.
+     - pipeline model variants 1 and 3, message model variant 5, hazards run
+       (read hit, window expiry and forced close in each of the three cycles
+       after a write hit)
+     - passed: model, hazards
    * - R14
      - The link leaves reset one cycle before the bridge. Its first egress
        credit falls in the bridge's last reset cycle and is lost, so a 64-byte
@@ -146,8 +159,8 @@ listed for it has run and passed, and open until then.
      - medium
      - The bridge waits 16 cycles before its first ingress credit, and the
        link grants credits only after seeing it.
-     - reset runs (credit pulses in each cycle around release)
-     - open
+     - reset run (credit pulses in each cycle around release)
+     - passed: reset
    * - R15
      - With ``scan_en`` held at 1 in the flow, no clock edge passes the clock
        gates, and over half the flops get no hold repair in shift. The
@@ -157,7 +170,7 @@ listed for it has run and passed, and open until then.
        allows the scan flops and clock gates and bars ``DFFHQx4``.
      - flow runs at placement and after the clock tree, shift-mode hold from
        sign-off
-     - open
+     - open: flow not yet past placement
    * - S1
      - Window expiry and a forced close mark lines A and C closed in one
        cycle. While A waits for the drain FIFO, a full-line write to A's
@@ -167,9 +180,9 @@ listed for it has run and passed, and open until then.
      - A line closes only in the cycle its index enters the drain FIFO, one a
        cycle, and stays open to merges until then. A second line on one
        address opens only after the first has closed.
-     - model/messages.m, hazard run (flush and fence closing several lines
-       with repeated addresses)
-     - open
+     - message model variant 3, hazards run (forty open lines closed at once,
+       then a full-line write to one of them)
+     - passed: model, hazards
    * - S2
      - Line L holds bytes 0 to 7. A write to bytes 40 to 47 is accepted, L
        closes, and AW takes AWLEN 0 from the byte-valid row before that
@@ -178,26 +191,32 @@ listed for it has run and passed, and open until then.
      - Each line keeps two half-used flags, set from every accepted write's
        byte enables in its decision cycle. AWADDR and AWLEN come from these
        flags only.
-     - model/pipeline.m, merge run (write to the other half just before the
-       close with its data delayed, AWLEN and memory checked)
-     - open
+     - pipeline model variant 5, hazards run (late data for the high half of
+       a line that a read closes, AWLEN and memory checked)
+     - passed: model, hazards
    * - S3
      - A read whose address shares its hash with a steady write stream waits
        for the hash counter to reach zero, which never happens.
      - high
-     - The read waits for a drain number fixed when it is accepted, not for
-       a counter to drain.
-     - model/messages.m, hazard run (read under a continuous write stream on
-       the same hash)
-     - open
+     - The read waits for a drain number fixed when it is accepted. A read
+       that misses the line table takes the number of the youngest matching
+       entry of the outstanding-write FIFO, so it never waits for a later
+       write.
+     - message model variant 4, hazards run (read behind a stream of 600
+       full-line writes with a B latency of 150 cycles)
+     - passed: hazards, read answered after 119 cycles with 541 writes still
+       queued. The model checks the earlier hash-counter rule (Model check,
+       section Where the RTL differs).
    * - S4
      - The ``clk`` side resets and clears its acknowledge toggle. The edge
        reaches the ``hclk`` side one cycle before the reset status does, and
        a pending register read completes with stale data and OKAY.
      - medium
-     - Received toggles pass two more registers than the reset status. Each
-       side reloads its reference from the received toggle while either side
-       is in reset, and the ``hclk`` side for two cycles more.
-     - reset runs (each reset at its minimum length in each cycle of a
-       register access, and an access in the first cycle after each reset)
-     - open
+     - Received toggles pass two more registers than the ready flag, and each
+       side clears its toggle and its record of the other's while it sees the
+       other in reset. A transfer sampled in the last cycles of the ``hclk``
+       reset is held with wait states and served.
+     - reset and handshake runs (each reset at its minimum length in each
+       cycle of a register access, and an access in the first cycle after
+       each reset)
+     - passed: reset, handshake

@@ -64,6 +64,13 @@ take one beat per cycle. For the full read rate it must grant one response
 credit every two cycles and one read data credit every cycle. It may hold back
 egress credits, and the bridge then stalls its responses without loss.
 
+The accelerator memory bounds the read rate as well. A read holds one of the
+64 tags for its whole round trip, so one line every two cycles needs the
+first R beat within about 100 cycles of the AR handshake. The Specification
+derives the bound in section Throughput. With an R latency of 150 cycles the
+bridge carries one line every 2.75 cycles in each direction, because writes
+wait behind the reads in the command FIFO.
+
 Clocks
 ------
 
@@ -93,11 +100,15 @@ Resets
 controller and the AXI4 and AXI4-Lite neighbours, which the bridge assumes are
 reset with it. ``hrst_n`` resets only the AHB-Lite slave. Both are active low,
 may be asserted asynchronously and are released through the bridge's own
-synchronizers. The AHB-Lite fabric must start no transfer to the bridge
-within 3 ``hclk`` cycles after ``hrst_n`` rises, while the slave is still in
-reset, and a transfer within 3 ``clk`` and 3 ``hclk`` cycles after ``rst_n``
-rises can still be answered with ERROR. Their minimum lengths are given in the Interface document,
-section Resets, and derived in the Specification.
+synchronizers. The AHB-Lite master must drive IDLE while ``hrst_n`` is
+asserted. It may start a transfer in the first cycle after ``hrst_n`` rises,
+and the slave holds that transfer with wait states until it is out of reset.
+A transfer within 4 ``clk`` and 4 ``hclk`` cycles after ``rst_n`` rises can
+still be answered with ERROR. The minimum lengths of both resets are given in
+the Interface document, section Resets, and derived in the Specification,
+section Minimum reset lengths. The 16 ``clk`` cycles asked of ``rst_n`` are
+more than the bridge needs. The chip's reset controller must hold ``rst_n``
+long enough for the link controller and the AXI neighbours as well.
 
 Credits after a reset follow the order of the Interface document, section
 Credits. The link comes out of reset holding no credits and grants no egress

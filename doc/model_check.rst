@@ -227,7 +227,11 @@ Results
      - 166 s
      - no error, all covers hit
 
-The search takes about 28 s in each model. The rest of each run is Rumur's liveness pass over the stored states.
+The search takes about 28 s in each model. The rest of each run is Rumur's
+liveness pass over the stored states. These runs, and the variant runs above,
+were made on the models as they stand here, before the RTL was written. They
+were not repeated after the RTL changed the rules listed under Where the RTL
+differs.
 
 Findings
 --------
@@ -265,7 +269,8 @@ The hash counter counts a line from its last W beat
    of the address sees no line and a zero counter and reads stale memory
    (messages 8). The counter is incremented in the cycle the line is freed.
    The bench case holds ``awready`` low while a line drains, then reads its
-   address.
+   address. The RTL keeps the outstanding writes in a different form, which
+   starts earlier still (see Where the RTL differs).
 
 A line without valid bytes still drains
    ``write_mem.be`` with zero enables takes a line like any write, so the
@@ -273,7 +278,8 @@ A line without valid bytes still drains
    the lower half with WSTRB zero and keeps its sequence number. Dropping it
    leaves its number without a B, and a read or MMIO command that waits for
    that number never issues (messages 9). The bench case is a zero-enable
-   ``write_mem.be`` followed by a read of the same line.
+   ``write_mem.be`` followed by a read of the same line. The RTL gives such a
+   write no line at all (see Where the RTL differs).
 
 Other rules the models fix
    A read waits for the open line on its address if there is one, which it
@@ -284,6 +290,68 @@ Other rules the models fix
    a cycle without another close, and the write stalls either way. The drain
    may read W beats in the cycle after the one in which AW is loaded into its
    register, before ``awready``.
+
+Where the RTL differs
+---------------------
+
+The RTL keeps the rules above except for the following. The models check the
+rules as modelled, not these, and no model run was made with them. The reason
+each keeps the checked properties is given here, and the bench runs named
+cover them.
+
+Writes awaiting their B response
+   The message model counts freed lines in one hash counter shared by both
+   addresses, and a read that finds no line waits for the last drain number
+   while the counter is not zero. The RTL holds a 128-entry outstanding-write
+   FIFO of 12-bit address hashes instead. An entry is filled in the cycle
+   after the line's AW is loaded and cleared by its B response, and a read
+   that finds no line waits for the drain number of the youngest entry with
+   its hash. A line's W beats are read only after its AW is loaded, so the
+   entry is valid at least two cycles before the line leaves the table. Every
+   earlier write without its B response is therefore still found, in the
+   table or in the FIFO, which is what the counter guaranteed, and the entry
+   starts before the point at which messages 8 fails. The number waited for
+   belongs to a line closed before the read was accepted, so the wait still
+   depends only on earlier writes (design review S3). The hazards run covers
+   it with ``awready`` held low while a line drains, and with reads of lines
+   that have left the table while their B is outstanding, across the wrap of
+   the 128 entries. The RTL also stalls AW while 128 writes are outstanding,
+   which the models, with two lines, cannot reach.
+
+``write_mem.be`` with no enables
+   The models give such a write a line. The RTL gives it a tag but no line,
+   takes its beats from the data FIFO in turn and drops them, and answers it
+   once they are taken. It writes no byte and takes no drain number, so the
+   data and order properties do not involve it. Every line is opened by a
+   write with at least one enable, so no line drains without a half-used flag,
+   and the case of messages 9 cannot arise. An MMIO command is accepted only
+   when no earlier command still owes data beats, so the fence is not
+   affected. The hazards run sends such a write and then reads its line.
+
+Byte-valid pipeline
+   The pipeline model reads the row in stage 1, checks it in stage 2 with
+   forwarding from stages 3 and 4, and writes it in stage 3. The RTL reads the
+   row in the cycle after the decision and checks and writes it in the next,
+   so only the previous write can be writing the same row and one forwarding
+   path covers it. A write that allocates its line reads nothing. The drain
+   waits while a write is in the decision register, waits for its data or is
+   landing, and reads the row one cycle after that test, by which time a write
+   in the check stage has written it. This is the rule of the first finding,
+   moved one stage earlier with the pipeline. The merge and hazards runs cover
+   it.
+
+Forced close and read waits
+   The models close the open line with the oldest first write when a write
+   finds no free line. The RTL forces a close only while every line is open
+   and no other close is pending, and picks the first line with the greatest
+   2-bit age. This only removes closes, and a closed line is freed by the
+   drain without help, so no deadlock follows. A read that finds a line on its
+   address waits for the last drain number issued after its decision cycle,
+   not for that line's own number. The number is never smaller and belongs to
+   a line closed no later than the read's decision, so the read still waits
+   only for earlier writes. The per-line pending count of the models is
+   derived in the RTL from the decision register, the writes waiting for
+   data and the landing beat, which is the same quantity.
 
 What the models leave out
 -------------------------

@@ -12,7 +12,9 @@ layout level and sign-off configuration are all named ``lpcb``.
 
 The bridge moves one 256-bit beat per cycle in each direction. That is one
 64-byte line every two cycles, or 27.2 GB/s each way, which is above the
-25.6 GB/s of an x8 link at 25.6 Gb/s per lane. A command that meets no
+25.6 GB/s of an x8 link at 25.6 Gb/s per lane. Reads reach that rate while the
+memory's R latency is at most about 102 cycles, because 64 tags must cover
+their round trip (see Throughput). A command that meets no
 contention has its AXI4 or AXI4-Lite request valid on the pins at most 8 cycles
 after the cycle in which it was valid on the TL pins.
 
@@ -30,8 +32,8 @@ every open line of the merge unit. It merges into the open line with its line
 address or takes a free line, and its bytes are written into the line buffer.
 The host's write response is sent as soon as the bytes are in the line buffer.
 A line that closes is queued for draining and leaves as one AXI4 write burst
-(AW, then one or two W beats). Its B response arrives later and is counted
-against the line, not against the host command.
+(AW, then one or two W beats). Its B response arrives later and is matched to
+the line by its drain number, not to the host command.
 
 A memory read is written into the tag table and the command queue and issues
 as an AXI4 read with the tag as ARID. Read data returns on R, out of order
@@ -40,6 +42,12 @@ response scheduler sends each finished tag back as a response flit followed by
 its data beats. An MMIO command takes the same queue and is carried out by the
 AXI4-Lite master, one at a time. A command that fails decode takes a tag, is
 answered with a fail response and reaches no AXI port.
+
+The tag table keeps each tag's capptag, kind and fail code in one macro and
+the command's address in the other. The scheduler reads both when the response
+leaves, and the address of a response with fail code 0x8 is loaded into
+``ERROR_ADDR_LO`` and ``ERROR_ADDR_HI`` under the rule of the Interface
+document.
 
 .. list-table:: Units
    :header-rows: 1
@@ -119,34 +127,38 @@ beat of a partial write in cycle 0.
      - on the TL pins
      - on the TL pins
    * - 1
-     - decision: no line holds the address and its hash counter is zero, so
-       the read needs no wait
-     - decision: no line is open, so the fence is met at once and the command
-       records the last drain number
+     - decision: no line holds the address, so the read closes nothing
+     - decision: no line is open, so the fence is met at once
      - decision: a line is taken and closes at once, its index enters the
        drain FIFO, both half-used flags are set
      - decision: a line is taken and opens, one half-used flag is set
    * - 2
-     - tag context and queue entry written, the entry bypasses the empty
-       queue to its head
-     - as for a read
-     - byte-enable check, beat 0 written, the drain FIFO head selects the
-       line address and burst length
-     - byte-enable check, beat written, the line closes by the idle rule
+     - tag context and queue entry written with the wait found from the
+       outstanding writes, the entry bypasses the empty queue to its head
+     - as for a read, waiting for the last drain number
+     - AW register loaded from the drain FIFO head
+     - the idle rule makes the line the close candidate
    * - 3
      - head issues, AR pin register loaded
      - head issues, AXI4-Lite pin registers loaded
-     - beat 1 written, AW pin register loaded
-     - the drain FIFO head selects the AW fields
+     - beat 0 taken from the data FIFO, AW pin register loaded
+     - beat taken from the data FIFO, the line closes and its index enters
+       the drain FIFO
    * - 4
      - ``axi_arvalid`` on the pins
      - ``axil_arvalid``, or ``axil_awvalid`` and ``axil_wvalid``, on the pins
-     - ``axi_awvalid`` on the pins
-     - AW pin register loaded
+     - ``axi_awvalid`` on the pins, beat 0 written, beat 1 taken
+     - beat written, AW register loaded
    * - 5
      -
      -
-     - W beats follow once the line has no pending write
+     - beat 1 written, the W beats follow once no write is pending on the
+       line
+     - AW pin register loaded
+   * - 6
+     -
+     -
+     -
      - ``axi_awvalid`` on the pins
 
 The AW path from the drain logic at the inner corner to the AW pin registers on
@@ -174,16 +186,17 @@ at SS, so it takes no stage of its own.
      - 4
    * - ``pr_wr_mem`` and any other ``write_mem.be`` to memory
      - AW
-     - 5
-     - 3
+     - 6
+     - 2
 
 "Without contention" means that the FIFOs and the command queue are empty, a
 free line and a free tag exist, the AXI ready inputs are high, and a write's
 data arrives no later than shown above. For a read it also means that no line
-or pending B response matches its address, and for an MMIO command that no line
-is open and no write waits for its B response. The latency run checks every
-type against the limit of 8 cycles. The cycle numbers in the table are the
-design's schedule, and the run does not hold the RTL to them.
+or outstanding write matches its address, and for an MMIO command that no line
+is open and no write waits for its B response. The latency run sends each type
+three times and measures 4 cycles for every type except ``pr_wr_mem`` to
+memory, which takes 6, so ``command_latency_cycles`` is 6 against the limit of
+8.
 
 Throughput
 ~~~~~~~~~~
@@ -194,31 +207,74 @@ per cycle. Each of the eight line data macros has its own write port, and beat
 0 of a line is written to macros 0 to 3 while beat 1 goes to macros 4 to 7, so
 one beat enters per cycle. The drain reads one beat per cycle through the read
 ports of the same macros. The byte-valid macro's single read port serves the
-byte-enable check, once per write command, and the drain, at most once per
-line. At one full-line write every two cycles that is at most two reads in two
-cycles. AW carries one burst per line and W one beat per cycle. A line is freed
-when its last W beat has been read from the line buffer, so a line is held for
-about eight cycles without contention and 64 lines do not limit the rate.
-Writes awaiting their B response are tracked outside the lines, in a FIFO of 128
-entries, which covers a B latency of up to about 250 cycles at full rate. The
-workload run uses a B latency of 150 cycles.
+byte-enable check of a write that merges, and the drain of a partial line, once
+per line. A full-line write allocates its line and needs no read, so a stream
+of full lines leaves the port to the drain. AW carries one burst per line and W
+one beat per cycle. A line is freed when its last W beat has been read from the
+line buffer, so a line is held for about eight cycles without contention and
+64 lines do not limit the rate.
+
+Writes awaiting their B response are tracked outside the lines, in the
+outstanding-write FIFO of 128 entries, and AW stalls while it is full. At one
+line every two cycles that covers a round trip from AW to B of up to 256
+cycles. The latency run's write stream, full lines alone with a B latency of
+150 cycles, measures 2.000 cycles per line.
 
 A beat whose command has been accepted leaves the data FIFO, and its credit is
-returned, at most 3 cycles after the beat was on the pins. The 8 data credits therefore sustain one beat per cycle only if the link
-sends a beat within 5 cycles of receiving a credit. The command channel needs
-one command every two cycles and has the same 8 credits, so it has twice the
-margin.
+returned, at most 3 cycles after the beat was on the pins. The 8 data credits
+therefore sustain one beat per cycle only if the link sends a beat within 5
+cycles of receiving a credit. The command channel needs one command every two
+cycles and has the same 8 credits, so it has twice the margin.
 
-Reads reach one line every two cycles. AR carries one request per line, R
-delivers one beat per cycle, and the response buffer writes one beat and reads
-one beat per cycle, each beat across all four macros. ``tl_rdat`` sends one
-beat per cycle with the response flit in the cycle of the first beat. A tag is
-held from its decision cycle until its last beat has left, so 64 tags cover 128
-cycles at one line every two cycles. The bridge's own part of that loop is
-about 12 cycles (estimate), so the full read rate holds while the memory's
-latency from AR to the first R beat stays below about 115 cycles. The link must
-also grant one response credit every two cycles and one read data credit every
-cycle.
+Reads reach one line every two cycles while their round trip fits the tags. AR
+carries one request per line, R delivers one beat per cycle, and the response
+buffer writes one beat and reads one beat per cycle, each beat across all four
+macros. ``tl_rdat`` sends one beat per cycle with the response flit in the
+cycle of the first beat. A read holds its tag from its decision cycle until its
+last beat has left. With 64 tags and one line every two cycles, the round trip
+of a tag can therefore be at most 64 x 2 = 128 cycles. The round trip is the
+memory's R latency, from the AR handshake to the first R beat, plus the
+bridge's own part of the loop. When the tags bind, the rate is the round trip
+divided by 64 cycles per line, so the workload run measures that part. With B
+and R latencies of 150 cycles it gives 2.752 write and 2.753 read cycles per
+line, a round trip of 64 x 2.753 = 176 cycles, and so about 26 cycles in the
+bridge. The rate of one line every two cycles stated at the head of this
+document therefore holds for an R latency up to about 128 - 26 = 102 cycles,
+and is shown by runs up to 100 cycles. Writes share the command FIFO with the
+reads in the workload, so a read stalled for want of a tag holds back the
+writes behind it, and both directions run at the read rate.
+
+.. list-table:: Workload rate against R latency (B latency 150 cycles)
+   :header-rows: 1
+
+   * - R latency
+     - write cycles per line
+     - read cycles per line
+     - run
+   * - 80
+     - no writes
+     - 2.000
+     - latency run, read stream alone (B latency 20)
+   * - 100
+     - 2.000
+     - 2.000
+     - workload, R latency changed in a copy of the bench
+   * - 102
+     - 2.017
+     - 2.017
+     - as above
+   * - 110
+     - 2.150
+     - 2.150
+     - as above
+   * - 150
+     - 2.752
+     - 2.753
+     - workload run
+
+The rows at 100, 102 and 110 cycles confirm the bound, with the bridge's part
+at about 27 cycles at those rates. The link must also grant one response
+credit every two cycles and one read data credit every cycle.
 
 Merge unit
 ----------
@@ -239,50 +295,63 @@ The line data and byte-valid rows are in the line buffer macros.
      - AXI4 address bits 47 to 6
    * - state
      - 2
-     - free, open or closed
+     - open and closed flags, free when neither is set
    * - full
      - 1
      - all 64 bytes are valid
-   * - age
-     - 4
-     - time since the line opened, in steps of 16 cycles
    * - half used
      - 2
      - some write accepted into the line has an enable in bytes 0 to 31, or in
        bytes 32 to 63
-   * - pending writes
-     - 4
-     - writes accepted into the line whose data is not yet in the line buffer
+   * - close request
+     - 1
+     - a flush, or a byte-enable check that found the line full, asks for a
+       close
+   * - age
+     - 2
+     - window ticks since the line opened, saturating at 3
 
-The table holds 64 lines of 55 bits, or 3,520 flops.
+The table holds 64 lines of 50 bits, or 3,200 flops.
 
 Decision
 ~~~~~~~~
 
 In the decision cycle the head command's line address is compared with every
 line. A write that hits an open line merges into it. A write that hits no open
-line takes a free line, whose index is found one cycle ahead and held in a
-register. A write does not merge into a closed line. Two lines with one address
-can exist only when the older one is closed, because a write to an address that
-has an open line always merges. A ``write_mem.be`` whose enables are all zero
-takes no line and merges nothing. It is answered like any other write.
+line takes the free line offered by a register, which is loaded one cycle ahead
+with the lowest free line other than the one it offers, so a line is never
+offered twice. A write does not merge into a closed line. Two lines with one
+address can exist only when the older one is closed, because a write to an
+address that has an open line always merges.
+
+A ``write_mem.be`` whose enables are all zero takes a tag but no line. Its beats
+are taken from the data FIFO in turn and dropped, and it is answered with
+``mem_wr_response`` once they have been taken.
 
 The head command stalls in these cases:
 
-* a write hits no open line and no line is free,
+* a write hits no open line and no free line is offered,
 * no tag is free,
 * the drain has reserved the byte-valid read port for the next cycle,
+* a command with data beats finds fewer than three free entries in the
+  8-entry queue of writes waiting for their data,
 * a read or MMIO command finds the command queue full,
-* an MMIO command finds a line open, while the fence closes them,
-* an MMIO write's data beat is not yet at the head of the data FIFO,
-* a write finds 15 writes already pending on its line.
+* an MMIO command finds a line open, while the fence closes them, or finds an
+  earlier command still waiting for data beats,
+* an MMIO write's data beat is not yet at the head of the data FIFO.
 
-Only the first case forces a line to close, and the line chosen is the oldest
-open one. The MMIO case closes lines because the command is a fence. The other
-stalls wait without closing anything, so a shortage of tags or of the
-byte-valid port does not collapse merging. A memory write does not
-wait for its data beats. It is accepted without them and is counted as pending
-on its line until they are written.
+Only the first case forces a line to close, and only while every line is open
+and no other close is pending, because a closed line will be freed without
+help. The line chosen is the first of the open lines with the greatest age.
+The other stalls wait without closing anything, so a shortage of tags or of
+the byte-valid port does not collapse merging. A memory write does not wait
+for its data beats. It is accepted without them and waits in the queue of
+writes waiting for data until its beats arrive.
+
+A write is pending on its line from its decision until its last beat is in the
+line buffer. That is while it is in the decision register, while it waits for
+its data, and in the cycle in which its last beat is written. These three
+places are searched for the line, so no count is kept per line.
 
 An accepted command returns its command credit through a register loaded in the
 decision cycle. The link's credit loop has no room for a further stage, so no
@@ -293,71 +362,92 @@ derived under Budgets.
 Byte-enable check
 ~~~~~~~~~~~~~~~~~
 
-One cycle after the decision the line's byte-valid row is read, with a bypass
-from the two writes to the same line that are still in flight. The new bytes
-are written into the line data macros under their byte enables. A byte that was
-already valid is overwritten, so a line always holds the last accepted write to
-each byte. Each write that replaces a valid byte increments
-``OVERLAP_COUNT``. A write that takes a new line writes the whole byte-valid
-row with its own byte enables as data, so allocation needs no separate clear. A
-write that merges writes ones under its byte enables with the macro's bit mask.
-A line whose 64 bytes are valid is marked full.
+The cycle after the decision, the byte-valid row of a write that merges is read.
+In the next cycle the new row is formed and written, so the only write that can
+still be writing the same row is the one just before, and its row is forwarded
+in place of the macro data. The new bytes are written into the line data macros
+under their byte enables. A byte that was already valid is overwritten, so a
+line always holds the last accepted write to each byte. Each write that
+replaces a valid byte increments ``OVERLAP_COUNT``. A write that takes a new
+line reads nothing and writes the whole byte-valid row with its own byte
+enables as data, so allocation needs no separate clear. A write that merges
+writes ones under its byte enables with the macro's bit mask. A line whose 64
+bytes are valid is marked full and asks for a close.
 
 Closing lines
 ~~~~~~~~~~~~~
 
-A line is closed in the cycle in which its index enters the drain
-FIFO, and at most one index enters per cycle. A line closes for one of these
-reasons:
+A line is closed in the cycle in which its index enters the drain FIFO, and at
+most one index enters per cycle. A command closes its own line in its decision
+cycle in two cases:
 
-* it is full, which a full-line write knows in its decision cycle,
-* a read hits it,
-* it is the oldest open line and a write needs a free line,
-* software writes ``CONTROL.flush``,
+* a full-line write, which fills the line it takes,
+* a read that hits an open line.
+
+Every other close goes through a candidate register. Each cycle it is loaded
+with the lowest open line that asks to close, and in the next cycle that line
+closes unless the command closes its own line. A line asks to close when:
+
+* a partial write has filled it,
+* software has written ``CONTROL.flush``,
 * an MMIO command is at the FIFO head,
-* its age passes the merge window in ``CONTROL``,
-* the drain FIFO and the AW channel are idle and no write waits in the command
-  FIFO (the idle rule).
+* its merge window has expired,
+* the idle rule holds: no write waits in the command FIFO, every line in the
+  drain FIFO has had its AW loaded, the AW register is empty and no candidate
+  is pending,
+* it is the line chosen by a forced close.
 
-When several lines want the drain FIFO in one cycle, the current command's own
-close goes first and the others follow one per cycle. A line waiting for its
-turn is still open and still takes merges. Because a second line with one
-address opens only after the first has closed, lines with one address enter
-the drain FIFO in the order in which they opened. A line that closes in a cycle
-is no longer open to that cycle's compare, so a write in that cycle takes a new
-line. The age counts in steps of 16 cycles, so with a window of W cycles the
-window closes a line between W - 16 and W + 16 cycles after it opened, plus
-any wait for its turn. The idle rule closes a partial line without waiting for
-the window, which keeps a lone partial write within the latency limit. The
-window only bounds how long a line can stay open while the write channel is
-busy.
+The candidate is left out of the compare in the cycle in which it closes, so a
+write to its address takes a new line. A full-line write closes its own line in
+any case, so it may still merge into the candidate. A candidate whose cycle is
+taken by the command's own close stays open and is picked again later. A line
+waiting for its turn is still open and still takes merges. Because a second
+line with one address opens only after the first has closed, lines with one
+address enter the drain FIFO in the order in which they opened.
+
+Each open line has a 2-bit age, cleared when it opens. One tick for all lines
+comes every P = ceil(W / 2) cycles, where W is the merge window in ``CONTROL``,
+and a window of 0 stops the ticks. A line expires at its third tick. The first
+tick comes 1 to P cycles after the decision that opened the line, and the
+candidate register adds two cycles, so with nothing ahead of it the line closes
+2P + 3 to 3P + 2 cycles after that decision. That is between one and one and a
+half windows, plus at most about three cycles and any wait for its turn. With
+the reset window of 64 cycles a line closes 67 to 98 cycles after it opened.
+The idle rule closes a partial line without waiting for the window, which
+keeps a lone partial write within the latency limit. The window only bounds
+how long a line can stay open while the write channel is busy.
 
 Drain
 ~~~~~
 
-Lines drain strictly in the order of the drain FIFO. The AW of the line at the
-head may leave at once. Its address and burst length come from the two
+Lines drain strictly in the order of the drain FIFO. The AW register is loaded
+from the line at the head as soon as it is empty or being taken, unless 128
+writes are outstanding. The address and burst length come from the two
 half-used flags, which are final when the line closes because no write merges
 into a closed line. With both flags set the burst is two beats at the line
-address. With one flag set it is one beat at the address of that half. The
-byte-valid row is not used for the burst length, because writes still on
-their way to the line buffer have not yet set it.
+address. With one flag set it is one beat at the address of that half. Every
+line is opened by a write with at least one enable, so at least one flag is
+set. The byte-valid row is not used for the burst length, because writes still
+on their way to the line buffer have not yet set it.
 
-The W beats are read from the line buffer only when the line's pending write
-count is zero, so every write that was accepted into the line, and answered, is
-in the data. WSTRB is the line's byte-valid row, read together with the W
-beats. The line is freed when its last W beat has been read. Every write
-burst uses AWID 0, so the fabric keeps the bursts in order and their B
-responses return in order.
+After its AW is loaded, a line moves to the W side, and its W beats are read
+from the line buffer only when no write is pending on it, so every write that
+was accepted into the line, and answered, is in the data. A partial line
+reserves the byte-valid read port one cycle ahead and reads its row with the
+first beat, as WSTRB. A full line needs no row and sends WSTRB of all ones. The
+line is freed when its last W beat has been read. Every write burst uses AWID
+0, so the fabric keeps the bursts in order and their B responses return in
+order.
 
 Drain numbers and waits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each line that enters the drain FIFO gets the next drain number from a 16-bit
-counter, and the first line after reset gets number 1. The AXI4 master counts B
-responses in a second 16-bit counter. Since bursts and B responses stay in
-order, the k-th B response belongs to line k. A waiting queue entry with number
-S is satisfied when ``b_count - S``, taken as a signed 16-bit value, is zero or
+counter, and the first line after reset gets number 1. AW numbers follow drain
+numbers, because AWs leave in drain order. The AXI4 master counts B responses
+in a second 16-bit counter. Since bursts and B responses stay in order, the
+k-th B response belongs to line k. A waiting queue entry with number S is
+satisfied when ``b_count - S``, taken as a signed 16-bit value, is zero or
 more. The command queue evaluates only its head and keeps a satisfied flag
 once the head has been satisfied. The comparison holds while fewer than 32,768
 lines drain between a command's acceptance and its turn at the head of the
@@ -367,34 +457,41 @@ A B response with ``bresp`` other than OKAY, or with a ``bid`` other than 0,
 sets ``STATUS.write_error`` and records its drain number in ``ERROR_SEQ``,
 because the host has already been answered.
 
-Each line that closes also increments one of 64 counters, chosen by a 6-bit
-hash of its line address (the XOR of bits 47 to 6 taken in 6-bit groups), and
-pushes that hash into a FIFO of 128 entries. Each B response pops the FIFO and
-decrements the counter. A line cannot close while the FIFO is full.
+Writes that have left the line table but have no B response yet are held in
+the outstanding-write FIFO. It has 128 entries in flops, one for each AW number
+modulo 128, and each entry holds a valid bit and a 12-bit hash of the line
+address within the memory window (bits 17 to 6, 29 to 18, 41 to 30 and 47 to 42
+of the address, XORed together). An entry is filled in the cycle after its AW
+is loaded and cleared by its B response.
 
 A read waits as follows:
 
-* If a line holds its address, open or closed, the read waits for the drain
-  number of the youngest such line. An open line is closed by the read itself,
-  first in the cycle's order, so its number is the drain counter plus 1. For a
-  closed line the last number issued may be used, which is not smaller, so
-  that lines need not keep their numbers.
-* If no line holds its address but its hash counter is not zero, the read
-  waits for the last number issued.
+* If a line holds its address in the decision cycle, open or closed, the read
+  waits for the last drain number issued at the end of that cycle. An open
+  line is closed by the read itself in that cycle, so its number is included,
+  and so is the number of a closed line, which is never larger.
+* Otherwise, if a valid entry of the outstanding-write FIFO holds the hash of
+  its address, the read waits for the drain number of the youngest such entry.
 * Otherwise it does not wait.
 
-The read therefore returns every byte of every write accepted before it. It
-always waits for a fixed number, never for a counter to reach zero, so writes
-accepted after it cannot hold it back. A write accepted after a read may or may
-not be seen by that read.
+A write accepted before the read is in the line table from its decision until
+its line is freed. The line's W beats are read only after its AW is loaded, so
+its outstanding entry is valid at least two cycles before the line leaves the
+table, and stays valid until the B response. Every earlier write that has no B
+response is therefore found in one place or the other, and the read returns
+every byte of every write accepted before it. Lines and entries hold only
+writes accepted before the read, so the number waited for is fixed when the
+read is accepted and writes accepted after it cannot hold it back. A hash match
+of another address only makes the read wait for an earlier, unrelated write. A
+write accepted after a read may or may not be seen by that read.
 
 An MMIO command is a fence. It stays at the FIFO head while every open line is
 closed, one per cycle, and is accepted only when no line is open. It then
-waits in the command queue for the last number issued at its acceptance, so
-that the AXI4-Lite request follows the B response of every write accepted
-before it. The queue issues in order, so a waiting command also holds back the
-reads and MMIO commands behind it. Writes are not in the queue and go on
-merging.
+waits in the command queue for the last drain number issued, so that the
+AXI4-Lite request follows the B response of every write accepted before it, and
+it issues only once the AR channel is empty. The queue issues in order, so a
+waiting command also holds back the reads and MMIO commands behind it. Writes
+are not in the queue and go on merging.
 
 Size
 ~~~~
@@ -426,7 +523,8 @@ cycle after the read enable and held until the next read.
      - ``lpcb_tag_table``
      - ``fakeregfile_64x64``
      - 2
-     - 64 tags of 128 bits
+     - 64 tags, capptag, kind and fail code (23 bits) in one macro, command
+       address (48 bits) in the other
    * - command queue
      - ``lpcb_cmd_queue``
      - ``fakeregfile_64x64``
@@ -459,10 +557,10 @@ its own behavioural models (``models/fakeregfile_64x64.sv`` and
 read of a row that is written in the same cycle returns unknown data, and the
 RTL must bypass or avoid every such case:
 
-* the byte-enable check reads a row that an earlier write to the same line may
-  be writing, and bypasses it,
-* the drain reads line data and byte-valid rows only when the line has no
-  pending write,
+* the byte-enable check reads a row that the previous write to the same line
+  may be writing, and forwards that write's row,
+* the drain reads line data and byte-valid rows only when no write is pending
+  on the line,
 * a tag becomes ready for the scheduler in the cycle after its last beat is
   written,
 * a tag's context is read no earlier than the cycle after it is written, which
@@ -504,36 +602,32 @@ Register handshake
 
 The register file is on ``clk`` and the AHB-Lite slave on ``hclk``. An AHB
 access crosses as a request toggle from ``hclk`` to ``clk`` and returns as an
-acknowledge toggle. The address, write data and write flag are held stable from
-the request until the acknowledge, and the read data and response are held by
-the ``clk`` side likewise. The slave inserts wait states until the acknowledge
-returns. Status, counters and the other read-only registers are read the same
-way, and ``ahb_irq`` is the interrupt level carried into ``hclk`` by a
-two-stage synchronizer.
+acknowledge toggle. The address and write flag are held from the address phase
+and the write data from the data phase until the next access, and the ``clk``
+side holds the read data until its next read. The slave inserts wait states
+until the acknowledge returns. Status, counters and the other read-only
+registers are read the same way, and ``ahb_irq`` is the interrupt level carried
+into ``hclk`` by a two-stage synchronizer.
 
 A reset on one side must not produce a toggle edge that the other side takes
-as a request or an acknowledge. Each side therefore sends its reset status to
-the other through a two-stage synchronizer, and the handshake obeys these
-rules:
+as a request or an acknowledge. Each side therefore sends a ready flag, low
+while its own reset is applied, to the other through a two-stage synchronizer,
+and the handshake obeys these rules:
 
 * A received toggle passes through two more registers after its synchronizer.
-  The reset status is asserted at its source no later than any toggle that a
-  reset clears, and either synchronizer can add one cycle, so the status is
-  always seen first.
-* A side compares a received toggle with a reference register, and an edge is
-  a difference between them. The ``clk`` side loads its reference from the
-  received request while it is in reset and while it sees the ``hclk`` side's
-  reset status. The ``hclk`` side loads its reference from the received
-  acknowledge while it is in reset, while it sees the ``clk`` side's status,
-  and for two ``hclk`` cycles after either ends.
-* The synchronizer and the two registers that carry a toggle into a side are
-  not cleared by that side's reset, so the reference loaded in reset is the
-  level that the toggle will have afterwards.
-* While the ``hclk`` side sees the ``clk`` side's reset status it starts no
-  request, answers every register access with ERROR and answers the access in
-  flight, if any, with ERROR. An access that the ``clk`` side has already
-  carried out when the ``hclk`` side resets stays done, and its acknowledge is
-  absorbed.
+  A toggle that a reset clears changes at the same edge as the ready flag, so
+  the flag's change arrives first, after more than one and at most three
+  destination periods, and the toggle's after more than three.
+* A side acts on a received toggle only while it sees the other side ready.
+* While a side is in reset, and while it sees the other side not ready, it
+  clears its own toggle and its record of the last toggle it received. Both
+  toggles and both records are then 0 when the two sides meet again.
+* Every synchronizer and toggle register is cleared by the reset of the side
+  that it is clocked on.
+* After its own reset the ``hclk`` side waits two cycles, until the ready flag
+  from ``clk`` has passed its synchronizer, before it starts a request.
+* While the ``hclk`` side sees the ``clk`` side not ready it starts no request
+  and answers every register access with ERROR, including the one in flight.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -548,7 +642,7 @@ rules:
    * - ``hrst_n``
      - pin to ``hclk``
      - reset synchronizer, asynchronous assertion, two-stage release
-   * - reset status of each side
+   * - ready flag of each side
      - both ways
      - two-stage synchronizer
    * - request toggle
@@ -560,9 +654,9 @@ rules:
    * - address, write data, write flag
      - ``hclk`` to ``clk``
      - held while the request is pending
-   * - read data, response
+   * - read data
      - ``clk`` to ``hclk``
-     - held until the next request
+     - held until the next read
    * - interrupt level
      - ``clk`` to ``hclk``
      - two-stage synchronizer
@@ -577,82 +671,116 @@ Resets
 
 Each reset is asserted asynchronously and released through its two-stage
 synchronizer. The kit's scan flops have no asynchronous reset, so every other
-flop takes the synchronized reset as a synchronous input. In test mode the
+flop takes the synchronized reset as a synchronous input, and a clock gate in
+front of a reset register is opened by the reset. In test mode the
 synchronizers are bypassed and the reset pins act directly.
 
 A reset of ``clk`` alone (``rst_n``) returns every ``clk`` register to its
 reset value. All lines and tags become free, the FIFOs and queues empty, the
-drain counters zero and the registers take their reset values. Writes that were
-answered but had not reached memory are lost, and the TL and AXI neighbours
-are reset by the same pin. While it is asserted the bridge returns no credit,
-drives no TL or AXI valid, holds the AXI4 and AXI4-Lite ``bready`` and
-``rready`` low, and the AHB-Lite slave answers register accesses with ERROR
-from the time it sees the reset status until it sees the status clear. That is
-up to 3 ``clk`` and 3 ``hclk`` cycles after ``rst_n`` rises, so an access that
-starts in that window can still be answered with ERROR. After release the
-bridge holds its credits for 16 cycles and then returns 8 command and 8 data
-credits, one of each per cycle. It starts with no egress credits.
+drain and B counters zero and the registers take their reset values. Writes
+that were answered but had not reached memory are lost, and the TL and AXI
+neighbours are reset by the same pin. While it is asserted the bridge returns
+no credit, drives no TL or AXI valid and holds the AXI4 and AXI4-Lite
+``bready`` and ``rready`` low. The AHB-Lite slave answers register accesses
+with ERROR from the time it sees the ``clk`` side not ready until it sees it
+ready again, which is up to 4 ``clk`` and 4 ``hclk`` cycles after ``rst_n``
+rises. After release the bridge holds its credits for 16 cycles and then
+returns 8 command and 8 data credits, one of each per cycle. It starts with no
+egress credits.
 
-A reset of ``hclk`` alone (``hrst_n``) clears the AHB-Lite slave. The slave
-accepts no transfer, holds ``ahb_hreadyout`` high and ``ahb_irq`` low, and
-the access in flight is dropped on both sides. The ``clk`` domain keeps
-running, traffic is not disturbed and the registers keep their values. The
+A reset of ``hclk`` alone (``hrst_n``) clears the AHB-Lite slave. The ``clk``
+domain keeps running, traffic is not disturbed and the registers keep their
+values. A register access in flight is abandoned. The slave raises
+``ahb_hreadyout`` with OKAY at the first reset edge, and a read returns 0. A
+request toggle that reached the ``clk`` side before the ready flag fell is
+still carried out, so a write cut by ``hrst_n`` may or may not take effect. The
 slave leaves reset when its synchronizer releases, 2 or 3 ``hclk`` cycles after
-``hrst_n`` rises, and serves an access in its first cycle out of reset. No
-master may start a transfer to it before then.
+``hrst_n`` rises.
+
+The master must drive IDLE while ``hrst_n`` is asserted, so a transfer that the
+slave samples while its synchronized reset is still applied came after the pin
+rose. The slave holds such a transfer with ``ahb_hreadyout`` low, and serves it
+once it is out of reset and the ``clk`` side's ready flag has passed its
+synchronizer. The hold covers two further reset edges, because the
+synchronizer releases at the third edge after the pin rises when the pin rises
+within the setup window of the first. A hold that still sees reset after those
+two edges belongs to a new assertion of ``hrst_n``, and the transfer is then
+dropped with ``ahb_hreadyout`` high, as AHB-Lite requires in reset.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 A reset must last long enough for every register of its domain to see it, and
-for the handshake to settle on both sides. In the bounds below, T\ :sub:`c` is
-the ``clk`` period and T\ :sub:`h` the ``hclk`` period. A change at the source
-appears at a two-stage synchronizer's output after more than one and at most
-three destination periods, and at the end of the two further toggle registers
-after at most five. The synchronized reset is released more than one period
-after its pin.
+for the other side of the handshake to clear its toggle before this side
+samples it again. In the bounds below, T\ :sub:`c` is the ``clk`` period and
+T\ :sub:`h` the ``hclk`` period, and the reset pin falls at time 0. The
+registers of the reset domain, its ready flag and its toggle among them, take
+their reset values at the first edge, within one period. A change at the
+source appears at a two-stage synchronizer's output after more than one and at
+most three destination periods. The synchronized reset is released at the
+second or third edge after the pin rises, so the last edge at which it is still
+applied comes more than one period after the pin rises, and the synchronizers
+of the domain first sample after that edge.
+
+For ``rst_n`` the sequence is:
+
+1. ``clk_ready`` and the acknowledge toggle are cleared by T\ :sub:`c`.
+2. The ``hclk`` side sees ``clk_ready`` low by T\ :sub:`c` + 3 T\ :sub:`h`, and
+   clears its request toggle at its next edge, by T\ :sub:`c` + 4 T\ :sub:`h`.
+   Until then it may still start a request.
+3. The request toggle must be back at 0 before the ``clk`` side's synchronizer
+   samples it, or the ``clk`` side takes the old level as a request. That
+   happens after the last reset edge, more than L + T\ :sub:`c` after the pin
+   fell for a reset of length L.
+
+So L + T\ :sub:`c` >= T\ :sub:`c` + 4 T\ :sub:`h`, or L >= 4 T\ :sub:`h`. The
+cleared acknowledge toggle needs less. It reaches the ``hclk`` side's last
+register by T\ :sub:`c` + 5 T\ :sub:`h`, and the slave can first look at it two
+``hclk`` cycles after it has seen ``clk_ready`` high again, which is more than
+L + 2 T\ :sub:`c` + 2 T\ :sub:`h` after the pin fell, so
+L >= 3 T\ :sub:`h` - T\ :sub:`c` suffices for it.
+
+For ``hrst_n`` the roles are swapped. ``hclk_ready`` and the request toggle are
+cleared by T\ :sub:`h`, the ``clk`` side clears its acknowledge toggle by
+T\ :sub:`h` + 4 T\ :sub:`c`, and that must happen before the ``hclk`` side's
+synchronizer samples after its last reset edge, more than L + T\ :sub:`h`
+after the pin fell. So L >= 4 T\ :sub:`c`. The cleared request toggle reaches
+the ``clk`` side's last register by T\ :sub:`h` + 5 T\ :sub:`c` and is looked
+at only once ``hclk_ready`` is seen high again, which needs
+L >= 4 T\ :sub:`c` - T\ :sub:`h`.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - what the reset must clear
+   * - bound
      - ``rst_n``
      - ``hrst_n``
-   * - own registers, one edge with the synchronized reset low
+   * - own registers, two edges with the reset applied
      - T\ :sub:`c`
      - T\ :sub:`h`
-   * - own toggle, cleared by the reset, reaches the other side while that
-       side still loads its reference
-     - 2 T\ :sub:`h`
+   * - the other side's toggle back at 0 before this side samples it
+     - 4 T\ :sub:`h`
      - 4 T\ :sub:`c`
-   * - the other side's last toggle before it saw the reset, received while
-       this side still loads its reference
-     - 3 T\ :sub:`h` + 4 T\ :sub:`c` = 12.2 ns
-     - 3 T\ :sub:`c` + 2 T\ :sub:`h` = 8.5 ns
+   * - this side's cleared toggle seen before the other side looks at it
+     - 3 T\ :sub:`h` - T\ :sub:`c`
+     - 4 T\ :sub:`c` - T\ :sub:`h`
    * - longest, at the specified clocks
-     - 12.2 ns, 10.4 ``clk`` or 4.9 ``hclk`` cycles
-     - 8.5 ns, 3.4 ``hclk`` or 7.3 ``clk`` cycles
+     - 10 ns, 4 ``hclk`` or 8.5 ``clk`` cycles
+     - 4.7 ns, 1.9 ``hclk`` or 4 ``clk`` cycles
    * - minimum in the Interface document
-     - 16 ``clk`` and 4 ``hclk`` cycles, 18.8 ns
-     - 4 ``hclk`` and 4 ``clk`` cycles, 10 ns
+     - 16 ``clk`` and 5 ``hclk`` cycles, 18.8 ns
+     - 4 ``hclk`` and 5 ``clk`` cycles, 10 ns
 
-The last toggle of the other side bounds both resets. For ``rst_n`` the
-``hclk`` side may start a request up to three ``hclk`` periods after
-``rst_n`` falls, before it sees the status, and the toggle then needs up to five
-``clk`` periods to reach the ``clk`` side, which must still be in reset. For
-``hrst_n`` the ``clk`` side may acknowledge up to three ``clk`` periods after
-``hrst_n`` falls, and the ``hclk`` side's two-cycle tail absorbs that toggle if
-the reset lasts 3 T\ :sub:`c` + 2 T\ :sub:`h`.
-
-The ``rst_n`` minimum of 16 ``clk`` and 4 ``hclk`` cycles covers
-3 T\ :sub:`h` + 4 T\ :sub:`c` at any ratio of the two clocks. The spare time at
-the specified clocks is left to the TL link and the AXI neighbours, which share
-the pin. The ``hrst_n`` minimum of 4 ``hclk`` cycles covers
-3 T\ :sub:`c` + 2 T\ :sub:`h` only while the ``hclk`` period is at least 1.5
-times the ``clk`` period, which holds at 400 and 850 MHz with 1.5 ns to spare.
-Without the two-cycle tail on the ``hclk`` side, ``hrst_n`` would need
-3 T\ :sub:`c` + 4 T\ :sub:`h`, or 13.5 ns.
+The own registers need two edges because the assertion is asynchronous to the
+clock and the first edge can come too soon after it. Each minimum in the
+Interface document holds the derived bound at any ratio of the two clocks,
+because it counts the other clock directly, with one period to spare: 5
+``hclk`` cycles against 4 T\ :sub:`h` for ``rst_n``, and 5 ``clk`` cycles
+against 4 T\ :sub:`c` for ``hrst_n``. The 16 ``clk`` cycles of ``rst_n`` are
+not needed by the bridge and are left to the TL link and the AXI neighbours,
+which share the pin. The 4 ``hclk`` cycles of ``hrst_n`` are more than the
+slave's own registers need.
 
 Test and clock gating
 ---------------------
@@ -975,9 +1103,9 @@ cells.
      - basis
    * - scan flops
      - 11,000
-     - line table 3,520 (64 x 55), ingress FIFOs 3,392 (8 x 168 + 8 x 256),
-       about 4,100 in pin and skid registers, drain FIFO, hash counters,
-       queues and registers
+     - line table 3,200 (64 x 50), ingress FIFOs 3,232 (8 x 148 decoded +
+       8 x 256), outstanding-write FIFO 1,664 (128 x 13), about 2,900 in pin
+       and skid registers, drain FIFO, queues and registers
    * - other logic
      - 30,000
      - compare, decision, muxes and control

@@ -34,7 +34,8 @@ module lpcb_ahb (
     STATE_WAIT,
     STATE_ERROR,
     STATE_ERROR_END,
-    STATE_EARLY
+    STATE_EARLY,
+    STATE_LATE
   } state_t;
 
   state_t      state;
@@ -145,14 +146,15 @@ module lpcb_ahb (
       ack_seen <= 1'b0;
 
       // the master drives IDLE while hrst_n is low, so a transfer seen here
-      // came after the pin rose and waits with hreadyout low for the release
-      // (at most one more edge), and a hold still in reset at the second edge
-      // belongs to a new pin reset and is dropped
+      // came after the pin rose and waits with hreadyout low for the release,
+      // which takes at most two more edges when the pin rises inside the
+      // synchronizer's setup window; a hold still in reset after that belongs
+      // to a new pin reset and is dropped
       if (transfer) begin
         state <= STATE_EARLY;
         ahb_hreadyout <= 1'b0;
       end else if (state == STATE_EARLY) begin
-        state <= STATE_DECODE;
+        state <= STATE_LATE;
         ahb_hreadyout <= 1'b0;
       end else begin
         state <= STATE_IDLE;
@@ -165,7 +167,7 @@ module lpcb_ahb (
       end
 
       case (state)
-        STATE_DECODE, STATE_EARLY:
+        STATE_DECODE, STATE_EARLY, STATE_LATE:
           if (transfer_error || status_known && !clk_ready_sync) begin
             state <= STATE_ERROR;
             ahb_hresp <= 1'b1;
