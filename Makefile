@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
-MERGE_LINES ?= 64
+MERGE_LINES ?=
 
 include tests/tests.mk
 include model/model.mk

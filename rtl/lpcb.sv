@@ -1,5 +1,5 @@
 module lpcb #(
-  parameter int MERGE_LINES = 64
+  parameter int MERGE_LINES = 48
 ) (
   input  logic         clk,
   input  logic         hclk,

@@ -1,0 +1,31 @@
+source flow/lib.tcl
+source flow/scan.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set out_dir $::env(STAGE_DIR)
+read_physical
+read_timing
+read_db $::env(FLOORPLAN_DB)
+read_constraints constraints/flow.sdc $out_dir/constraints.log
+set_parasitic_model
+set_flow_dont_use
+
+global_placement -timing_driven -density $place_density
+
+# chains by location, then port buffers and electrical repair, legalized
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+stitch_scan_chains $clock_chains [expr {round($chain_band * $dbu)}]
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# checks
+check_constraints $out_dir/unconstrained.log
+check_macros
+global_connect
+check_supplies $out_dir/supply
+estimate_parasitics -placement
+report_timing_summary $out_dir/timing.rpt
+report_cells $out_dir/cells.rpt
+write_db $out_dir/lpcb.odb

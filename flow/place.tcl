@@ -1,0 +1,27 @@
+source flow/lib.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set out_dir $::env(STAGE_DIR)
+read_physical
+read_timing
+read_db $::env(GLOBAL_PLACE_DB)
+read_constraints constraints/flow.sdc $out_dir/constraints.log
+set_parasitic_model
+set_flow_dont_use
+
+# repair setup, then legalize the repairs
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+detailed_placement
+optimize_mirroring
+tee -file $out_dir/placement.rpt -quiet { check_placement -verbose }
+
+# checks
+check_constraints $out_dir/unconstrained.log
+check_macros
+global_connect
+check_supplies $out_dir/supply
+estimate_parasitics -placement
+report_timing_summary $out_dir/timing.rpt
+report_cells $out_dir/cells.rpt
+write_db $out_dir/lpcb.odb

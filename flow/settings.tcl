@@ -1,0 +1,41 @@
+# floorplan
+# empty sides derive the box from the netlist at the target utilization; fixed at RTL freeze
+set die_side ""
+set notch_side ""
+set target_utilization 0.52
+set notch_share 0.25
+set utilization_ceiling 0.62
+set die_margin 1.08
+set macro_channel 12.96
+set macro_halo 1.08
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# macros by instance name
+set macro_groups {
+    line_buffer *line_buffer*
+    tag_table *tag_table*
+    command_queue *cmd_queue*
+    response_buffer *rsp_buffer*
+}
+set byte_valid_pattern *valid*
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set corner_clearance 3.0
+
+# placement
+set place_density 0.62
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# scan
+set clock_chains 15
+set chain_band 5.4
+set synchroniser_first_stage {*_sync.meta*}
+
+# timing repair
+set setup_margin 0
+set max_utilization 80

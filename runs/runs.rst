@@ -1,0 +1,49 @@
+Runs
+====
+
+Timing is setup at the slow corner with ideal clocks until the clock tree is
+built. Hold is the worst hold slack before hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area
+   * - ``synthesis-1``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,020 um2
+   * - ``placement-1``
+     - detailed placement
+     - -15.4 ps
+     - -2.0 ns
+     - -12.3 ps
+     - not run
+     - not run
+     - 10,584 um2
+   * - ``placement-2``
+     - detailed placement
+     - -1.3 ps
+     - -1.3 ps
+     - -12.4 ps
+     - not run
+     - not run
+     - 10,549 um2
+   * - ``placement-3``
+     - detailed placement
+     - -4.9 ps
+     - -60.2 ps
+     - -12.3 ps
+     - not run
+     - not run
+     - 9,726 um2
