@@ -47,3 +47,11 @@ built. Hold is the worst hold slack before hold repair.
      - not run
      - not run
      - 9,726 um2
+   * - ``placement-4``
+     - detailed placement
+     - -11.4 ps
+     - -18.5 ps
+     - -10.4 ps
+     - not run
+     - not run
+     - 8,956 um2
