@@ -279,7 +279,7 @@ credit every two cycles and one read data credit every cycle.
 Merge unit
 ----------
 
-The merge unit holds ``MERGE_LINES`` lines, 64 in this design. Every field that
+The merge unit holds ``MERGE_LINES`` lines, 48 in this design. Every field that
 the decision compares is in flops, because all lines are compared in one cycle.
 The line data and byte-valid rows are in the line buffer macros.
 
@@ -496,12 +496,16 @@ are not in the queue and go on merging.
 Size
 ~~~~
 
-``MERGE_LINES`` is 64. The line buffer holds 64 lines in eight macros of 64
-rows, so with these macros the parameter can only move down, to no fewer than
-48. It is set after the first synthesis to bring the placed cell count nearest
-48,000. If the count is still off at 64, the planned size is corrected here and
-no logic is added or removed to meet it. Throughput does not depend on the
-number of lines, only the number of write streams that merge at once does.
+``MERGE_LINES`` is 48. The line buffer has room for 64 lines in eight macros
+of 64 rows, so with these macros the parameter can move only between 48 and
+64, and it is set to bring the placed cell count nearest 48,000. Each line
+costs about 330 placed cells (60,110 placed cells at 64 lines in run
+``placement-3``, 54,794 at 48 in ``placement-4``, both before the clock tree),
+so no value in the range reaches 48,000, and 48 is the nearest. The planned
+size is corrected instead: about 55,000 placed cells before the clock tree and
+hold repair. No logic was added or removed to move the count. Throughput does
+not depend on the number of lines, only the number of write streams that
+merge at once does, and rows 48 to 63 of the line-buffer macros are unused.
 
 Memories
 --------
@@ -1116,7 +1120,11 @@ cells.
      - 48,000
      -
 
-The first synthesis and the first placement replace these figures.
+The first synthesis and placement replaced these figures. At 48 lines the
+design synthesizes to 51,082 cells with 13,302 scan flops and 300 clock gates,
+and places as 54,794 cells before the clock tree (run ``placement-4``), so the
+plan's 48,000 is corrected to about 55,000 before the clock tree and hold
+cells, which are still to be counted.
 
 Outline
 ~~~~~~~

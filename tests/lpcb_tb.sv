@@ -1123,6 +1123,63 @@ module lpcb_tb;
   // and the close reaches the compare a few cycles later.
   localparam int AGEING_SLACK = 4;
 
+  // Lines are allocated lowest free first, so one partial line per free line
+  // puts a line on every index. With AW held, one scratch line stays in the
+  // table and the marker takes another, which leaves 46 of the 48 lines.
+  localparam int SPREAD_LINES = 46;
+
+  // With the AW channel held, open a partial line on every free index, then
+  // let the window expire (window above 0) or write CONTROL.flush (window 0).
+  // A full-line write sent once every line should have closed is the marker,
+  // and every partial line must drain ahead of it. Lines that expire on one
+  // tick close one per cycle, which adds up to half a window. The tick counter
+  // finishes the period of the previous window first, which takes up to 128
+  // cycles.
+  task automatic close_every_line(int window, logic [63:0] base);
+    logic [63:0] marker;
+    int first;
+    int marker_at;
+    int drained[logic [47:0]];
+    string cause;
+
+    set_window(8'(window));
+    wait_cycles(128);
+    occupy_aw();
+    first = aw_log.size();
+    for (int i = 0; i < SPREAD_LINES; i++)
+      send(OP_PR_WR_MEM, base + 64'h1000 * i, 3'd3);
+    wait_sent();
+    if (window == 0) begin
+      flush();
+      wait_cycles(SPREAD_LINES + AGEING_SLACK);
+    end else
+      wait_cycles((3 * window + 1) / 2 + window / 2 + AGEING_SLACK);
+    marker = base + 64'h1000 * SPREAD_LINES;
+    send(OP_WRITE_MEM, marker);
+    wait_sent();
+    wait_cycles(8);
+    free_aw();
+    wait_quiet();
+
+    cause = window == 0 ? "the flush" : "its window";
+    marker_at = -1;
+    for (int i = first; i < aw_log.size(); i++)
+      if (aw_log[i].address == marker[47:0])
+        marker_at = i;
+      else if (marker_at < 0)
+        drained[aw_log[i].address] = i;
+    if (marker_at < 0)
+      bench_fail($sformatf("merge: no AW for the marker line %h", marker));
+    for (int i = 0; i < SPREAD_LINES; i++) begin
+      logic [47:0] line;
+      line = 48'(base + 64'h1000 * i);
+      if (!drained.exists(line))
+        bench_fail($sformatf("merge: partial line %0d of %0d (%h) was not closed by %s before the marker",
+                             i, SPREAD_LINES, line, cause));
+      expect_drains(line, '{byte_mask(0, 8)});
+    end
+  endtask
+
   task automatic test_merge();
     logic [63:0] lines[4];
     logic [31:0] count_before;
@@ -1222,6 +1279,10 @@ module lpcb_tb;
           expect_drains(line[47:0], '{byte_mask(0, 8), byte_mask(8, 8)});
       end
     end
+
+    // every line index expires, then every line index flushes
+    close_every_line(16, 64'h0000_0560_0000_0000);
+    close_every_line(0, 64'h0000_0561_0000_0000);
 
     // half lines leave as one beat
     set_window(8'h40);

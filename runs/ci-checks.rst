@@ -1,0 +1,40 @@
+Checks of the CI flow seen to fail
+==================================
+
+Each check that the flow and ``flow/check_floorplan.tcl`` make for CI was run
+once on a deliberately broken input, in a scratch build folder, before the
+flow was used on the design. The broken inputs were made by hand or by small
+scripts that were not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - broken input
+     - what the flow printed
+   * - constraint that matches nothing
+     - a port ``rst_x`` added to the flow's SDC
+     - ``FLOW ERROR ... 2 constraint warnings``
+   * - unconstrained endpoint
+     - the TL output delays removed
+     - 285 unconstrained endpoints, ``check_setup`` fails the stage
+   * - illegal macro
+     - a macro turned to R90
+     - ``FLOW ERROR: 3 illegal macro placements``
+   * - unconnected supply
+     - one cell's VDD pin disconnected
+     - ``FLOW ERROR: 1 unconnected supply pins``
+   * - floorplan check, macro orientation
+     - the byte-valid macro turned to R90 in a copy of the floorplan database
+     - ``FAIL macro orientation R0 or MY``, exit status 1
+
+On a database whose chains are not stitched yet, ``check_floorplan.tcl``
+reports the chain item as not applicable and says so; the placed database has
+its chains stitched by location, and every item passes there.
+
+The testbench's checks were seen to fail on planted faults in copies of the
+RTL (a wrong MMIO WSTRB, reads not waiting for earlier writes, MMIO not acting
+as a fence, W beats read before the data landed, a doubled ageing tick, an
+AHB transfer dropped in the reset window, the fail-code order, an empty
+``write_mem.be`` taking a line, an outstanding-write entry that never loads).
+The mutant check of ``signoff`` does the same on a drawn set in every CI run.
