@@ -6,6 +6,7 @@ MERGE_LINES ?=
 include tests/tests.mk
 include model/model.mk
 include flow/flow.mk
+include tests/checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/lpcb.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants

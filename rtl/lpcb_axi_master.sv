@@ -85,8 +85,10 @@ module lpcb_axi_master (
   // write data
   logic [288:0] w_out;
 
+  // wlast is a control output, so it leaves reset defined
   lpcb_skid_buffer #(
-    .WIDTH(289)
+    .WIDTH(289),
+    .RESET_BITS(1)
   ) u_w (
     .clk        (clk),
     .reset_n    (reset_n),

@@ -1,5 +1,6 @@
 module lpcb_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int RESET_BITS = 0
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -40,7 +41,9 @@ module lpcb_skid_buffer #(
   end
 
   // data registers
-  assign out_load = advance && (skid_valid || in_valid);
+  // the gate also opens in reset, so that the low RESET_BITS of the output
+  // register see their synchronous reset
+  assign out_load = advance && (skid_valid || in_valid) || !reset_n;
   assign skid_load = !skid_valid && in_valid;
 
   lpcb_clock_gate u_out_gate (
@@ -57,8 +60,17 @@ module lpcb_skid_buffer #(
     .gated_clk  (skid_clk)
   );
 
+  logic [WIDTH-1:0] out_next;
+
+  assign out_next = skid_valid ? skid_data : in_data;
+
   always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      if (bit_index < RESET_BITS && !reset_n)
+        out_data[bit_index] <= 1'b0;
+      else
+        out_data[bit_index] <= out_next[bit_index];
+    end
   end
 
   always_ff @(posedge skid_clk) begin

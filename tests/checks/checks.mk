@@ -1,0 +1,51 @@
+CHECKS_DIR ?= build/checks
+CHECKS_TIMEOUT ?= 300
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+FOUR_STATE_RTL ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv))
+
+SCAN_FLOW_DIR ?= $(or $(FLOW_DIR),build/flow)
+SCAN_DB ?= $(SCAN_FLOW_DIR)/place/lpcb.odb
+SCAN_LOG ?= $(SCAN_FLOW_DIR)/gplace/log
+SCAN_NETLIST ?= $(CHECKS_DIR)/lpcb_scan.v
+
+.PHONY: four-state scan-shift
+
+# Icarus has no concurrent assertions, so they are left out with -gno-assertions.
+# A check passes only on its PASS line, so a crash or a time-out fails it.
+four-state:
+	@mkdir -p $(CHECKS_DIR)
+	iverilog -g2012 -gno-assertions -o $(CHECKS_DIR)/four_state.vvp -s four_state_tb \
+	  $(FOUR_STATE_RTL) tests/checks/four_state_tb.sv > $(CHECKS_DIR)/four_state_build.log 2>&1 \
+	  || (tail -n 20 $(CHECKS_DIR)/four_state_build.log; exit 1)
+	timeout $(CHECKS_TIMEOUT) vvp -n $(CHECKS_DIR)/four_state.vvp > $(CHECKS_DIR)/four_state.log 2>&1; \
+	grep '^FOUR-STATE' $(CHECKS_DIR)/four_state.log | tail -n 40; \
+	grep -qx 'FOUR-STATE PASS' $(CHECKS_DIR)/four_state.log
+
+# L and SL cell models are renamed from the kit's RVT views. Their timing
+# sections are cut and the delayed copies of the inputs become the inputs, which
+# takes the shift run from six minutes to two with the same result.
+$(CHECKS_DIR)/cells/.done: $(wildcard $(CELL_MODELS)/*.v)
+	@mkdir -p $(CHECKS_DIR)/cells
+	for file in $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v $(CELL_MODELS)/empty.v; do \
+	  for flavour in L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" -e '/\/\/ Timing/,/endspecify/d' -e 's/delayed_//g' \
+	      $$file > $(CHECKS_DIR)/cells/$$(basename $$file .v)_$$flavour.v || exit 1; \
+	  done; \
+	done
+	touch $@
+
+scan-shift: $(CHECKS_DIR)/cells/.done
+	@test -f $(SCAN_DB) || (echo "SCAN FAIL $(SCAN_DB) is missing"; exit 1)
+	@test -f $(SCAN_LOG) || (echo "SCAN FAIL $(SCAN_LOG) is missing"; exit 1)
+	@test $$(grep -c '^scan: chain' $(SCAN_LOG)) -eq 16 || (echo "SCAN FAIL $(SCAN_LOG) does not list 16 chains"; exit 1)
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_NETLIST) openroad -threads 4 -exit -no_init tests/checks/write_netlist.tcl \
+	  > $(CHECKS_DIR)/write_netlist.log 2>&1 || (tail -n 20 $(CHECKS_DIR)/write_netlist.log; exit 1)
+	iverilog -g2012 -o $(CHECKS_DIR)/scan_shift.vvp -s scan_shift_tb tests/checks/scan_shift_tb.sv \
+	  $(SCAN_NETLIST) models/fakeregfile_64x64.sv models/fakeregfile_128x64.sv $(CHECKS_DIR)/cells/*.v \
+	  > $(CHECKS_DIR)/scan_shift_build.log 2>&1 || (tail -n 20 $(CHECKS_DIR)/scan_shift_build.log; exit 1)
+	timeout $(CHECKS_TIMEOUT) vvp -n $(CHECKS_DIR)/scan_shift.vvp \
+	  $$(sed -n -E 's/^scan: chain ([0-9]+), ([0-9]+) flip-flops$$/+length\1=\2/p' $(SCAN_LOG)) \
+	  > $(CHECKS_DIR)/scan_shift.log 2>&1; \
+	grep '^SCAN' $(CHECKS_DIR)/scan_shift.log; \
+	grep -qx 'SCAN PASS' $(CHECKS_DIR)/scan_shift.log
