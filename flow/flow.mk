@@ -19,12 +19,16 @@ define flow_run
 	@touch $(2)
 endef
 
-.PHONY: synth floorplan gplace place check-floorplan flow-ci flow-clean FORCE
+.PHONY: synth floorplan gplace place cts groute droute final check-floorplan flow-ci flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth/lpcb.v
 floorplan: $(FLOW_DIR)/floorplan/lpcb.odb
 gplace: $(FLOW_DIR)/gplace/lpcb.odb
 place: $(FLOW_DIR)/place/lpcb.odb
+cts: $(FLOW_DIR)/cts/lpcb.odb
+groute: $(FLOW_DIR)/groute/lpcb.odb
+droute: $(FLOW_DIR)/droute/lpcb.odb
+final: $(FLOW_DIR)/final/lpcb.gds
 
 $(FLOW_DIR)/synth.key: FORCE
 	$(call flow_key,$(FLOW_RTL) flow/synth.tcl flow/platform.tcl)
@@ -54,6 +58,51 @@ $(FLOW_DIR)/place/lpcb.odb: $(FLOW_DIR)/place.key
 	$(call flow_run,detailed placement,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) GLOBAL_PLACE_DB=$(FLOW_DIR)/gplace/lpcb.odb \
 		openroad -no_init -threads $(FLOW_THREADS) -exit flow/place.tcl)
 
+# PLACE_DB lets the later stages start from a placement built elsewhere
+PLACE_DB ?= $(FLOW_DIR)/place/lpcb.odb
+
+$(FLOW_DIR)/cts.key: $(PLACE_DB) FORCE
+	$(call flow_key,$< flow/cts.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(FLOW_DIR)/cts/lpcb.odb: $(FLOW_DIR)/cts.key
+	$(call flow_run,clock tree and hold repair,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) PLACE_DB=$(PLACE_DB) \
+		openroad -no_init -threads $(FLOW_THREADS) -exit flow/cts.tcl)
+
+$(FLOW_DIR)/groute.key: $(FLOW_DIR)/cts/lpcb.odb FORCE
+	$(call flow_key,$< flow/global_route.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(FLOW_DIR)/groute/lpcb.odb: $(FLOW_DIR)/groute.key
+	$(call flow_run,global routing,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) CTS_DB=$(FLOW_DIR)/cts/lpcb.odb \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(FLOW_THREADS) -exit flow/global_route.tcl)
+
+$(FLOW_DIR)/droute.key: $(FLOW_DIR)/groute/lpcb.odb FORCE
+	$(call flow_key,$< flow/detail_route.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/droute/lpcb.odb: $(FLOW_DIR)/droute.key
+	$(call flow_run,detailed routing,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) ROUTE_DB=$(FLOW_DIR)/groute/lpcb.odb \
+		openroad -no_init -threads $(FLOW_THREADS) -exit flow/detail_route.tcl)
+
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/droute/lpcb.odb FORCE
+	$(call flow_key,$< flow/final.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(FLOW_DIR)/final/lpcb.odb: $(FLOW_DIR)/final.key
+	$(call flow_run,final views,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(FLOW_DIR)/droute/lpcb.odb \
+		openroad -no_init -threads $(FLOW_THREADS) -exit flow/final.tcl)
+
+# the macros have no layout, so they stay empty cells in the GDS
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+FLOW_GDS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_DIR)/final/lpcb.gds: $(FLOW_DIR)/final/lpcb.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+		--output $(FLOW_DIR)/final/lpcb.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_DIR)/final
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=lpcb -rd in_def=$(FLOW_DIR)/final/lpcb.def \
+		-rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/final/partial.gds -rd tech_file=$(FLOW_DIR)/final/lpcb.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/final/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final/gds.log; exit 1; }
+	mv $(FLOW_DIR)/final/partial.gds $@
+
 # floorplan and scan targets, on the latest placed database (CHECK_DB overrides)
 CHECK_DB ?= $(FLOW_DIR)/gplace/lpcb.odb
 check-floorplan: $(CHECK_DB)
@@ -62,4 +111,5 @@ check-floorplan: $(CHECK_DB)
 flow-ci: gplace check-floorplan
 
 flow-clean:
-	rm -rf $(FLOW_DIR)/synth* $(FLOW_DIR)/floorplan* $(FLOW_DIR)/gplace* $(FLOW_DIR)/place*
+	rm -rf $(FLOW_DIR)/synth* $(FLOW_DIR)/floorplan* $(FLOW_DIR)/gplace* $(FLOW_DIR)/place* $(FLOW_DIR)/cts* $(FLOW_DIR)/groute* \
+		$(FLOW_DIR)/droute* $(FLOW_DIR)/final*

@@ -235,3 +235,91 @@ proc report_cells {file} {
     close $handle
     puts [exec cat $file]
 }
+
+# setup at the slow corner and hold at the fast one, in ps, then skew and insertion per clock
+proc report_corners {file} {
+    set handle [open $file w]
+    foreach {corner side} {slow max fast min slow min fast max} {
+        set scene [sta::find_scene $corner]
+        set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+        set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+        puts $handle [format "%-5s %-5s %-4s wns %9.1f ps  tns %11.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] $side $worst $total]
+    }
+    close $handle
+    foreach {corner check} {slow -setup fast -hold} {
+        tee -file $file -append [list report_clock_skew $check -scenes $corner -digits 1]
+        tee -file $file -append -quiet [list report_clock_latency -scenes $corner -digits 1]
+    }
+    report_insertion $file
+    puts [exec head -4 $file]
+}
+
+# insertion delay at the register and macro clock pins of each clock, in ps
+proc report_insertion {file} {
+    global macro_masters
+    set groups {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            set kind [expr {[[[$pin instance] cell] name] in $macro_masters ? "macros" : "registers"}]
+            dict for {corner seconds} $corners { dict lappend groups [list $clock $corner $kind] [expr {$seconds * 1e12}] }
+        }
+    }
+    set handle [open $file a]
+    puts $handle "\nclock corner sinks        count      min     mean      max   spread"
+    foreach key [lsort [dict keys $groups]] {
+        set values [dict get $groups $key]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $handle [format "%-5s %-6s %-9s %8d %8.1f %8.1f %8.1f %8.1f" {*}$key [llength $values] $low $mean $high [expr {$high - $low}]]
+    }
+    close $handle
+}
+
+# total overflow from the last congestion table of a global routing log
+proc route_overflow {log} {
+    set handle [open $log]
+    set rows [regexp -all -inline -line {^Total\s.*$} [read $handle]]
+    close $handle
+    if {![llength $rows]} { stage_fail "no congestion table in $log" }
+    return [lindex [lindex $rows end] end]
+}
+
+# violations after the last iteration of a detailed routing log
+proc drc_markers {log} {
+    set handle [open $log]
+    set counts [regexp -all -inline -line {Number of violations = (\d+)} [read $handle]]
+    close $handle
+    if {![llength $counts]} { stage_fail "no violation count in $log" }
+    return [lindex $counts end]
+}
+
+# hold misses that repair_timing leaves (RSZ-0064), each net's failing pins put
+# behind one delay cell, for a few rounds
+proc repair_hold_leftovers {cell rounds prefix} {
+    set inserted 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set loads {}
+        foreach corner {fast slow} {
+            foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+                set pin [$path pin]
+                set net [get_nets -of_objects $pin]
+                set name [get_full_name $pin]
+                if {![dict exists $loads [get_full_name $net]] || $name ni [dict get $loads [get_full_name $net]]} {
+                    dict lappend loads [get_full_name $net] $name
+                }
+            }
+        }
+        if {![dict size $loads]} break
+        dict for {net pins} $loads {
+            # without explicit names insert_buffer crashes in this release
+            insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $pins] \
+                -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+            incr inserted
+        }
+        estimate_parasitics -placement
+    }
+    puts "hold: $inserted delay cells put ahead of pins that repair_timing left"
+    return $inserted
+}

@@ -39,3 +39,22 @@ set synchroniser_first_stage {*_sync.meta*}
 # timing repair
 set setup_margin 0
 set max_utilization 80
+
+# clock tree
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set macro_clock_terms {rclk wclk}
+
+# hold repair, with the kit's delay cells only
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_leftover_cell HB4xp67_ASAP7_75t_L
+set hold_leftover_rounds 3
+
+# global routing
+# m2 and m3 carry the pin access, so they keep more spare capacity for the detailed router
+set route_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set congestion_iterations 50
+
+# fill, thinnest last
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -2,7 +2,9 @@ Runs
 ====
 
 Timing is setup at the slow corner with ideal clocks until the clock tree is
-built. Hold is the worst hold slack before hold repair.
+built. Hold is then the worst hold slack before hold repair. From the clock
+tree on, clocks are propagated and hold is the worst of both corners after
+repair.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +57,27 @@ built. Hold is the worst hold slack before hold repair.
      - not run
      - not run
      - 8,956 um2
+   * - ``clock-tree-1``
+     - clock tree, hold repair
+     - -1.6 ps
+     - -1.6 ps
+     - -42.8 ps
+     - not run
+     - not run
+     - 10,785 um2
+   * - ``global-route-1``
+     - global routing
+     - -116.4 ps
+     - -81.1 ns
+     - -29.4 ps
+     - 0
+     - not run
+     - 10,869 um2
+   * - ``route-1``
+     - detailed routing, first iteration
+     -
+     -
+     -
+     - 0
+     - 8,296 at 70% of the first iteration
+     - 10,869 um2

@@ -1,0 +1,22 @@
+source flow/lib.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set out_dir $::env(STAGE_DIR)
+read_physical
+read_db $::env(ROUTE_DB)
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+tee -file $out_dir/detailed_route.log [list detailed_route -output_drc $out_dir/drc.rpt -save_guide_updates -verbose 1]
+
+# fill after routing, since the fillers carry only the rails
+filler_placement $fill_cells
+global_connect
+
+# checks
+tee -file $out_dir/antenna.rpt -quiet { check_antennas -report_violating_nets }
+check_macros
+check_supplies $out_dir/supply
+write_db $out_dir/lpcb.odb
+set markers [drc_markers $out_dir/detailed_route.log]
+puts "detailed route: $markers violations"
+if {$markers} { stage_fail "detailed routing left $markers violations, see $out_dir/drc.rpt" }
