@@ -20,8 +20,9 @@ it (workload, latency, merge,
 hazards, mmio, errors, random with seeds 1 and 2, reset and handshake), all of
 which printed BENCH PASS. The model runs are those recorded in the Model check
 document, section Results: both models ran without error and every fault
-variant stopped with an error trace. The layout flow has not yet passed
-placement, so no row that needs a placed database or sign-off is closed.
+variant stopped with an error trace. The layout rows rest on the flow runs
+``placement-3``, ``placement-4`` and ``clock-tree-1`` and on ``make
+scan-shift``; no sign-off run of the layout has been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +107,8 @@ placement, so no row that needs a placed database or sign-off is closed.
      - Macros stand in R0 or MY only. The response buffer is two columns of
        two facing one channel, and the line buffer has two channels.
      - floorplan check in CI (orientation, overlap, channel width)
-     - open: no placed database yet
+     - passed: ``flow/check_floorplan.tcl`` on the placed database of run
+       ``placement-4``
    * - R9
      - A registered AXI ready takes each W beat twice, or halves the rate to
        13.6 GB/s.
@@ -115,7 +117,8 @@ placement, so no row that needs a placed database or sign-off is closed.
        select of the pin and skid registers.
      - random runs (each ready held high 30 to 100% of cycles at random), flow
        run at placement (ready input paths)
-     - open: random runs passed, placement not yet run
+     - passed: random runs, and ready input paths at +331 ps in run
+       ``placement-3``
    * - R10
      - Counted from the input register, an AW loaded in cycle 7 reaches the
        pins 8 cycles after the command, with no stage to spare.
@@ -132,7 +135,9 @@ placement, so no row that needs a placed database or sign-off is closed.
        delay cells, and the macro clock pins join the register tree.
      - flow runs at placement and after the clock tree (placed cells, hold
        cells, utilization)
-     - open: flow not yet past placement
+     - missed: run ``clock-tree-1`` places 67,608 cells with 2,124 tree and
+       9,719 hold cells, above the 48,000 of the plan (corrected in the
+       Specification, section Size)
    * - R12
      - The ``hclk`` domain has about 150 flops, so chain 15 cannot come within
        10% of the ``clk`` chains of about 725.
@@ -140,7 +145,8 @@ placement, so no row that needs a placed database or sign-off is closed.
      - Chains 0 to 14 are balanced within 10%, and chain 15's length is
        stated.
      - scan check in CI (chains), scan shift simulation
-     - open: no scan-inserted netlist yet
+     - passed: chains of 880 or 881 flops on ``clk`` and 92 on ``hclk``, all
+       shifted at their exact lengths by ``make scan-shift``
    * - R13
      - A write hits line L in cycle 1 and a read closes L in cycle 2. The
        drain reads L before the write lands and frees it, and the answered
@@ -170,7 +176,8 @@ placement, so no row that needs a placed database or sign-off is closed.
        allows the scan flops and clock gates and bars ``DFFHQx4``.
      - flow runs at placement and after the clock tree, shift-mode hold from
        sign-off
-     - open: flow not yet past placement
+     - open: the flow repaired hold with the test pins free (run
+       ``clock-tree-1``), but shift-mode hold from sign-off has not run
    * - S1
      - Window expiry and a forced close mark lines A and C closed in one
        cycle. While A waits for the drain FIFO, a full-line write to A's
