@@ -19,8 +19,9 @@ layout.
 Progress
 --------
 
-Pin access took 5 minutes 54 seconds. The first optimization iteration was
-still running when this record was written:
+Pin access took 5 minutes 54 seconds. The run ended at 70% of the first
+optimization iteration, about 18 minutes in, when the session that started it
+stopped, so it gives no final violation count:
 
 .. code-block:: text
 
