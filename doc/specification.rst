@@ -24,10 +24,11 @@ the Interface document. This document describes how the bridge meets them.
 Data flow
 ---------
 
-Commands and write data beats are captured in input registers at the TL pins
-and enter a command FIFO of 8 entries and a data FIFO of 8 beats, both built
-from flops. The command at the head of the FIFO is decoded, checked against the
-two address windows and given one of 64 tags. A memory write is compared with
+Commands are decoded and checked against the two address windows on their way
+from the TL pins into the input register, and write data beats are captured
+in an input register of their own. Both enter a command FIFO of 8 entries and
+a data FIFO of 8 beats, built from flops. The command at the head of the FIFO
+is given one of 64 tags. A memory write is compared with
 every open line of the merge unit. It merges into the open line with its line
 address or takes a free line, and its bytes are written into the line buffer.
 The host's write response is sent as soon as the bytes are in the line buffer.
@@ -101,11 +102,12 @@ Pipeline
 --------
 
 Cycles are counted on ``clk`` from the cycle in which the command is valid on
-the TL pins (cycle 0). The command is captured in the input register at the end
-of cycle 0. In cycle 1 the decision is made at the head of the command FIFO,
-which is the input register itself when the FIFO is empty. Decode, the window
-check, tag allocation and the compare against every line all run in that
-cycle. An accepted command's credit is registered at the end of cycle 1 and
+the TL pins (cycle 0). The command is decoded and checked against the address
+windows in cycle 0, between the pins and the input register, and the decoded
+entry is captured at the end of that cycle. In cycle 1 the decision is made at
+the head of the command FIFO, which is the input register itself when the FIFO
+is empty. Tag allocation and the compare against every line run in that cycle.
+The FIFO's empty flag, which selects the head, has a register of its own. An accepted command's credit is registered at the end of cycle 1 and
 pulses on ``tl_cmd_credit`` in cycle 2.
 
 The table gives the schedule of each command type without contention. The
@@ -1072,7 +1074,9 @@ Merge cone
 ~~~~~~~~~~
 
 The cone runs from the FIFO head register to the credit register and to the
-load enables and clock gates of the 64 lines. Each of the 42 line address bits
+load enables and clock gates of the 64 lines. Decode and the window check stand
+ahead of the input register, in the 671 ps that the TL input budget leaves,
+so the cone starts from decoded flags. Each of the 42 line address bits
 fans out to 64 comparators, 2,688 loads in all. The 64 equality results and the
 64 free flags each reduce to one signal in three levels of four-input gates.
 The decision combines these with the tag, port and queue conditions and fans

@@ -75,31 +75,14 @@ module lpcb_ingress (
   assign mem_addr_mask = ~mem_high_mask[47:0];
   assign mmio_addr_mask = ~mmio_high_mask[31:0];
 
-  // command input register
-  // the flit is captured in every cycle, so no pin drives a clock-gate enable.
-  logic         in_valid;
+  // command decode, ahead of the input register
+  // the flit is decoded on its way in, so the merge decision starts from a
+  // register holding the decoded entry rather than from the raw flit. The
+  // port budget leaves the decode most of a cycle.
   logic [157:0] in_flit;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= tl_cmd_valid;
-    end
-  end
+  assign in_flit = tl_cmd_flit;
 
-  always_ff @(posedge clk) begin
-    in_flit <= tl_cmd_flit;
-  end
-
-  // a flit sent without a credit is dropped
-  logic in_take;
-
-  assign in_take = in_valid && cmd_link_credit;
-  assign cmd_arrive = in_take;
-  assign evt_cmd_overflow = in_valid && !cmd_link_credit;
-
-  // decode
   logic [7:0]  opcode;
   logic [1:0]  dl;
   logic [2:0]  pl;
@@ -225,11 +208,41 @@ module lpcb_ingress (
     |line_be[31:0], |line_be[63:32], fail_code
   };
 
+  // command input register
+  // the decoded entry is captured in every cycle, so no pin drives a
+  // clock-gate enable.
+  logic                   in_valid;
+  logic [ENTRY_WIDTH-1:0] in_entry;
+  logic                   in_write;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= tl_cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_entry <= decoded_entry;
+  end
+
+  assign in_write = in_entry[ENTRY_WIDTH-1];
+
+  // a flit sent without a credit is dropped
+  logic in_take;
+
+  assign in_take = in_valid && cmd_link_credit;
+  assign cmd_arrive = in_take;
+  assign evt_cmd_overflow = in_valid && !cmd_link_credit;
+
   // command FIFO
   // the input register is written into the slot at the write pointer in
   // every cycle that it holds a command, and the pointer advances only when
   // the command was not taken straight from the input register. This keeps
-  // the late pop decision out of the slot clock-gate enables.
+  // the late pop decision out of the slot clock-gate enables. The empty flag
+  // has a register of its own, because it selects the head at the start of
+  // the merge decision.
   logic [ENTRY_WIDTH-1:0] cmd_slot [8];
   logic [7:0]             cmd_slot_write;
   logic [2:0]             cmd_wr_ptr;
@@ -240,7 +253,6 @@ module lpcb_ingress (
   logic                   cmd_fifo_pop;
   logic [ENTRY_WIDTH-1:0] head_entry;
 
-  assign cmd_empty = cmd_count == 4'd0;
   assign cmd_push = in_take && !(cmd_empty && head_pop);
   assign cmd_fifo_pop = head_pop && !cmd_empty;
 
@@ -257,7 +269,7 @@ module lpcb_ingress (
     logic [ENTRY_WIDTH-1:0] entry;
 
     always_ff @(posedge slot_clk) begin
-      entry <= decoded_entry;
+      entry <= in_entry;
     end
 
     assign cmd_slot[k] = entry;
@@ -268,6 +280,7 @@ module lpcb_ingress (
       cmd_wr_ptr <= 3'd0;
       cmd_rd_ptr <= 3'd0;
       cmd_count <= 4'd0;
+      cmd_empty <= 1'b1;
       cmd_slot_write <= 8'd0;
     end else begin
       if (cmd_push) begin
@@ -277,9 +290,10 @@ module lpcb_ingress (
         cmd_rd_ptr <= cmd_rd_ptr + 3'd1;
       end
       cmd_count <= cmd_count + {3'd0, cmd_push} - {3'd0, cmd_fifo_pop};
+      cmd_empty <= cmd_count + {3'd0, cmd_push} - {3'd0, cmd_fifo_pop} == 4'd0;
       for (int k = 0; k < 8; k++) begin
         if (cmd_push && cmd_wr_ptr == 3'(k)) begin
-          cmd_slot_write[k] <= decoded_write;
+          cmd_slot_write[k] <= in_write;
         end else if (cmd_fifo_pop && cmd_rd_ptr == 3'(k)) begin
           cmd_slot_write[k] <= 1'b0;
         end
@@ -287,9 +301,9 @@ module lpcb_ingress (
     end
   end
 
-  assign head_entry = cmd_empty ? decoded_entry : cmd_slot[cmd_rd_ptr];
+  assign head_entry = cmd_empty ? in_entry : cmd_slot[cmd_rd_ptr];
   assign head_valid = cmd_empty ? in_take : 1'b1;
-  assign write_waiting = (in_take && decoded_write) || cmd_slot_write != 8'd0;
+  assign write_waiting = (in_take && in_write) || cmd_slot_write != 8'd0;
 
   assign {
     head_write, head_full, head_null, head_read, head_read_part, head_mmio, head_mmio_write,
