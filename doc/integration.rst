@@ -207,8 +207,9 @@ Power
 
 The block's grid reaches from the M1 and M2 rails to M8 and M9 straps, and its
 supply pins, VDD and VSS, are on M9. The M8 straps run east to west and the M9
-straps north to south, 1.6 um wide, on a 25 um pitch that alternates between
-VDD and VSS, so each rail has a strap every 50 um in each direction. The chip
+straps north to south, 1.6 um wide. Each rail has a strap every 10 um in each
+direction, VDD at 5 + 10k um and VSS at 10 + 10k um from the origin, so every
+bump site of either rail lies on a crossing of its own rail's straps. The chip
 ties its own M8 and M9 power to these straps.
 
 The IR analysis feeds each rail only at the chip's bump sites over the block.
@@ -217,10 +218,11 @@ grid by 25 um in both directions. In block coordinates, with the origin at the
 southwest corner of the bounding box, VDD bumps are at (5 + 50i, 5 + 50j) um
 and VSS bumps at (30 + 50i, 30 + 50j) um. The sites used are those inside the
 L and at least 4 um from its edges, and each is one feed point on its rail's
-M9 strap. For the trial outline, a 184 um box with a 92 um notch, these are
-the sites.
+M9 strap. For the frozen outline, a 181.44 um box with a 90.72 um notch,
+these are the sites. VSS has fewer, because its lattice column and row at
+180 um lie within 4 um of the outer edges.
 
-.. list-table:: Feed points, trial outline
+.. list-table:: Feed points, frozen outline
    :header-rows: 1
    :widths: 12 88
 
@@ -230,11 +232,8 @@ the sites.
      - (5, 5), (55, 5), (105, 5), (155, 5), (5, 55), (55, 55), (105, 55),
        (155, 55), (5, 105), (55, 105), (5, 155), (55, 155)
    * - VSS
-     - (30, 30), (80, 30), (130, 30), (180, 30), (30, 80), (80, 80),
-       (130, 80), (180, 80), (30, 130), (80, 130), (30, 180), (80, 180)
-
-When the outline is frozen, the list is taken again from the same lattice and
-rule.
+     - (30, 30), (80, 30), (130, 30), (30, 80), (80, 80), (130, 80),
+       (30, 130), (80, 130)
 
 The block's limit is a static drop of 3% per rail, from the bump sites to every
 cell and macro pin inside it. Drop ahead of the sites, in the bumps and the

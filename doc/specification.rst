@@ -977,22 +977,23 @@ The grid ties into the chip's M8 and M9 power, and the block's supply pins
    * - M7
      - vertical
      - 0.544 um
-     - 10.8 um, 5.4 um over the line-buffer stacks
+     - 10.8 um
      - straps
    * - M8
      - horizontal
      - 1.6 um
-     - 25 um, VDD and VSS alternating
+     - 10 um for each rail, VDD at 5 um and VSS at 10 um from the origin
      - straps on the rows of the bump sites
    * - M9
      - vertical
      - 1.6 um
-     - 25 um, VDD and VSS alternating
+     - 10 um for each rail, VDD at 5 um and VSS at 10 um from the origin
      - straps on the columns of the bump sites, supply pins
 
-The widths and pitches are the starting values of the grid script. The M8 and
-M9 straps follow the chip's bump lattice, so every bump site lies on a crossing
-of its own rail's M8 and M9 straps. The sites are listed in the Integration
+The M8 and M9 straps follow the chip's bump lattice. Each rail's bumps lie
+50 um apart and the two rails' lattices are 25 um apart, so a 10 um pitch
+with the rails 5 um apart puts every bump site on a crossing of its own
+rail's M8 and M9 straps. The sites are listed in the Integration
 notes, section Power.
 
 Static IR drop is judged at most 3% per rail, fed from the bump sites only,
@@ -1047,7 +1048,7 @@ Budgets
      - about 48,000 (estimate)
      - derived below
    * - outline
-     - 184 um box, 92 um notch, 25,392 um\ :sup:`2` (estimate)
+     - 181.44 um box (32,920.5 um\ :sup:`2`), 90.72 um notch, frozen with the RTL
      - 52% utilization of the L
    * - static IR drop
      - 3% per rail
@@ -1141,3 +1142,23 @@ average of 0.18 um\ :sup:`2` a cell (a scan flop is 0.36 um\ :sup:`2`), the
 of its box, so the box side is 182.6 um, rounded up to 184 um with a 92 um
 notch. That L covers 25,392 um\ :sup:`2`, of which 52% is 13,204
 um\ :sup:`2`.
+
+The outline was frozen with the RTL (commit 1cec849) from the scan-inserted
+netlist at the floorplan: 8,573 um\ :sup:`2` of cells and 4,167
+um\ :sup:`2` of macros, 12,740 um\ :sup:`2` in all, need an L of 24,499
+um\ :sup:`2` at 52%. That gives a box side of 180.7 um, rounded up to a
+multiple of 2.16 um (eight placement rows).
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - bounding box
+     - 181.44 um x 181.44 um, 32,920.5 um\ :sup:`2`
+   * - notch at the northeast corner
+     - 90.72 um x 90.72 um, 8,230.1 um\ :sup:`2`
+   * - L
+     - 24,690.3 um\ :sup:`2`
+   * - starting utilization of the L
+     - 51.6%

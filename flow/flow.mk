@@ -19,7 +19,7 @@ define flow_run
 	@touch $(2)
 endef
 
-.PHONY: synth floorplan gplace place cts groute droute final check-floorplan flow-ci flow-clean FORCE
+.PHONY: synth floorplan gplace place cts groute droute eco final check-floorplan flow-ci flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth/lpcb.v
 floorplan: $(FLOW_DIR)/floorplan/lpcb.odb
@@ -28,6 +28,7 @@ place: $(FLOW_DIR)/place/lpcb.odb
 cts: $(FLOW_DIR)/cts/lpcb.odb
 groute: $(FLOW_DIR)/groute/lpcb.odb
 droute: $(FLOW_DIR)/droute/lpcb.odb
+eco: $(FLOW_DIR)/eco/lpcb.odb
 final: $(FLOW_DIR)/final/lpcb.gds
 
 $(FLOW_DIR)/synth.key: FORCE
@@ -82,11 +83,19 @@ $(FLOW_DIR)/droute/lpcb.odb: $(FLOW_DIR)/droute.key
 	$(call flow_run,detailed routing,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) ROUTE_DB=$(FLOW_DIR)/groute/lpcb.odb \
 		openroad -no_init -threads $(FLOW_THREADS) -exit flow/detail_route.tcl)
 
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/droute/lpcb.odb FORCE
+# timing repair on the extracted routed database, rerouting only what it touched
+$(FLOW_DIR)/eco.key: $(FLOW_DIR)/droute/lpcb.odb FORCE
+	$(call flow_key,$< flow/route_eco.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(FLOW_DIR)/eco/lpcb.odb: $(FLOW_DIR)/eco.key
+	$(call flow_run,repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(FLOW_DIR)/droute/lpcb.odb \
+		openroad -no_init -threads $(FLOW_THREADS) -exit flow/route_eco.tcl)
+
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/eco/lpcb.odb FORCE
 	$(call flow_key,$< flow/final.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/final/lpcb.odb: $(FLOW_DIR)/final.key
-	$(call flow_run,final views,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(FLOW_DIR)/droute/lpcb.odb \
+	$(call flow_run,final views,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(FLOW_DIR)/eco/lpcb.odb \
 		openroad -no_init -threads $(FLOW_THREADS) -exit flow/final.tcl)
 
 # the macros have no layout, so they stay empty cells in the GDS
@@ -112,4 +121,4 @@ flow-ci: gplace check-floorplan
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/synth* $(FLOW_DIR)/floorplan* $(FLOW_DIR)/gplace* $(FLOW_DIR)/place* $(FLOW_DIR)/cts* $(FLOW_DIR)/groute* \
-		$(FLOW_DIR)/droute* $(FLOW_DIR)/final*
+		$(FLOW_DIR)/droute* $(FLOW_DIR)/eco* $(FLOW_DIR)/final*

@@ -11,7 +11,7 @@ set_flow_dont_use
 
 # repair setup, then legalize the repairs
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -max_utilization $max_utilization
 detailed_placement
 optimize_mirroring
 tee -file $out_dir/placement.rpt -quiet { check_placement -verbose }

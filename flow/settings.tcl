@@ -1,7 +1,8 @@
 # floorplan
-# empty sides derive the box from the netlist at the target utilization; fixed at RTL freeze
-set die_side ""
-set notch_side ""
+# fixed at RTL freeze from 8,573 um2 of cells and 4,167 um2 of macros at 52% of the L;
+# empty sides derive the box from the netlist instead
+set die_side 181.44
+set notch_side 90.72
 set target_utilization 0.52
 set notch_share 0.25
 set utilization_ceiling 0.62
@@ -37,7 +38,10 @@ set chain_band 5.4
 set synchroniser_first_stage {*_sync.meta*}
 
 # timing repair
+# placement repairs with a margin, since the merge decision lost about 100 ps
+# to wires and skew between placement and global routing
 set setup_margin 0
+set place_setup_margin 40
 set max_utilization 80
 
 # clock tree
@@ -58,3 +62,8 @@ set congestion_iterations 50
 
 # fill, thinnest last
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# layout checks on the final database
+set slvt_ceiling 0.25
+set clock_spread_limit {clk 120 hclk 120}
+set insertion_limit {clk 500 hclk 500}

@@ -1,0 +1,88 @@
+source flow/lib.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set out_dir $::env(STAGE_DIR)
+read_physical
+read_timing
+read_db $::env(DETAIL_ROUTE_DB)
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc $out_dir/constraints.log
+set_parasitic_model
+set_flow_dont_use
+set block [ord::get_db_block]
+
+# extracted parasitics, read once for each corner
+proc extract_corners {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
+extract_corners $out_dir/before.spef
+report_corners $out_dir/before.rpt
+
+# where each cell stands, to find what the repair touched
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# repair on the extracted parasitics, setup first, hold with delay cells alone
+remove_fillers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set before [cell_states]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+set_dont_use [get_lib_cells {*/BUF* */HB*}]
+unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_hold_leftovers $hold_leftover_cell $hold_leftover_rounds hold_eco
+unset_dont_use [get_lib_cells {*/BUF* */HB*}]
+set_flow_dont_use
+detailed_placement
+set after [cell_states]
+
+# nets of every new, resized or moved cell lose their wires and are routed again
+set touched {}
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+set removed [llength [lmap name [dict keys $before] { if {[dict exists $after $name]} continue; set name }]]
+puts [format "eco: %d cells changed or added, %d removed, %d nets to reroute" \
+    [llength [lmap name [dict keys $after] { if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue; set name }]] \
+    $removed [dict size $touched]]
+
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+tee -file $out_dir/global_route.log [list global_route -end_incremental -allow_congestion -verbose]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+tee -file $out_dir/detailed_route.log [list detailed_route -output_drc $out_dir/drc.rpt -verbose 1]
+filler_placement $fill_cells
+global_connect
+
+# checks
+tee -file $out_dir/antenna.rpt -quiet { check_antennas -report_violating_nets }
+check_macros
+check_supplies $out_dir/supply
+write_db $out_dir/lpcb.odb
+extract_corners $out_dir/after.spef
+report_corners $out_dir/corners.rpt
+report_timing_summary $out_dir/timing.rpt
+report_cells $out_dir/cells.rpt
+set markers [drc_markers $out_dir/detailed_route.log]
+puts "eco route: $markers violations"
+if {$markers} { stage_fail "routing after the repair left $markers violations, see $out_dir/drc.rpt" }
