@@ -6,6 +6,12 @@ synth = "build/flow/synth/lpcb.v"
 odb = "build/flow/final/lpcb.odb"
 gds = "build/flow/final/lpcb.gds"
 
+# feed points at the chip's bump sites over the frozen outline, one on each
+# site's M9 strap; the sites are listed in the integration notes
+[power]
+sources.VDD = [["M9", 5.0, 5.0], ["M9", 55.0, 5.0], ["M9", 105.0, 5.0], ["M9", 155.0, 5.0], ["M9", 5.0, 55.0], ["M9", 55.0, 55.0], ["M9", 105.0, 55.0], ["M9", 155.0, 55.0], ["M9", 5.0, 105.0], ["M9", 55.0, 105.0], ["M9", 5.0, 155.0], ["M9", 55.0, 155.0]]
+sources.VSS = [["M9", 30.0, 30.0], ["M9", 80.0, 30.0], ["M9", 130.0, 30.0], ["M9", 30.0, 80.0], ["M9", 80.0, 80.0], ["M9", 130.0, 80.0], ["M9", 30.0, 130.0], ["M9", 80.0, 130.0]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -49,3 +49,30 @@ scan-shift: $(CHECKS_DIR)/cells/.done
 	  > $(CHECKS_DIR)/scan_shift.log 2>&1; \
 	grep '^SCAN' $(CHECKS_DIR)/scan_shift.log; \
 	grep -qx 'SCAN PASS' $(CHECKS_DIR)/scan_shift.log
+
+# The flow's makefile defaults CHECK_DB to the placed database. Here it counts
+# only when given on the command line or in the environment, and the final
+# database is checked otherwise.
+LAYOUT_DB ?= $(if $(filter command line environment,$(origin CHECK_DB)),$(CHECK_DB),$(or $(FLOW_DIR),build/flow)/final/lpcb.odb)
+CHECK_SPEF ?= $(or $(FLOW_DIR),build/flow)/final/lpcb.spef
+LAYOUT_TIMEOUT ?= 900
+
+.PHONY: check-layout
+
+# The database is not a prerequisite, because make would otherwise start the
+# flow to build it, and a missing database fails the check. All three runs go
+# ahead, and the target fails if any of them fails.
+check-layout:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	CHECK_DB=$(LAYOUT_DB) timeout $(LAYOUT_TIMEOUT) openroad -threads 4 -no_init -exit flow/check_floorplan.tcl \
+	  > $(CHECKS_DIR)/layout_floorplan.log 2>&1; \
+	grep -E '^(PASS|FAIL|N/A|NOTE|check_floorplan:)|^      ' $(CHECKS_DIR)/layout_floorplan.log; \
+	grep -qx 'check_floorplan: all items passed' $(CHECKS_DIR)/layout_floorplan.log || status=1; \
+	for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(LAYOUT_DB) CHECK_SPEF='$(CHECK_SPEF)' CHECKS_DIR=$(CHECKS_DIR) \
+	    timeout $(LAYOUT_TIMEOUT) openroad -threads 4 -no_init -exit flow/check_layout.tcl > $(CHECKS_DIR)/layout_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL|NOTE|check_layout:)|^      ' $(CHECKS_DIR)/layout_$$corner.log; \
+	  grep -qx 'check_layout: all items passed' $(CHECKS_DIR)/layout_$$corner.log || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,211 @@
+source flow/lib.tcl
+
+set failures 0
+proc verdict {item problems {note ""}} {
+    global failures
+    if {[llength $problems]} {
+        incr failures
+        puts "FAIL  $item"
+        foreach problem [lrange $problems 0 19] { puts "      $problem" }
+        if {[llength $problems] > 20} { puts "      ... [expr {[llength $problems] - 20}] more" }
+    } else {
+        puts "PASS  $item$note"
+    }
+}
+
+proc finish {} {
+    global failures
+    if {$failures} {
+        puts "check_layout: $failures items failed"
+        exit 1
+    }
+    puts "check_layout: all items passed"
+    exit 0
+}
+
+proc stage_fail {message} { error $message }
+
+proc setting {name default} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $default
+}
+
+# inputs
+set corner [setting CHECK_CORNER ""]
+set database [setting CHECK_DB build/flow/final/lpcb.odb]
+set spef [setting CHECK_SPEF build/flow/final/lpcb.spef]
+set report_dir [setting CHECKS_DIR build/checks]
+set kit_corners {slow SS fast FF}
+set problems {}
+if {![dict exists $kit_corners $corner]} { lappend problems "CHECK_CORNER is '$corner', not slow or fast" }
+if {![file exists $database]} { lappend problems "no database $database (CHECK_DB)" }
+if {$spef ne "" && ![file exists $spef]} { lappend problems "no parasitics $spef (CHECK_SPEF, empty for placement estimates)" }
+verdict "inputs" $problems ": $database at the $corner corner"
+if {[llength $problems]} { finish }
+
+# test overrides, to see each check fail: CHECK_SLVT_CEILING (share) and CHECK_SPREAD_LIMIT_PS (every clock)
+set problems {}
+set slvt_ceiling [setting CHECK_SLVT_CEILING $slvt_ceiling]
+if {![string is double -strict $slvt_ceiling]} { lappend problems "SLVT ceiling '$slvt_ceiling' is not a number" }
+if {[info exists ::env(CHECK_SPREAD_LIMIT_PS)]} {
+    if {![string is double -strict $::env(CHECK_SPREAD_LIMIT_PS)]} { lappend problems "spread limit '$::env(CHECK_SPREAD_LIMIT_PS)' is not a number" }
+    set clock_spread_limit [dict map {clock limit} $clock_spread_limit { set ::env(CHECK_SPREAD_LIMIT_PS) }]
+    puts "NOTE  spread limit overridden to $::env(CHECK_SPREAD_LIMIT_PS) ps"
+}
+if {[info exists ::env(CHECK_SLVT_CEILING)]} { puts "NOTE  SLVT ceiling overridden to $slvt_ceiling" }
+if {[llength $problems]} {
+    verdict "overrides" $problems
+    finish
+}
+
+# one corner per session, because the arrivals of several loaded corners mix
+define_corners $corner
+set loading {
+    foreach flavour $vt_flavours {
+        foreach library [cell_libraries [dict get $kit_corners $corner] $flavour] { read_liberty $library }
+    }
+    foreach library $macro_libraries { read_liberty $library }
+    read_db $database
+}
+if {[catch $loading message]} {
+    verdict "loading" [list $message]
+    finish
+}
+set block [ord::get_db_block]
+
+# slvt share of the placed standard cells
+set cells 0
+set slvt 0
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {![$inst isPlaced]} { incr unplaced; continue }
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set problems {}
+if {$unplaced} { lappend problems "$unplaced standard cells are not placed" }
+if {!$cells} {
+    lappend problems "no placed standard cells"
+    set share 0.0
+} else {
+    set share [expr {double($slvt) / $cells}]
+}
+if {$share > $slvt_ceiling} { lappend problems [format "%.2f%% SLVT, above the ceiling of %.2f%%" [expr {100 * $share}] [expr {100 * $slvt_ceiling}]] }
+verdict [format "SLVT share: %d of %d cells, %.2f%%" $slvt $cells [expr {100 * $share}]] $problems [format " (ceiling %.0f%%)" [expr {100 * $slvt_ceiling}]]
+
+# functional mode, with the port budgets referred to the built tree
+set ::clock_tree_built 1
+file mkdir $report_dir
+if {[catch { read_constraints constraints/func.sdc $report_dir/layout_constraints_$corner.log } message]} {
+    verdict "functional constraints" [list $message]
+    finish
+}
+
+# parasitics
+if {$spef eq ""} {
+    puts "NOTE  parasitics are estimated from the placement, not extracted: every figure below is an estimate"
+    set_parasitic_model
+    estimate_parasitics -placement
+} else {
+    set report $report_dir/layout_spef_$corner.log
+    set failed [catch { tee -file $report -quiet [list read_spef $spef] } message]
+    set handle [open $report]
+    set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} [read $handle]]
+    close $handle
+    if {$failed && ![llength $warnings]} { lappend warnings $message }
+    verdict "parasitics from $spef" $warnings
+    if {[llength $warnings]} { finish }
+}
+
+# insertion delay and spread at every register and macro clock pin
+if {[catch { ::clock_arrival::latencies } arrivals]} {
+    verdict "clock arrivals" [list $arrivals]
+    finish
+}
+set sinks [lmap pin [sta::all_registers -clock_pins] {
+    if {[::clock_arrival::active_edge [lindex [$pin vertices] 0]] eq ""} continue
+    set pin
+}]
+
+# the timer lists no macro write clock as a register pin, because it has no arc to an output
+foreach master $macro_masters {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master" *]] {
+        if {[get_name $pin] ni $macro_clock_terms || $pin in $sinks} continue
+        lappend sinks $pin
+        dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] { dict set arrivals $clock $pin $corners }
+    }
+}
+foreach clock {clk hclk} {
+    set problems {}
+    set item "clock $clock at $corner"
+    if {![llength [get_clocks -quiet $clock]]} {
+        verdict $item [list "no clock $clock in constraints/func.sdc"]
+        continue
+    }
+    if {![[lindex [get_clocks $clock] 0] is_propagated]} { lappend problems "the clock is ideal" }
+
+    # a built tree leaves nothing but buffers and inverters on the port net
+    set bterm [$block findBTerm $clock]
+    set direct 0
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
+            if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} { incr direct }
+        }
+    }
+    if {$direct} { lappend problems "$direct clock pins hang on the $clock port net, so no clock tree is built" }
+
+    set values {}
+    set seen {}
+    if {[dict exists $arrivals $clock]} {
+        dict for {pin corners} [dict get $arrivals $clock] {
+            dict for {name seconds} $corners {
+                dict set seen $name 1
+                lappend values [list [expr {$seconds * 1e12}] [get_full_name $pin]]
+            }
+        }
+    }
+    if {[llength $values] && [dict keys $seen] ne [list $corner]} { lappend problems "arrivals at the corners [dict keys $seen], $corner only expected" }
+    if {![llength $values]} {
+        lappend problems "no register clock pin has an arrival"
+        verdict $item $problems
+        continue
+    }
+    set values [lsort -real -index 0 $values]
+    set times [lmap value $values { lindex $value 0 }]
+    lassign [lindex $values 0] low earliest
+    lassign [lindex $values end] high latest
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set spread [expr {$high - $low}]
+    append item [format ": %d sinks, min %.1f, mean %.1f, max %.1f, spread %.1f ps" [llength $times] $low $mean $high $spread]
+
+    set note ""
+    foreach {limits figure label} [list $clock_spread_limit $spread spread $insertion_limit $high insertion] {
+        if {![dict exists $limits $clock] || ![string is double -strict [dict get $limits $clock]]} {
+            lappend problems "no $label limit for $clock in flow/settings.tcl"
+            continue
+        }
+        set limit [dict get $limits $clock]
+        if {$figure > $limit} { lappend problems [format "%s %.1f ps over the limit of %s ps" $label $figure $limit] }
+        lappend note "$label limit $limit ps"
+    }
+    if {[llength $problems]} {
+        lappend problems [format "earliest %.1f ps at %s" $low $earliest] [format "latest %.1f ps at %s" $high $latest]
+    }
+    verdict $item $problems " ([join $note {, }])"
+}
+
+# clock pins that no clock reaches drop out of the figures above
+set clocked {}
+dict for {clock pins} $arrivals { foreach pin [dict keys $pins] { dict set clocked $pin 1 } }
+set problems {}
+foreach pin $sinks {
+    if {![dict exists $clocked $pin]} { lappend problems "no clock at [get_full_name $pin]" }
+}
+if {![llength $sinks]} { lappend problems "no register clock pins" }
+verdict "every register and macro clock pin clocked" $problems ": [llength $sinks] pins"
+
+finish
