@@ -422,7 +422,11 @@ how long a line can stay open while the write channel is busy.
 Drain
 ~~~~~
 
-Lines drain strictly in the order of the drain FIFO. The AW register is loaded
+Lines drain strictly in the order of the drain FIFO. A closing line's index is
+held in a staging register for one cycle and written into its FIFO entry
+after the decision cycle, and a read of that entry in the meantime takes the
+staging register, so the drain sees each index in the cycle after it closes,
+as before. The staging keeps the 64 entries off the decision path. The AW register is loaded
 from the line at the head as soon as it is empty or being taken, unless 128
 writes are outstanding. The address and burst length come from the two
 half-used flags, which are final when the line closes because no write merges
@@ -1044,6 +1048,14 @@ Budgets
    * - Vt
      - SLVT at most 25% of cells
      - LVT for flops and clock buffers, SLVT on critical paths only
+   * - clock spread
+     - 120 ps per clock at either corner
+     - arrivals at every register and macro clock pin, a part of the 420 ps that
+       the merge cone leaves for wires and skew
+   * - clock insertion delay
+     - 500 ps per clock at either corner
+     - the latest register or macro clock pin, which the chip's clock
+       distribution balances against the other bridge
    * - placed standard cells
      - about 48,000 (estimate)
      - derived below

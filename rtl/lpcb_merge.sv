@@ -396,18 +396,37 @@ module lpcb_merge #(
   end
 
   // drain FIFO of closed line indices, in close order
+  // a closed index is held in a staging register for one cycle and written
+  // into its entry after that, which keeps the 64 entries off the decision
+  // path. Reads of the entry being written take the staging register.
   logic [5:0]  drain_entry [64];
   logic [6:0]  w_ptr;
   logic        drain_full;
+  logic        stage_valid;
+  logic [5:0]  stage_slot;
+  logic [5:0]  stage_index;
 
   assign drain_full = drain_count[6:0] - w_ptr == 7'd64;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= close_push && !drain_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_slot <= drain_count[5:0];
+    stage_index <= push_index;
+  end
 
   for (genvar k = 0; k < 64; k++) begin : g_drain_entry
     logic entry_clk;
 
     lpcb_clock_gate u_gate (
       .clk        (clk),
-      .enable     (drain_count[5:0] == 6'(k) && !drain_full),
+      .enable     (stage_valid && stage_slot == 6'(k)),
       .test_enable(test_enable),
       .gated_clk  (entry_clk)
     );
@@ -415,10 +434,10 @@ module lpcb_merge #(
     logic [5:0] entry;
 
     always_ff @(posedge entry_clk) begin
-      entry <= push_index;
+      entry <= stage_index;
     end
 
-    assign drain_entry[k] = entry;
+    assign drain_entry[k] = stage_valid && stage_slot == 6'(k) ? stage_index : entry;
   end
 
   always_ff @(posedge clk) begin
