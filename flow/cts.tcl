@@ -19,7 +19,7 @@ foreach inst [macro_instances] {
     foreach iterm $terms { $iterm disconnect }
 }
 
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -sink_clustering_enable -balance_levels -repair_clock_nets
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets
 
 # leaf nets of each clock's ungated tree, by the location of their driver
 proc ungated_leaves {root} {

@@ -89,7 +89,7 @@ $(FLOW_DIR)/eco.key: $(FLOW_DIR)/droute/lpcb.odb FORCE
 
 $(FLOW_DIR)/eco/lpcb.odb: $(FLOW_DIR)/eco.key
 	$(call flow_run,repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(FLOW_DIR)/droute/lpcb.odb \
-		openroad -no_init -threads $(FLOW_THREADS) -exit flow/route_eco.tcl)
+		DETAIL_ROUTE_LOG=$(FLOW_DIR)/droute/detailed_route.log openroad -no_init -threads $(FLOW_THREADS) -exit flow/route_eco.tcl)
 
 $(FLOW_DIR)/final.key: $(FLOW_DIR)/eco/lpcb.odb FORCE
 	$(call flow_key,$< flow/final.tcl $(FLOW_SDC) $(FLOW_COMMON))

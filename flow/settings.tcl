@@ -28,7 +28,7 @@ set corner_clearance 3.0
 
 # placement
 set place_density 0.62
-set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 

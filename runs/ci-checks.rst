@@ -28,6 +28,30 @@ scripts that were not kept.
      - the byte-valid macro turned to R90 in a copy of the floorplan database
      - ``FAIL macro orientation R0 or MY``, exit status 1
 
+The layout checks of ``flow/check_layout.tcl`` (``make check-layout``) were
+seen to fail in the same way on the clock-tree database of the frozen RTL,
+with placement parasitics, where they pass at both corners without
+overrides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - broken input
+     - what the check printed
+   * - SLVT share
+     - ``CHECK_SLVT_CEILING=0.01``
+     - ``FAIL  SLVT share: 1049 of 68979 cells, 1.52%``, exit status 2
+   * - clock spread
+     - ``CHECK_SPREAD_LIMIT_PS=50``
+     - ``FAIL  clock clk at slow ... spread 99.7 ps over the limit of 50 ps``
+   * - clock tree built
+     - the placed database, which has no tree
+     - ``2969 clock pins hang on the clk port net, so no clock tree is built``
+   * - inputs
+     - no final database, no corner, a corrupt SPEF
+     - ``FAIL  inputs``, ``FAIL  parasitics ... [ERROR STA-1670]``
+
 On a database whose chains are not stitched yet, ``check_floorplan.tcl``
 reports the chain item as not applicable and says so; the placed database has
 its chains stitched by location, and every item passes there.
