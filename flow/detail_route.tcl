@@ -8,8 +8,13 @@ read_db $::env(ROUTE_DB)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 tee -file $out_dir/detailed_route.log [list detailed_route -output_drc $out_dir/drc.rpt -save_guide_updates -verbose 1]
 
-# fill after routing, since the fillers carry only the rails
-filler_placement $fill_cells
+# the routed database is kept ahead of fill, since a failed fill once took a
+# 74-minute route with it
+write_db $out_dir/routed.odb
+
+# fill after routing, since the fillers carry only the rails; SLVT cells need
+# the SLVT fillers beside them
+filler_placement [concat $fill_cells [lmap cell $fill_cells { regsub {_L$} $cell _SL }]]
 global_connect
 
 # checks

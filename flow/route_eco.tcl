@@ -92,7 +92,7 @@ if {$repair || $markers} {
     tee -file $out_dir/global_route.log [list global_route -end_incremental -allow_congestion -verbose]
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     tee -file $out_dir/detailed_route.log [list detailed_route -output_drc $out_dir/drc.rpt -verbose 1]
-    filler_placement $fill_cells
+    filler_placement [concat $fill_cells [lmap cell $fill_cells { regsub {_L$} $cell _SL }]]
     global_connect
     set markers [drc_markers $out_dir/detailed_route.log]
 }

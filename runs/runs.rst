@@ -81,3 +81,59 @@ repair.
      - 0
      - 8,296 at 70% of the first iteration
      - 10,869 um2
+   * - ``placement-5``
+     - detailed placement
+     - +45.5 ps
+     - 0
+     - -12.1 ps
+     - not run
+     - not run
+     - 9,098 um2
+   * - ``clock-tree-2``
+     - clock tree, hold repair
+     - -0.9 ps
+     - -1.9 ps
+     - +6.6 ps
+     - not run
+     - not run
+     - 10,903 um2
+   * - ``global-route-2``
+     - global routing, first route (stopped in hold repair)
+     - -226.1 ps
+     - -177.1 ns
+     - -85.4 ps
+     - 0
+     - not run
+     - 10,903 um2
+   * - ``placement-6``
+     - detailed placement
+     - +27.8 ps
+     - 0
+     - -12.7 ps
+     - not run
+     - not run
+     - 9,125 um2
+   * - ``clock-tree-3``
+     - clock tree, hold repair
+     - -0.3 ps
+     - -0.3 ps
+     - +7.8 ps
+     - not run
+     - not run
+     - 10,889 um2
+   * - ``global-route-3``
+     - global routing, repair, second route
+     - -97.9 ps
+     - -23.4 ns
+     - -23.6 ps
+     - 0
+     - not run
+     - 11,000 um2
+   * - ``route-2``
+     - detailed routing (database lost when fill failed)
+     -
+     -
+     -
+     - 0
+     - 0 after 74 minutes
+     - 11,000 um2

@@ -1,9 +1,13 @@
 include = "signoff/lpcb.limits.toml"
 design = "design.json"
 
+# -D stage=groute (or another stage folder) judges an earlier database while working
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth/lpcb.v"
-odb = "build/flow/final/lpcb.odb"
+odb = "build/flow/$stage/lpcb.odb"
 gds = "build/flow/final/lpcb.gds"
 
 # feed points at the chip's bump sites over the frozen outline, one on each
