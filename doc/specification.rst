@@ -836,10 +836,11 @@ Floorplan
 The outline is an L, a square bounding box with a square notch taken from its
 northeast corner. The notch is a quarter of the box and holds the port's TL
 and data-link controller, which the bridge wraps on the west and south. The
-trial box is 184 um square with a 92 um notch (estimate, derived under
-Budgets). The first synthesis corrects it, and the outline is frozen with the
-RTL. All coordinates below are for the trial box, with the origin at its
-southwest corner, so the inner corner of the L is at (92, 92).
+outline was frozen with the RTL at a 181.44 um box with a 90.72 um notch
+(derived under Budgets, section Outline). The coordinates below were written
+for the trial box of 184 um with a 92 um notch, with the origin at its
+southwest corner; the floorplan script places everything relative to the
+box and the inner corner, which is now at (90.72, 90.72).
 
 .. list-table:: Regions
    :header-rows: 1

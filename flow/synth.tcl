@@ -41,8 +41,10 @@ hierarchy -check -top $top
 foreach master $macro_masters { setattr -set keep 1 t:$master }
 
 # generic synthesis
-synth -top $top -flatten -noabc -run :fine
-synth -top $top -flatten -noabc -run fine:check
+# state machines keep their RTL encoding, so that every register of the
+# netlist has its partner in the RTL
+synth -top $top -flatten -noabc -nofsm -run :fine
+synth -top $top -flatten -noabc -nofsm -run fine:check
 opt -purge
 
 # registers keep the names of their RTL signals

@@ -261,13 +261,17 @@ module lpcb_merge #(
     end
 
     // the age is only read while the line is open, so it needs no reset
+    logic [1:0] age;
+
     always_ff @(posedge clk) begin
       if (line_allocate[i]) begin
-        line_age[i] <= 2'd0;
-      end else if (age_tick && line_open[i] && line_age[i] != 2'd3) begin
-        line_age[i] <= line_age[i] + 2'd1;
+        age <= 2'd0;
+      end else if (age_tick && line_open[i] && age != 2'd3) begin
+        age <= age + 2'd1;
       end
     end
+
+    assign line_age[i] = age;
   end
 
   always_ff @(posedge clk) begin
