@@ -1284,6 +1284,30 @@ module lpcb_tb;
     close_every_line(16, 64'h0000_0560_0000_0000);
     close_every_line(0, 64'h0000_0561_0000_0000);
 
+    // expired line held open past its next tick
+    // The three full lines take the lowest free lines and fill the AW path, so
+    // the partial line takes index 3 and is not closed as idle. The reads then
+    // close their own lines for longer than a tick period, and the last write
+    // must still find the expired line closed.
+    set_window(8);
+    line = 64'h0000_0570_0000_0000;
+    for (int i = 0; i < 3; i++)
+      send(OP_WRITE_MEM, line + 64'h1000 * (i + 20));
+    send(OP_PR_WR_MEM, line, 3'd3);
+    for (int i = 1; i <= 9; i++)
+      send(OP_PR_WR_MEM, line + 64'h1000 * i, 3'd3);
+    for (int i = 9; i >= 1; i--)
+      send(OP_RD_MEM, line + 64'h1000 * i);
+    send(OP_PR_WR_MEM, line + 8, 3'd3, 4);
+    occupy_aw();
+    wait_sent();
+    wait_cycles(40);
+    free_aw();
+    wait_quiet();
+    expect_drains(line[47:0], '{byte_mask(0, 8), byte_mask(8, 8)});
+    for (int i = 1; i <= 9; i++)
+      expect_drains(line[47:0] + 48'h1000 * i, '{byte_mask(0, 8)});
+
     // half lines leave as one beat
     set_window(8'h40);
     line = 64'h0000_0520_0000_0000;

@@ -62,10 +62,14 @@ um2 of macros at 52% of the L, and is fixed in `flow/settings.tcl`:
 | L | 24,690.3 um2 |
 | starting utilization of the L | 51.6% |
 
-After the freeze, an RTL change names its reason in its commit. One has been
+After the freeze, an RTL change names its reason in its commit. Two have been
 made: the drain FIFO write was staged one cycle (commit 6181798), because the
 FIFO's entries held the worst setup path at global routing
-(`runs/global-route-2.rst`).
+(`runs/global-route-2.rst`), and each merge line's age became a register of
+its own (commit 227b23a), because synthesis had packed the ages into wide
+words that `signoff`'s RTL comparison could not match. The same commit runs
+synthesis with `-nofsm`, so that state machines keep their RTL encoding. The
+routed databases of this pass were built before that commit.
 
 ## Using it
 
