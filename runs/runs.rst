@@ -137,3 +137,11 @@ repair.
      - 0
      - 0 after 74 minutes
      - 11,000 um2
+   * - ``route-3``
+     - detailed routing, extraction, GDS
+     - -88.5 ps
+     - -28.5 ns
+     - -39.3 ps
+     - 0
+     - 0
+     - 11,000 um2

@@ -19,9 +19,9 @@ link controller sits in the notch at the northeast corner.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| clock | 850 MHz (1.176 ns) | setup WNS +27.8 ps at placement (ideal clocks), -0.3 ps after the clock tree, -97.9 ps (TNS -23.4 ns) with global-route parasitics; extracted timing not reached | `placement-6`, `clock-tree-3`, `global-route-3` | e4022ff |
-| hold | no negative slack at FF and SS | +7.8 ps after the clock tree; -23.6 ps at FF with global-route parasitics | `clock-tree-3`, `global-route-3` | e4022ff |
-| routing | no overflow, no DRC marker | global route: no overflow; detailed route reached 0 violations in 74 minutes, but the database was lost when fill failed | `global-route-3`, `route-2` | e4022ff |
+| clock | 850 MHz (1.176 ns) | setup WNS +27.8 ps at placement (ideal clocks), -0.3 ps after the clock tree, -97.9 ps with global-route parasitics, -88.5 ps (TNS -28.5 ns) extracted from the routed layout (flow timing, not the sign-off run) | `placement-6`, `clock-tree-3`, `global-route-3`, `route-3` | e4022ff |
+| hold | no negative slack at FF and SS | +7.8 ps after the clock tree; -39.3 ps at FF extracted from the routed layout | `clock-tree-3`, `route-3` | e4022ff |
+| routing | no overflow, no DRC marker | global route: no overflow; detailed route 0 violations in 79 minutes (the router's own count), GDS streamed | `global-route-3`, `route-3` | 4ffb445 |
 | write throughput | at most 2.0 cycles per line | 2.752 (B and R latency 150) | bench `test=workload` | 6181798 |
 | read throughput | at most 2.0 cycles per line | 2.753 (B and R latency 150); 2.000 with R latency 80 | bench `test=workload`, `test=latency` | 6181798 |
 | command latency | at most 8 cycles | 6 | bench `test=latency` | 6181798 |
@@ -36,9 +36,9 @@ link controller sits in the notch at the northeast corner.
 | DRC, LVS, extracted timing, power | sign-off | not run: no GDS | | |
 
 The design is not signed off, and the whole sign-off run has not been made.
-The first full pass routed the design to no violation, but the routed
-database was lost to a failed fill step (`runs/route-2.rst`), so there is no
-GDS yet and no extracted timing, power, IR drop, DRC or LVS result. With
+The first full pass routed the design to no violation and streamed a GDS
+(`runs/route-3.rst`), but the sign-off run was not made on it, so there is no
+signed figure for DRC, LVS, IR drop, power or timing. With
 global-route parasitics the merge decision misses setup by about 100 ps and
 the netlist's state machines are re-encoded by synthesis, which the RTL
 comparison of `signoff` reports; signoff/pending lists every open item. The
