@@ -35,12 +35,14 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# scan shift through every chain and the layout checks on the final database, the four-state run on the RTL
+# scan shift through every chain, the layout checks and the IR drop at the required macro power on the
+# final database, the four-state run on the RTL
 own-checks: final
 	@status=0; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory check-layout CHECK_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory check-ir IR_DB=$(FINAL_DB) || status=1; \
 	if [ $$status -ne 0 ]; then echo "own checks: at least one failed"; else echo "own checks: all passed"; fi; \
 	exit $$status
 

@@ -207,10 +207,11 @@ Power
 
 The block's grid reaches from the M1 and M2 rails to M8 and M9 straps, and its
 supply pins, VDD and VSS, are on M9. The M8 straps run east to west and the M9
-straps north to south, 1.6 um wide. Each rail has a strap every 10 um in each
-direction, VDD at 5 + 10k um and VSS at 10 + 10k um from the origin, so every
-bump site of either rail lies on a crossing of its own rail's straps. The chip
-ties its own M8 and M9 power to these straps.
+straps north to south, 2 um wide, the layers' greatest width. Each rail has a
+strap every 10 um in each direction, VDD centred at 4.8 + 10k um and VSS at
+9.8 + 10k um from the origin (the grid's placement step), so every bump site of
+either rail lies on a crossing of its own rail's straps. The chip ties its own
+M8 and M9 power to these straps.
 
 The IR analysis feeds each rail only at the chip's bump sites over the block.
 Each rail's bumps lie on a 50 um grid, and the VSS grid is offset from the VDD

@@ -986,13 +986,13 @@ The grid ties into the chip's M8 and M9 power, and the block's supply pins
      - straps
    * - M8
      - horizontal
-     - 1.6 um
-     - 10 um for each rail, VDD at 5 um and VSS at 10 um from the origin
+     - 2 um
+     - 10 um for each rail, VDD centred at 4.8 um and VSS at 9.8 um from the origin
      - straps on the rows of the bump sites
    * - M9
      - vertical
-     - 1.6 um
-     - 10 um for each rail, VDD at 5 um and VSS at 10 um from the origin
+     - 2 um
+     - 10 um for each rail, VDD centred at 4.8 um and VSS at 9.8 um from the origin
      - straps on the columns of the bump sites, supply pins
 
 The M8 and M9 straps follow the chip's bump lattice. Each rail's bumps lie

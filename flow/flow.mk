@@ -70,7 +70,7 @@ $(FLOW_DIR)/cts/lpcb.odb: $(FLOW_DIR)/cts.key
 		openroad -no_init -threads $(FLOW_THREADS) -exit flow/cts.tcl)
 
 $(FLOW_DIR)/groute.key: $(FLOW_DIR)/cts/lpcb.odb FORCE
-	$(call flow_key,$< flow/global_route.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/global_route.tcl flow/hold.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/groute/lpcb.odb: $(FLOW_DIR)/groute.key
 	$(call flow_run,global routing,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) CTS_DB=$(FLOW_DIR)/cts/lpcb.odb \
@@ -83,9 +83,9 @@ $(FLOW_DIR)/droute/lpcb.odb: $(FLOW_DIR)/droute.key
 	$(call flow_run,detailed routing,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) ROUTE_DB=$(FLOW_DIR)/groute/lpcb.odb \
 		openroad -no_init -threads $(FLOW_THREADS) -exit flow/detail_route.tcl)
 
-# timing repair on the extracted routed database, rerouting only what it touched
+# setup repair on the extracted routed database, by swaps that need no new routing
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/droute/lpcb.odb FORCE
-	$(call flow_key,$< flow/route_eco.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/route_eco.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/eco/lpcb.odb: $(FLOW_DIR)/eco.key
 	$(call flow_run,repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(FLOW_DIR)/droute/lpcb.odb \

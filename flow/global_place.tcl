@@ -15,6 +15,11 @@ global_placement -timing_driven -density $place_density
 # chains by location, then port buffers and electrical repair, legalized
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 stitch_scan_chains $clock_chains [expr {round($chain_band * $dbu)}]
+# synthesis leaves one tie cell for each constant, and a tie cell driving loads
+# across the die had 6 ns of slew on its net; each load gets its own, beside it
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    repair_tie_fanout [lindex [get_lib_pins */$port] 0]
+}
 buffer_ports
 estimate_parasitics -placement
 repair_design

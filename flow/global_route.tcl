@@ -1,4 +1,5 @@
 source flow/lib.tcl
+source flow/hold.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 set out_dir $::env(STAGE_DIR)
@@ -19,58 +20,31 @@ write_guides $out_dir/route.guide
 estimate_parasitics -global_routing
 report_corners $out_dir/route.rpt
 
-# hold misses on the routed estimate, each net's failing loads put behind one
-# delay cell for a round, with the routes of the new nets estimated once a round.
-# repair_timing -hold routes every new net on its own, about a minute each here.
-proc repair_hold_routed {rounds margin setup_floor} {
-    set inserted 0
-    set skipped 0
-    for {set round 0} {$round < $rounds} {incr round} {
-        # path objects die at the next timing query, so names and slacks are copied first
-        set failing {}
-        foreach corner {fast slow} {
-            foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 20000 \
-                    -endpoint_path_count 1 -slack_max $margin] {
-                set name [get_full_name [$path pin]]
-                set needed [expr {$margin - [sta::time_sta_ui [$path slack]]}]
-                if {![dict exists $failing $name] || [dict get $failing $name] < $needed} { dict set failing $name $needed }
-            }
-        }
-        set loads {}
-        dict for {name needed} $failing {
-            set pin [get_pins $name]
-            if {[get_property $pin slack_max] < $setup_floor} { incr skipped; continue }
-            set net [get_full_name [get_nets -of_objects $pin]]
-            if {[dict exists $loads $net]} {
-                lassign [dict get $loads $net] worst pins
-                dict set loads $net [list [expr {max($worst, $needed)}] [concat $pins [list $name]]]
-            } else {
-                dict set loads $net [list $needed [list $name]]
-            }
-        }
-        puts "hold round $round: [dict size $loads] nets"
-        if {![dict size $loads]} break
-        dict for {net entry} $loads {
-            lassign $entry needed pins
-            set cell [expr {$needed > 30 ? "HB4xp67_ASAP7_75t_L" : ($needed > 15 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L")}]
-            insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $pins] \
-                -buffer_name hold_route_$inserted -net_name hold_route_net_$inserted
-            incr inserted
-        }
-        estimate_parasitics -global_routing
-    }
-    puts "hold: $inserted delay cells on the routed estimate, $skipped failing loads left for lack of setup slack"
-}
-
 # repair on the routed estimate, then route again
 # repair runs outside incremental routing, which legalized after every move
 # and took over 40 minutes for 50 hold cells
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
 report_corners $out_dir/setup_repair.rpt
-repair_hold_routed 4 $hold_margin 60
+# the first pass's fast hold read -23.6 ps here and -39.3 ps once extracted, so the
+# routed estimate takes 20 ps more margin than the earlier stages
+repair_hold_routed 4 [expr {$hold_margin + 20}] 60 -global_routing hold_route
 detailed_placement
 tee -file $out_dir/global_route_repair.log [list global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $out_dir/congestion_repair.rpt -allow_congestion -verbose]
+
+# the nets that the repair changed were estimated from their placement, and the
+# second route gave back about 100 ps of the repair (global-route-3); a second
+# setup round on the new routes takes most of the rest
+estimate_parasitics -global_routing
+set worst [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+puts [format "global route: setup %.1f ps after the second route" $worst]
+if {$worst < 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+    report_corners $out_dir/setup_repair_2.rpt
+    detailed_placement
+    tee -file $out_dir/global_route_repair.log [list global_route -congestion_iterations $congestion_iterations \
+        -congestion_report_file $out_dir/congestion_repair.rpt -allow_congestion -verbose]
+}
 
 # checks
 check_constraints $out_dir/unconstrained.log

@@ -50,6 +50,11 @@ proc set_parasitic_model {} {
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
 
+    # signal wires before routing: the kit's resistance, and 1.2 times its capacitance per um,
+    # since the extracted wire capacitance of the first full pass was 1.22 times the placement
+    # estimate summed over a sample of its nets above 3 fF (runs/route-3.rst)
+    set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {1.2 * 1.73323E-01}]
+
     # clock nets are estimated on M5, where the tree is routed
     set_wire_rc -clock -layer M5
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -5,15 +5,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and the kit's M5 and M6 straps, then M7, and M8 and M9 on the chip's pitch with the supply pins on M9
 # the chip's bumps sit on a 50 um lattice per rail, VSS 25 um off VDD, so a 10 um
-# pitch puts a strap of the right rail under every bump site
+# pitch puts a strap of the right rail under every bump site. M8 and M9 take 0.4 ohm
+# a square at sign-off, so the straps take the layers' greatest width, 2 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 3.92 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 3.92 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10 -offset 3.72 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10 -offset 3.72 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

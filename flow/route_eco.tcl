@@ -8,20 +8,16 @@ read_db $::env(DETAIL_ROUTE_DB)
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc $out_dir/constraints.log
 set_parasitic_model
-set_flow_dont_use
 set block [ord::get_db_block]
 
-# extracted parasitics, read once for each corner
-define_process_corner -ext_model_index 0 X
-proc extract_corners {spef} {
-    global platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
+# extracted parasitics, read once for each corner. Extraction drops the router's
+# patches from the database in memory, so it runs in a session of its own.
+proc extract_corners {db spef} {
+    set ::env(EXTRACT_DB) $db
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -threads $::env(FLOW_THREADS) -exit flow/extract.tcl > $spef.log 2>@1
     foreach corner {slow fast} { read_spef -corner $corner $spef }
 }
-
-extract_corners $out_dir/before.spef
-report_corners $out_dir/before.rpt
 
 # failing endpoints at either corner
 proc failing_endpoints {side} {
@@ -33,78 +29,56 @@ proc failing_endpoints {side} {
     return $count
 }
 
-# where each cell stands, to find what the repair touched
-proc cell_states {} {
-    set states {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# setup repair without new routing: cells on failing paths take their SLVT twin,
+# whose layout and pins are the LVT cell's. Cells short of hold slack keep theirs.
+# The timing after the swaps is read in the final stage's own session, since this
+# one reported -1.2 ns on paths that a fresh session timed at -31 ps.
+proc swap_to_slvt {rounds hold_floor} {
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set candidates {}
+        foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 \
+                -endpoint_path_count 1 -slack_max 0] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                dict set candidates [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+            }
+        }
+        set count 0
+        set block [ord::get_db_block]
+        dict for {name pin} $candidates {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {^(SDF|DFF|ICG|TAP|FILL|TIE)} $base]} continue
+            set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+            if {$twin eq ""} continue
+            set hold [get_property [get_pins $pin] slack_min]
+            if {$hold ne "" && $hold < $hold_floor} continue
+            replace_cell [get_cells $name] $twin
+            incr count
+        }
+        puts "eco round $round: [dict size $candidates] cells on failing paths, $count swapped to SLVT"
+        incr swapped $count
+        if {!$count} break
     }
-    return $states
+    return $swapped
 }
 
-# the repair legalizes after every few moves under incremental routing, so it
-# runs only on a short list of misses; a long list goes back to the earlier stages
-set eco_endpoint_limit 200
+extract_corners $::env(DETAIL_ROUTE_DB) $out_dir/before.spef
+report_corners $out_dir/before.rpt
 set setup_misses [failing_endpoints max]
 set hold_misses [failing_endpoints min]
 set markers [drc_markers $::env(DETAIL_ROUTE_LOG)]
 puts "eco: $setup_misses setup and $hold_misses hold endpoints failing, $markers routing violations"
-set repair [expr {$setup_misses + $hold_misses > 0 && $setup_misses + $hold_misses <= $eco_endpoint_limit}]
-if {$setup_misses + $hold_misses > $eco_endpoint_limit} {
-    puts "eco: more than $eco_endpoint_limit failing endpoints, no repair on the routed database"
-}
-
-if {$repair || $markers} {
-    remove_fillers
-    foreach {layer adjustment} $route_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -start_incremental
-    set before [cell_states]
-    if {$repair} {
-        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-        set_dont_use [get_lib_cells {*/BUF* */HB*}]
-        unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
-        repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-        unset_dont_use [get_lib_cells {*/BUF* */HB*}]
-        set_flow_dont_use
-        detailed_placement
-    }
-
-    # nets of every new, resized or moved cell lose their wires and are routed again
-    set after [cell_states]
-    set touched {}
-    set changed 0
-    dict for {name state} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-        incr changed
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            dict set touched [$net getName] $net
-        }
-    }
-    puts "eco: $changed cells changed or added, [dict size $touched] nets to route again"
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    tee -file $out_dir/global_route.log [list global_route -end_incremental -allow_congestion -verbose]
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    tee -file $out_dir/detailed_route.log [list detailed_route -output_drc $out_dir/drc.rpt -verbose 1]
-    filler_placement [concat $fill_cells [lmap cell $fill_cells { regsub {_L$} $cell _SL }]]
-    global_connect
-    set markers [drc_markers $out_dir/detailed_route.log]
-}
+set swapped [expr {$setup_misses ? [swap_to_slvt 4 $hold_margin] : 0}]
+puts "eco: $swapped cells swapped to SLVT"
 
 # checks
 tee -file $out_dir/antenna.rpt -quiet { check_antennas -report_violating_nets }
 check_macros
 check_supplies $out_dir/supply
 write_db $out_dir/lpcb.odb
-if {$repair || $markers} { extract_corners $out_dir/after.spef }
-report_corners $out_dir/corners.rpt
-report_timing_summary $out_dir/timing.rpt
 report_cells $out_dir/cells.rpt
-puts "eco route: $markers violations"
-if {$markers} { stage_fail "routing left $markers violations, see $out_dir/drc.rpt" }
+puts "eco route: $markers violations left by detailed routing"

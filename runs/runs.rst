@@ -145,3 +145,11 @@ repair.
      - 0
      - 0
      - 11,000 um2
+   * - ``signoff-0``
+     - sign-off checks on the layout of ``route-3``
+     - -88.5 ps
+     - -24.6 ns
+     - -39.3 ps
+     -
+     - 32,350 router markers, patches lost
+     - 11,000 um2

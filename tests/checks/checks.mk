@@ -76,3 +76,18 @@ check-layout:
 	  grep -qx 'check_layout: all items passed' $(CHECKS_DIR)/layout_$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# static drop with the macros at the requirements' power and the logic at the
+# sign-off workload's, fed at the bump sites
+IR_DB ?= $(LAYOUT_DB)
+IR_POWER ?= build/signoff/lpcb/power/instances.tsv
+IR_TIMEOUT ?= 1200
+
+.PHONY: check-ir
+
+check-ir:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DB=$(IR_DB) POWER_TSV=$(IR_POWER) CHECKS_DIR=$(CHECKS_DIR) timeout $(IR_TIMEOUT) \
+	  openroad -threads 2 -no_init -exit flow/check_ir.tcl > $(CHECKS_DIR)/ir.log 2>&1; \
+	grep '^check_ir:' $(CHECKS_DIR)/ir.log; \
+	grep -qx 'check_ir: PASS' $(CHECKS_DIR)/ir.log
