@@ -62,3 +62,22 @@ as a fence, W beats read before the data landed, a doubled ageing tick, an
 AHB transfer dropped in the reset window, the fail-code order, an empty
 ``write_mem.be`` taking a line, an outstanding-write entry that never loads).
 The mutant check of ``signoff`` does the same on a drawn set in every CI run.
+
+The IR drop check (``make check-ir``, ``flow/check_ir.tcl``) was run on the
+first pass's final database with the sign-off run's workload power
+(``signoff-0``). It passed there (VDD 2.04%, VSS 2.86%) and failed on two bad
+inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken input
+     - what the check printed
+   * - ``IR_LIMIT_PCT=2.0``
+     - ``check_ir: FAIL worst drop 2.86% over 2.0%``, make exit status 2
+   * - ``IR_POWER=/nonexistent.tsv``
+     - ``check_ir: FAIL POWER_TSV is not given or missing``
+
+A first version read the Liberty files before the drop analysis, which then
+took instance power of its own and read 2.5 V of drop on a 0.7 V rail; the
+check reads no Liberty now.
