@@ -98,12 +98,14 @@ The project's own checks cover what `signoff` does not measure:
 | `make four-state` | Icarus run from reset in which no control output is unknown |
 | `make scan-shift` | shifts every chain at its exact length on the scan-inserted netlist (`SCAN_DB`) |
 | `make check-layout` | `flow/check_floorplan.tcl` (outline, utilization of the L, keep-outs, macro orientation, pin sides and order, routing layers, chains) and `flow/check_layout.tcl` (SLVT share, clock spread and insertion delay for each clock at each corner) on the final database |
+| `make check-ir` | `flow/check_ir.tcl`: static drop on VDD and VSS fed at the bump sites, with each 64x64 macro at 1.5 mW, each 128x64 macro at 2.5 mW and the logic at the sign-off workload's power (read from the sign-off run's `power/instances.tsv`) |
 
 Their misses stand in signoff/pending under keys without a colon. Other
 targets: `make bench` (the ten testbench runs), `make model` (the two Murphi
 models, outside CI; needs rumur), and the flow stages `make synth`,
-`floorplan`, `gplace`, `place`, `cts`, `groute`, `droute`, `eco` (repair on
-the routed database) and `final` (database, DEF, netlists, SPEF and GDS).
+`floorplan`, `gplace`, `place`, `cts`, `groute`, `droute`, `eco` (setup
+repair on the routed database by SLVT swaps, which need no new routing) and
+`final` (database, DEF, netlists, SPEF and GDS).
 
 ## Tools
 
