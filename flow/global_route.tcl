@@ -26,8 +26,9 @@ report_corners $out_dir/route.rpt
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
 report_corners $out_dir/setup_repair.rpt
 # the first pass's fast hold read -23.6 ps here and -39.3 ps once extracted, so the
-# routed estimate takes 20 ps more margin than the earlier stages
-repair_hold_routed 4 [expr {$hold_margin + 20}] 60 -global_routing hold_route
+# routed estimate takes 10 ps more margin than the earlier stages; 20 more asked
+# for delay cells on 10,372 nets in the first round
+repair_hold_routed 4 [expr {$hold_margin + 10}] 60 -global_routing hold_route
 detailed_placement
 tee -file $out_dir/global_route_repair.log [list global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $out_dir/congestion_repair.rpt -allow_congestion -verbose]
