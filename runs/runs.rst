@@ -153,3 +153,11 @@ repair.
      -
      - 32,350 router markers, patches lost
      - 11,000 um2
+   * - ``global-route-4``
+     - second pass, global routing
+     - -33.8 ps
+     - -3.6 ns
+     - -28.5 ps
+     - 0
+     - not run
+     - 11,511 um2
