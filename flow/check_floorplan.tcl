@@ -93,10 +93,14 @@ foreach net [$block getNets] {
             if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} { lappend problems "[$net getName] has a special wire in the notch" }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set box [$wire getBBox]
-        if {$box ne "NULL" && [$box xMax] > $notch_x && [$box yMax] > $notch_y} { lappend problems "[$net getName] is routed into the notch" }
+    # a wire's bounding box is not readable from Tcl in this release, so routed
+    # nets are judged by their guides, which the detailed router keeps updated
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+            lappend problems "[$net getName] is routed into the notch"
+            break
+        }
     }
 }
 verdict "notch kept empty" $problems

@@ -1,7 +1,7 @@
 Second pass to global routing
 =============================
 
-The second full pass started from synthesis at commit 512cc70 with the
+The second full pass started from synthesis with the flow of commit 6627e64 and the
 changes of ``route-3`` and ``signoff-0``: a tie cell for each load, signal
 wires estimated at 1.2 times the kit's capacitance, 2 um M8 and M9 straps,
 10 ps more hold margin on the routed estimate and a second setup round after

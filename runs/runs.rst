@@ -161,3 +161,19 @@ repair.
      - 0
      - not run
      - 11,511 um2
+   * - ``route-4``
+     - second pass, detailed routing, SLVT swaps, GDS
+     - +9.2 ps
+     - 0
+     - -38.1 ps
+     - 0
+     - 0
+     - 11,511 um2
+   * - ``signoff-1``
+     - sign-off run on ``route-4``, verdict OPEN
+     - +9.2 ps
+     - 0
+     - -38.1 ps
+     -
+     - routing, DRC and LVS pass
+     - 11,511 um2

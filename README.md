@@ -8,46 +8,52 @@ AXI4-Lite; the bridge's registers are reached over AHB-Lite on the fabric clock.
 It is one flat ASAP7 block at 850 MHz with 17 register-file macros in an
 L-shaped outline, and the chip has one at each of its two host ports.
 
-![placed lpcb](runs/global-route-3.png)
+![routed lpcb](runs/route-4.png)
 
-The picture is the design after global routing in run `global-route-3`
-(macros red, standard cells blue, clock gates green, tap columns grey), drawn
-by `flow/layout_picture.py` from the stage's DEF. The transaction layer's
-link controller sits in the notch at the northeast corner.
+The picture is the final layout of run `route-4` (macros red, standard cells
+blue, clock gates green, fill and taps grey), drawn by `flow/layout_picture.py`
+from the final DEF. The transaction layer's link controller sits in the notch
+at the northeast corner.
 
 ## Targets and results
 
+Sign-off figures are from `make signoff` on commit 6627e64's flow (runs
+`global-route-4`, `route-4`, `signoff-1`); runs/signoff.csv holds the
+recorded figures.
+
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| clock | 850 MHz (1.176 ns) | setup WNS +27.8 ps at placement (ideal clocks), -0.3 ps after the clock tree, -97.9 ps with global-route parasitics, -88.5 ps (TNS -28.5 ns) extracted from the routed layout (flow timing, not the sign-off run) | `placement-6`, `clock-tree-3`, `global-route-3`, `route-3` | e4022ff |
-| hold | no negative slack at FF and SS | +7.8 ps after the clock tree; -39.3 ps at FF extracted from the routed layout | `clock-tree-3`, `route-3` | e4022ff |
-| routing | no overflow, no DRC marker | global route: no overflow; detailed route 0 violations in 79 minutes (the router's own count), GDS streamed | `global-route-3`, `route-3` | 4ffb445 |
-| write throughput | at most 2.0 cycles per line | 2.752 (B and R latency 150) | bench `test=workload` | 6181798 |
-| read throughput | at most 2.0 cycles per line | 2.753 (B and R latency 150); 2.000 with R latency 80 | bench `test=workload`, `test=latency` | 6181798 |
+| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | setup passes at every corner, worst +9.2 ps at SS | `signoff-1` | 6627e64 |
+| hold | no negative slack | -38.1 ps at FF (165 endpoints) and -20.3 ps at TT (79), into the line buffers' write registers: **not met** | `signoff-1` | 6627e64 |
+| slew, capacitance | Liberty's limits | 231 pins over slew at SS and 34 over capacitance, on delay cells: **not met** | `signoff-1` | 6627e64 |
+| clock quality | sign-off's clock slew and port skew | clock slew 81.3 ps at TT against 60 at 22 pins, port skew 83.6 ps against 58.8 at 4 of 1,560 port registers: **not met** | `signoff-1` | 6627e64 |
+| routing, DRC, LVS | no marker, no open or short | routing, DRC and LVS pass; the flow's router ended with 0 violations | `route-4`, `signoff-1` | 6627e64 |
+| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-1` | 6627e64 |
+| power | at the workload | 132.2 mW, 110 mW of it the macros as sign-off takes them | `signoff-1` | 6627e64 |
+| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: VDD 3.62%, VSS 6.13% with the macros at Liberty's power plus those figures (open, see below); own check at the required macro power: VDD 1.86%, VSS 2.47% | `signoff-1`, `make check-ir` | 6627e64 |
+| write throughput | at most 2.0 cycles per line | 2.752 (B and R latency 150): **not met** | bench `test=workload` | 6181798 |
+| read throughput | at most 2.0 cycles per line | 2.753 (B and R latency 150); 2.000 with R latency 80: **not met** | bench `test=workload`, `test=latency` | 6181798 |
 | command latency | at most 8 cycles | 6 | bench `test=latency` | 6181798 |
-| cells | about 48,000 placed | 56,566 before the clock tree; 70,498 after global routing, with tree and 5,367 hold cells | `placement-6`, `global-route-3` | e4022ff |
-| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 51.6% of the L at the floorplan, 61.4% after global routing | `placement-5`, `global-route-3` | d4041cf |
-| SLVT share | at most 25% of cells | 2.0% | `make check-layout` on `global-route-3` | e4022ff |
-| clock spread and insertion | 120 ps and 500 ps per clock (specification, Budgets) | `clk` 119.8 ps and 449.7 ps at slow, `hclk` 13.5 ps and 160.5 ps, on placement parasitics | `make check-layout` on `global-route-3` | e4022ff |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 10 of 10 runs, coverage and mutants pass | `signoff --only lock,design,bench,coverage,mutants` | 6181798 |
-| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 92 on `hclk`, every chain shifts at its length | `make scan-shift` on `global-route-3` | e4022ff |
-| reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` | 6181798 |
-| static IR drop | at most 3% per rail, from the bump sites | not run: no routed database | | |
-| DRC, LVS, extracted timing, power | sign-off | not run: no GDS | | |
+| cells | about 48,000 placed | 58,580 before the clock tree; 78,298 routed, with the tree and 7,552 delay cells at global routing | `global-route-4` | 6627e64 |
+| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 51.9% of the L at the floorplan, 63.5% routed (the floorplan check's ceiling is 62%) | `global-route-4` | 6627e64 |
+| SLVT share | at most 25% of cells | 2.8% | `make check-layout` on `route-4` | 6627e64 |
+| clock spread and insertion | 120 ps and 500 ps per clock (specification, Budgets) | `clk` 140.4 ps and 498.1 ps at slow extracted: spread **not met**; `hclk` 14.7 ps and 161.1 ps | `make check-layout` on `route-4` | 6627e64 |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass | `signoff-1` | 6627e64 |
+| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-4` | 6627e64 |
+| reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` | 6627e64 |
 
-The design is not signed off, and the whole sign-off run has not been made.
-The first full pass routed the design to no violation and streamed a GDS
-(`runs/route-3.rst`), but the sign-off run was not made on it, so there is no
-signed figure for DRC, LVS, IR drop, power or timing. With
-global-route parasitics the merge decision misses setup by about 100 ps and
-the netlist's state machines are re-encoded by synthesis, which the RTL
-comparison of `signoff` reports; signoff/pending lists every open item. The
-design is flat, so flat timing across a hierarchy does not apply. The
-throughput goal of 2.0 cycles per line holds for an R latency up to about 100
-cycles: 64 tags bound a read's round trip to 128 cycles at one line every two
-cycles, and the workload run uses 150 cycles of B and R latency. The placed
-count is over the plan's 48,000 at the smallest line count the plan allows
-(48).
+The design is not signed off. The last `signoff run` ends OPEN: hold, slew
+and capacitance, clock slew and port skew, IR drop and the two throughput
+goals stand in signoff/pending with their figures, and so do the project's own
+layout checks (clock spread 140.4 ps against 120 ps, the L at 63.5% against the
+floorplan check's 62%). The IR row is a tool item: `signoff` adds the
+[power.macro_mw] figures to each register file's own Liberty power (about
+4.6 mW at the workload), so it takes the 17 macros at 110 mW where the
+requirements take them at 29.5 mW; `make check-ir` takes the required figures
+and passes. The design is flat, so flat timing across a hierarchy does not
+apply. The throughput goal of 2.0 cycles per line holds for an R latency up to
+about 100 cycles: 64 tags bound a read's round trip to 128 cycles at one line
+every two cycles, and the workload run uses 150 cycles of B and R latency.
 
 ## RTL freeze and outline
 
@@ -68,8 +74,8 @@ FIFO's entries held the worst setup path at global routing
 (`runs/global-route-2.rst`), and each merge line's age became a register of
 its own (commit 227b23a), because synthesis had packed the ages into wide
 words that `signoff`'s RTL comparison could not match. The same commit runs
-synthesis with `-nofsm`, so that state machines keep their RTL encoding. The
-routed databases of this pass were built before that commit.
+synthesis with `-nofsm`, so that state machines keep their RTL encoding, and
+the second pass's netlist matches the RTL in `signoff`'s comparison.
 
 ## Using it
 
