@@ -94,8 +94,9 @@ supplies), `flow/check_floorplan.tcl` on the placed database and `signoff run
 builds everything from the sources to the GDS (`make final`), runs `signoff
 run signoff/lpcb.toml` (every check, both modes, both corners) and then the
 project's own checks (`make own-checks`), and fails if any part failed. On 12
-threads the flow takes about two and a half hours, most of it in detailed
-routing. `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
+threads, global routing took 50 minutes and detailed routing 92 in the second
+pass (`global-route-4`, `route-4`), and the sign-off run 17 minutes on 12
+cores. `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
 
 The project's own checks cover what `signoff` does not measure:
 
