@@ -59,6 +59,7 @@ output_ns = [0.0, 1.1]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]
+modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
@@ -86,3 +87,8 @@ max = 2.0
 [[goal]]
 figure = "bench_command_latency_cycles"
 max = 8
+
+# outline frozen with the RTL: 181.44 um square box with a 90.72 um notch, 52% of the L
+[[goal]]
+figure = "die_area_um2"
+max = 32920.5
