@@ -60,6 +60,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=tag_bound",
       "+test=latency",
       "+test=merge",
       "+test=hazards",

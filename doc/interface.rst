@@ -433,6 +433,35 @@ with ``bresp`` other than OKAY or ``bid`` other than 0 sets ``STATUS.write_error
 and records its write's drain sequence number. ``bready`` and ``rready`` are high
 except in reset.
 
+The bridge sustains one 64-byte line every two cycles in each direction, reads
+and full-line writes together, while the memory's latencies stay within these
+bounds. Each is counted from the cycle of the first event to the cycle of the
+second, with the ready inputs high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency
+     - from
+     - to
+     - at most
+   * - R
+     - AR handshake
+     - first R beat
+     - 102 cycles
+   * - B
+     - last W beat
+     - B response
+     - 248 cycles
+
+A read holds one of the 64 tags for its R latency plus 14 cycles, and a
+full-line write holds one for 12 cycles. Commands are decided in order, so a
+read that waits for a tag holds back every command behind it. With an R latency
+of L cycles above the bound, a stream that alternates full-line reads and
+writes runs at (L + 26) / 64 cycles per line in both directions. The B latency
+does not slow reads, because a write is answered once its bytes are in the line
+buffer.
+
 AXI4-Lite
 ---------
 

@@ -12,10 +12,10 @@ layout level and sign-off configuration are all named ``lpcb``.
 
 The bridge moves one 256-bit beat per cycle in each direction. That is one
 64-byte line every two cycles, or 27.2 GB/s each way, which is above the
-25.6 GB/s of an x8 link at 25.6 Gb/s per lane. Reads reach that rate while the
-memory's R latency is at most about 102 cycles, because 64 tags must cover
-their round trip (see Throughput). A command that meets no
-contention has its AXI4 or AXI4-Lite request valid on the pins at most 8 cycles
+25.6 GB/s of an x8 link at 25.6 Gb/s per lane. The rate holds while the
+memory's R latency is at most 102 cycles, because 64 tags must cover the
+reads' round trip, and its B latency at most 248 cycles (see Throughput). A
+command that meets no contention has its AXI4 or AXI4-Lite request valid on the pins at most 8 cycles
 after the cycle in which it was valid on the TL pins.
 
 Ports, flit formats, registers and the ordering seen by the host are defined in
@@ -219,8 +219,13 @@ line buffer, so a line is held for about eight cycles without contention and
 Writes awaiting their B response are tracked outside the lines, in the
 outstanding-write FIFO of 128 entries, and AW stalls while it is full. At one
 line every two cycles that covers a round trip from AW to B of up to 256
-cycles. The latency run's write stream, full lines alone with a B latency of
-150 cycles, measures 2.000 cycles per line.
+cycles, which leaves a B latency of up to 248 cycles from the last W beat to
+its B response. A write's tag is freed by its response to the host, which
+leaves once the bytes are in the line buffer, so the B latency does not enter
+the tag loop below. The latency run's write stream (full lines alone) and the
+workload run both have a B latency of 151 cycles and measure 2.000 write cycles
+per line. The write stream measures 2.000 up to a B latency of 248 cycles and
+2.007 at 249 cycles.
 
 A beat whose command has been accepted leaves the data FIFO, and its credit is
 returned, at most 3 cycles after the beat was on the pins. The 8 data credits
@@ -232,51 +237,74 @@ Reads reach one line every two cycles while their round trip fits the tags. AR
 carries one request per line, R delivers one beat per cycle, and the response
 buffer writes one beat and reads one beat per cycle, each beat across all four
 macros. ``tl_rdat`` sends one beat per cycle with the response flit in the
-cycle of the first beat. A read holds its tag from its decision cycle until its
-last beat has left. With 64 tags and one line every two cycles, the round trip
-of a tag can therefore be at most 64 x 2 = 128 cycles. The round trip is the
-memory's R latency, from the AR handshake to the first R beat, plus the
-bridge's own part of the loop. When the tags bind, the rate is the round trip
-divided by 64 cycles per line, so the workload run measures that part. With B
-and R latencies of 150 cycles it gives 2.752 write and 2.753 read cycles per
-line, a round trip of 64 x 2.753 = 176 cycles, and so about 26 cycles in the
-bridge. The rate of one line every two cycles stated at the head of this
-document therefore holds for an R latency up to about 128 - 26 = 102 cycles,
-and is shown by runs up to 100 cycles. Writes share the command FIFO with the
-reads in the workload, so a read stalled for want of a tag holds back the
-writes behind it, and both directions run at the read rate.
+cycle of the first beat.
 
-.. list-table:: Workload rate against R latency (B latency 150 cycles)
+Every command holds a tag from its decision cycle until its response has left.
+The tag is released in the cycle of the last data beat, or in the cycle after a
+response without data, and can be allocated again two cycles later, because
+the free pool and the offered tag are each registered. Let L be the memory's R
+latency, counted from the cycle of the AR handshake to the cycle of the first R
+beat. A read without contention is decided in cycle 1, its AR handshake is in cycle 4 and
+its last ``tl_rdat`` beat leaves in cycle L + 13, so it holds its tag for
+L + 14 cycles. A full-line write is answered in cycle 10 and holds its tag for
+12 cycles. The workload alternates reads and full-line writes, so 64 tags must
+hold one read and one write for each line, and the rate is the larger of 2 and
+(L + 26) / 64 cycles per line. One line every two cycles therefore holds for L
+up to 128 - 26 = 102 cycles. Writes share the command FIFO with the reads, so a
+read stalled for want of a tag holds back the writes behind it, and both
+directions run at the read rate.
+
+The workload run has L = 97 and the tag-bound run L = 151, both with a B
+latency of 151 cycles. The tag-bound run fails unless its read and write rates
+are within 2% of (151 + 26) / 64 = 2.766 cycles per line. The other rows were
+measured with the R latency changed in a copy of the bench.
+
+.. list-table:: Rate against R latency
    :header-rows: 1
 
-   * - R latency
+   * - L (cycles)
+     - predicted
      - write cycles per line
      - read cycles per line
      - run
-   * - 80
+   * - 81
+     - 2.000
      - no writes
      - 2.000
-     - latency run, read stream alone (B latency 20)
-   * - 100
+     - latency run, read stream alone
+   * - 97
      - 2.000
      - 2.000
-     - workload, R latency changed in a copy of the bench
+     - 2.000
+     - workload run
    * - 102
+     - 2.000
+     - 2.000
+     - 2.000
+     - copy of the workload run
+   * - 103
+     - 2.016
      - 2.017
      - 2.017
-     - as above
-   * - 110
+     - copy of the workload run
+   * - 111
+     - 2.141
      - 2.150
      - 2.150
-     - as above
-   * - 150
+     - copy of the workload run
+   * - 121
+     - 2.297
+     - 2.298
+     - 2.298
+     - copy of the workload run
+   * - 151
+     - 2.766
      - 2.752
      - 2.753
-     - workload run
+     - tag-bound run
 
-The rows at 100, 102 and 110 cycles confirm the bound, with the bridge's part
-at about 27 cycles at those rates. The link must also grant one response
-credit every two cycles and one read data credit every cycle.
+With both directions at one line every two cycles the link must grant one
+response credit and one read data credit every cycle.
 
 Merge unit
 ----------

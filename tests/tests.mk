@@ -6,7 +6,7 @@ BENCH_PERIOD_NS := 1.176
 BENCH_JOBS ?= 4
 
 # one run per entry; commas separate the plusargs of a run
-BENCH_RUNS := test=workload test=latency test=merge test=hazards test=mmio test=errors \
+BENCH_RUNS := test=workload test=tag_bound test=latency test=merge test=hazards test=mmio test=errors \
               test=random,seed=1 test=random,seed=2 test=reset test=handshake
 
 VERILATOR_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
