@@ -1,4 +1,6 @@
 source flow/lib.tcl
+source flow/scan.tcl
+source flow/tree.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 set out_dir $::env(STAGE_DIR)
@@ -19,74 +21,55 @@ foreach inst [macro_instances] {
     foreach iterm $terms { $iterm disconnect }
 }
 
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -sink_clustering_enable \
+    -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter -repair_clock_nets
 
-# leaf nets of each clock's ungated tree, by the location of their driver
-proc ungated_leaves {root} {
-    set leaves {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set flops 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|CKINV|INV)} $master]} {
-                set output [$inst getFirstOutput]
-                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-            } elseif {[regexp {^(SDF|DFF)} $master]} {
-                incr flops
-            }
-        }
-        if {$flops && $net ne $root} {
-            set driver [[$net getFirstOutput] getInst]
-            lassign [$driver getLocation] x y
-            lappend leaves [list $net $x $y]
-        }
-    }
-    return $leaves
-}
-
-# each macro gets its own clock buffer beside its pins, fed from the net above the
-# nearest leaf buffer, so that it sits at its registers' depth. Its two clock pins
-# load 50 fF, which on a shared leaf net made the macros the latest sinks by far.
-set leaves {}
+# macro clock taps by arrival: each clock pin gets its own buffer, fed from the
+# buffer of the ungated tree that arrives nearest its plan and lies near it
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc $out_dir/constraints_tree.log
+estimate_parasitics -placement
+set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set taps [ungated_taps $macro_clocks]
+set index 0
 foreach entry $macro_clocks {
     lassign $entry inst clock terms
-    if {![dict exists $leaves $clock]} { dict set leaves $clock [ungated_leaves [$block findNet $clock]] }
-    set box [[lindex $terms 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach leaf [dict get $leaves $clock] {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+    foreach term $macro_clock_terms iterm $terms {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set target [dict get $taps $clock target $term]
+        set best ""
+        foreach candidate [dict get $taps $clock candidates] {
+            lassign $candidate net arrival feed_x feed_y
+            set miss [expr {abs($arrival - $target)}]
+            set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+            # a picosecond of arrival weighs as much as 4 um of wire
+            set score [expr {$miss + $distance / (4.0 * $dbu)}]
+            if {$best eq "" || $score < [lindex $best 1]} { set best [list $net $score $arrival $distance] }
+        }
+        if {$best eq ""} { stage_fail "no tap of the $clock tree for [$inst getName]/$term" }
+        lassign $best feed score arrival distance
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+        set net [odb::dbNet_create $block clknet_macro_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "macro clock: %-44s %-5s from %-32s at %6.1f ps for %6.1f, %6.1f um" [$inst getName] $term \
+            [$feed getName] $arrival $target [expr {$distance / double($dbu)}]]
+        incr index
     }
-    if {$best eq ""} { stage_fail "no leaf of the $clock tree for [$inst getName]" }
-    set leaf_driver [[[lindex $best 0] getFirstOutput] getInst]
-    set feed [[$leaf_driver findITerm A] getNet]
-    set index [lsearch -exact $macro_clocks $entry]
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
-    set net [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach iterm $terms { $iterm connect $net }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "macro clock: %-48s from %-28s beside %-28s %6.1f um" [$inst getName] [$feed getName] \
-        [$leaf_driver getName] [expr {[lindex $best 1] / double($dbu)}]]
 }
 detailed_placement
 
-# port budgets follow the tree, so the constraints are read again once it is built
-set ::clock_tree_built 1
-read_constraints constraints/flow.sdc $out_dir/constraints_tree.log
+# port budgets follow the tree, so the constraints were read again once it was built
+estimate_parasitics -placement
+order_chains_by_leaf $scan_order_step
 estimate_parasitics -placement
 report_corners $out_dir/tree.rpt
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization

@@ -63,7 +63,7 @@ $(FLOW_DIR)/place/lpcb.odb: $(FLOW_DIR)/place.key
 PLACE_DB ?= $(FLOW_DIR)/place/lpcb.odb
 
 $(FLOW_DIR)/cts.key: $(PLACE_DB) FORCE
-	$(call flow_key,$< flow/cts.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/cts.tcl flow/tree.tcl flow/scan.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/cts/lpcb.odb: $(FLOW_DIR)/cts.key
 	$(call flow_run,clock tree and hold repair,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) PLACE_DB=$(PLACE_DB) \

@@ -25,10 +25,9 @@ report_corners $out_dir/route.rpt
 # and took over 40 minutes for 50 hold cells
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
 report_corners $out_dir/setup_repair.rpt
-# the first pass's fast hold read -23.6 ps here and -39.3 ps once extracted, so the
-# routed estimate takes 10 ps more margin than the earlier stages; 20 more asked
-# for delay cells on 10,372 nets in the first round
-repair_hold_routed 4 [expr {$hold_margin + 10}] 60 -global_routing hold_route
+# the routed estimate takes the earlier stages' margin. 10 ps more asked for delay
+# cells on 9,145 nets after the tree of clock-tree-3, whose worst fast hold here was -17.1 ps
+repair_hold_routed 4 $hold_margin 60 -global_routing hold_route
 detailed_placement
 tee -file $out_dir/global_route_repair.log [list global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $out_dir/congestion_repair.rpt -allow_congestion -verbose]

@@ -1,7 +1,9 @@
-# hold misses, each net's failing loads put behind one delay cell for a round; with
-# an estimate (-global_routing) the parasitics are estimated again once a round,
-# and with none the new nets are timed with their pins alone.
-# repair_timing -hold at global routing routed every new net on its own, about a minute each.
+# hold misses, each net's failing loads put behind delay cells for a round, at most
+# hold_group_loads nearby loads to a cell so that it drives them within its limits.
+# During a round the new nets are estimated from their placement, which costs nothing
+# per cell; with an estimate (-global_routing) the round's nets are then routed
+# together and estimated again. insert_buffer under the routed estimate routed every
+# new net on its own, about a minute each (global-route-4).
 proc repair_hold_routed {rounds margin setup_floor estimate prefix} {
     set inserted 0
     set skipped 0
@@ -38,20 +40,45 @@ proc repair_hold_routed {rounds margin setup_floor estimate prefix} {
         }
         puts "hold round $round: [dict size $loads] nets"
         if {![dict size $loads]} break
+        if {$estimate ne ""} {
+            global_route -start_incremental
+            estimate_parasitics -placement
+        }
         dict for {net entry} $loads {
             lassign $entry needed pins
             set cell [expr {$needed > 30 ? "HB4xp67_ASAP7_75t_L" : ($needed > 15 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L")}]
-            # a load that insert_buffer refuses is reported and left
-            if {[catch {insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
-                    -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted} message]} {
-                puts "hold: no delay cell on $net: $message"
-                incr refused
-                continue
+            foreach group [load_groups $pins $::hold_group_loads] {
+                # a load that insert_buffer refuses is reported and left
+                if {[catch {insert_buffer -buffer_cell $cell -net $net -load_pins $group \
+                        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted} message]} {
+                    puts "hold: no delay cell on $net: $message"
+                    incr refused
+                    continue
+                }
+                incr inserted
             }
-            incr inserted
         }
-        if {$estimate ne ""} { estimate_parasitics $estimate }
+        if {$estimate ne ""} {
+            detailed_placement
+            global_route -end_incremental
+            estimate_parasitics $estimate
+        }
     }
     puts "hold: $inserted delay cells, $skipped failing loads left for lack of setup slack, $refused ports or nets refused"
 }
 
+
+# loads in groups of at most size, in order along x then y
+proc load_groups {pins size} {
+    set keyed {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        lappend keyed [list $x $y $pin]
+    }
+    set sorted [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+    set groups {}
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        lappend groups [lrange $sorted $first [expr {$first + $size - 1}]]
+    }
+    return $groups
+}

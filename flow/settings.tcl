@@ -48,12 +48,23 @@ set max_utilization 80
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set macro_clock_terms {rclk wclk}
+set leaf_fanout 16
+set leaf_diameter 30
+# the register files ask 50 ps of hold on their write inputs, so their write clock
+# is planned ahead of the registers at the fast corner. The lead costs about 1.45
+# times as much setup at the slow corner, and the write data had 90 ps to spare.
+set macro_write_clock_lead 40
+set macro_tap_delay 20
+# shift paths within one arrival step of the leaves may still need a delay cell
+set scan_order_step 6
 
 # hold repair, with the kit's delay cells only
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_leftover_cell HB4xp67_ASAP7_75t_L
 set hold_leftover_rounds 3
+# an HB4 drove 40 fF where one took every failing load of a net
+set hold_group_loads 4
 
 # global routing
 # m2 and m3 carry the pin access, so they keep more spare capacity for the detailed router
