@@ -4,6 +4,7 @@ SHELL := /bin/bash
 MERGE_LINES ?=
 
 include tests/tests.mk
+include eco/eco.mk
 include model/model.mk
 include flow/flow.mk
 include tests/checks/checks.mk

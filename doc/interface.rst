@@ -397,6 +397,48 @@ which either side is still in reset:
 4. The link grants egress credits only after it has seen the first ingress
    credit.
 
+Partial-write credits (ECO version)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO version the command credit of a partial write is returned only
+after the write's bytes are in the line buffer. A partial write is
+``pr_wr_mem`` to the memory window, or ``write_mem.be`` with some but not all
+of its 64 ``be`` bits set. Every other command, and every data beat, returns
+its credit under the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - credit
+     - returned when
+   * - command of a partial write
+     - ``tl_cmd_credit`` pulses in the cycle after the write's last beat is
+       written into the line buffer, or later when that cycle already carries
+       another credit
+   * - command of any other command
+     - the command leaves the command FIFO
+   * - data
+     - the beat leaves the data FIFO
+
+Without contention the partial write's credit pulses 5 cycles after the
+command was on the pins for ``pr_wr_mem`` and 6 cycles after for
+``write_mem.be``, and no earlier than 3 cycles after its last beat was on the
+pins. Beats are written in command order, so the credit also follows the
+beats of every earlier write. Credits owed in this way, and the 8 credits
+after reset, leave one per cycle in cycles that carry no other command
+credit. Command credits therefore no longer return in command order. The
+order between a partial write's credit and its response flit is free.
+
+The link must send a write's data beats without waiting for a command credit.
+When all 8 command credits are held by partial writes whose beats have not
+arrived, those beats are the only way to free them. For one ``pr_wr_mem`` per
+cycle the link must spend a credit within 3 cycles of its pulse, against 6
+in the frozen version.
+
+A reset of ``rst_n`` drops the credits held by partial writes, and the bridge
+then returns all 8 command credits in the release order above. A reset of
+``hrst_n`` alone does not change the credits.
+
 Address windows
 ---------------
 

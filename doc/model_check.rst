@@ -353,6 +353,92 @@ Forced close and read waits
    derived in the RTL from the decision register, the writes waiting for
    data and the landing beat, which is the same quantity.
 
+Partial-write credits (ECO version)
+-----------------------------------
+
+The ECO version returns the command credit of a partial write only once its
+bytes are in the line buffer. The message model of the ECO copy, made by the
+model patch in ``eco/``, adds command credits to the message model. The link
+starts with none and the bridge owes it 2, one for each command FIFO entry.
+The link issues a command only while it holds a credit, and a command that
+finds no room in the FIFO stops the check. An accepted command adds its credit
+to the owed count, unless it is a partial write (one of the two bytes
+enabled), which adds its credit when its data beat lands. A write with no
+enables is not partial, as in the RTL. A separate rule moves one owed credit to
+the link, so a credit may wait in the count while other messages pass. Data
+credits are still represented by the room in the data FIFO.
+
+One invariant states that the credits held by the link, the commands in the
+FIFO, the accepted partial writes still waiting for data and the owed count
+add up to 2, so no credit is lost or returned twice. Deadlock detection and
+the liveness property are those of the frozen model. Two covers confirm the
+cases that matter: every credit held by a partial write waiting for its data
+with the data FIFO empty, and a partial write landing while another credit is
+owed.
+
+``make model`` runs this model after the two frozen ones (target
+``model-eco``), from the patched copy in ``build/eco/src``, and ``make
+model-faults`` also runs its variants (target ``model-eco-faults``). The files
+are in ``build/eco/model/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model, variant
+     - rule changed
+     - first error
+   * - messages (ECO) 10
+     - a partial write also returns its credit at acceptance
+     - command credits are neither lost nor returned twice
+   * - messages (ECO) 11
+     - one credit register and no owed count, so a landing credit that finds a
+       credit still owed is dropped
+     - command credits are neither lost nor returned twice
+   * - messages (ECO) 12
+     - the link sends a data beat only while it holds a command credit
+     - deadlock
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time (4 threads)
+     - result
+   * - messages (ECO)
+     - 9,856,520
+     - 36,952,949
+     - 147 s
+     - no error, all covers hit
+
+The trace of variant 11 is short. The link receives its first credit and
+issues a partial write with its beat, and the beat lands while the second
+credit after reset is still owed. With a single credit register that credit
+is lost. The RTL therefore adds a landing credit to ``cmd_initial``, the count
+that already holds the credits after reset, and returns it in a cycle in which
+no accepted command returns one. The bench cases are in the merge run: partial
+writes sent right after ``rst_n`` while the 8 credits are still being returned,
+and a partial write whose held beat is released together with a read or a
+full-line write sent 0 to 3 cycles later. A delay of 1 puts the other
+command's acceptance in the landing cycle. Each case checks that the link
+holds 8 command credits once the bridge is idle.
+
+The trace of variant 12 needs only one partial write. It is accepted and waits
+for its beat, which holds one credit, and the link spends the other on an MMIO
+write. The MMIO write waits at the FIFO head while a write owes beats, and the
+link, holding no credit, never sends the beat. A link must therefore send data
+beats without waiting for command credits, which the Interface document
+states. The bench case holds every data beat while 12 partial writes are
+queued (``pr_wr_mem`` and ``write_mem.be`` with one full half), checks that
+exactly 8 are sent and that the link holds no credit, then releases the beats
+and checks that all 8 credits return. A second case with full-line writes
+checks that more than 8 are sent, because their credits still return at
+acceptance.
+
+The model has no cycles, so the cycle in which the credit pulses is checked
+by the bench, not here.
+
 What the models leave out
 -------------------------
 

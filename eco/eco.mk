@@ -1,0 +1,27 @@
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_INPUTS := $(shell find rtl tests model models -type f)
+ECO_BENCH_JOBS ?= 4
+
+.PHONY: eco-source eco-bench
+
+eco-source: $(ECO_SOURCE)/.applied
+
+# patched copy of the frozen sources
+# the copy is made again from scratch, so a patch that no longer applies
+# without fuzz stops the build instead of leaving an old tree in place
+$(ECO_SOURCE)/.applied: $(ECO_PATCHES) $(ECO_INPUTS)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tests model models $(ECO_SOURCE)/
+	set -e; for patch_file in $(ECO_PATCHES); do \
+	  echo "applying $$patch_file"; \
+	  patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(CURDIR)/$$patch_file; \
+	done
+	touch $@
+
+# the testbench runs on the patched RTL
+eco-bench: $(ECO_SOURCE)/.applied
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tests/tests.mk bench \
+	  BENCH_DIR=$(CURDIR)/$(ECO_DIR)/bench BENCH_JOBS=$(ECO_BENCH_JOBS)
