@@ -46,7 +46,7 @@ $(FLOW_DIR)/floorplan/lpcb.odb: $(FLOW_DIR)/floorplan.key
 		openroad -no_init -threads $(FLOW_THREADS) -exit flow/floorplan.tcl)
 
 $(FLOW_DIR)/gplace.key: $(FLOW_DIR)/floorplan/lpcb.odb FORCE
-	$(call flow_key,$< flow/global_place.tcl flow/scan.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/global_place.tcl flow/spares.tcl flow/scan.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/gplace/lpcb.odb: $(FLOW_DIR)/gplace.key
 	$(call flow_run,global placement,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) FLOORPLAN_DB=$(FLOW_DIR)/floorplan/lpcb.odb \

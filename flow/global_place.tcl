@@ -11,6 +11,7 @@ set_parasitic_model
 set_flow_dont_use
 
 global_placement -timing_driven -density $place_density
+source flow/spares.tcl
 
 # chains by location, then port buffers and electrical repair, legalized
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
