@@ -1075,6 +1075,123 @@ The 910 west-edge pins average 0.20 um apart, about four M4 tracks. No pin is
 placed on the north edge, the east edge, or the south edge under the response
 buffer.
 
+Spare cells
+~~~~~~~~~~~
+
+The placed design carries spare cells for one expected late change, in which
+a partial write returns its command credit once its bytes are written into the
+line buffer instead of when it is accepted. The change is made as a
+metal-and-placement ECO on the routed database, which reconnects these cells.
+The flow creates them right after global placement (``flow/spares.tcl``), and
+they are legalized, clocked and routed with the rest of the design.
+
+The set was sized from a gate-level sketch of the change. The merge unit's
+write descriptors already mark a write of one beat and a dropped command, so
+the landing of a partial write needs no new storage. The larger form of the
+sketch also counts the partial writes that have not landed yet.
+
+.. list-table:: Logic of the change
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - part
+     - flops
+     - gates
+   * - partial write at the command FIFO head, qualified by the accept
+     - 0
+     - 4
+   * - landing of its beat, staged to the line-buffer macro write
+     - 2
+     - 3
+   * - partial writes accepted and not yet landed (0 to 9)
+     - 4
+     - 18
+   * - credits owed and not yet sent (0 to 8)
+     - 4
+     - 18
+   * - zero compares of both counts
+     - 0
+     - 4
+   * - credit select, with the initial credits postponed behind an owed one
+     - 0
+     - 4
+   * - total
+     - 10
+     - 51
+
+A credit is owed when a partial write lands in a cycle whose credit pulse
+already returns a command popped in that cycle. Each up/down count takes about
+18 gates: four XOR or XNOR gates, three AO22 for the toggles, four gates in the
+carry and borrow chains, three for the enables and four for the synchronous
+reset. The smaller form, without the first count, needs 6 flops and 31 gates.
+Each of the two groups holds one copy of the larger form, so together they
+hold twice the logic that the change needs.
+
+.. list-table:: Contents of each group
+   :header-rows: 1
+   :widths: 70 30
+
+   * - cell
+     - count
+   * - DFFHQNx1
+     - 10
+   * - AND2x2
+     - 10
+   * - NAND2x1, NOR2x1
+     - 6 each
+   * - INVx2, XOR2x1, XNOR2x1
+     - 4 each
+   * - AO22x1, AOI22x1
+     - 3 each
+   * - AND3x1, OR3x1, AO21x1, OA21x2
+     - 2 each
+   * - OR4x1, BUFx4
+     - 1 each
+   * - TIELOx1
+     - 15
+
+Every spare is an LVT cell that the flow's dont-use list allows. Each group is
+placed at the median position of the registers that the change joins, taken
+from the global placement, so a register placed apart from the rest does not
+pull it away.
+
+.. list-table:: Groups
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - group
+     - placed at the median of
+     - area covered after detailed placement
+   * - ``credit``
+     - the registers of ``lpcb_credit``
+     - x 60.8 to 64.6 um, y 53.5 to 65.6 um, among the ingress credit counters
+   * - ``line_buffer``
+     - the line buffer's write staging registers
+     - x 66.3 to 70.0 um, y 128.5 to 140.4 um, east of the east stack and
+       level with the byte-valid macro
+
+Within a group the cells stand in rows three placement rows apart, and a row
+that would overlap a macro or its halo is moved clear of it. A TIELOx1 heads
+each row, and every input of the four cells that follow it is tied low to its
+output, so a tie net has at most 15 loads within about 4 um. Cells are named
+``spare_GROUP_KIND_N`` (``spare_credit_nand2x1_3``), tie cells
+``spare_GROUP_tielo_N`` and tie nets ``spare_GROUP_tie_N``.
+
+The gates, the tie cells and the tie nets are marked dont_touch, so that
+repair and the flow's tie repair leave them as built. The flops are not
+marked, because the clock tree builder cannot connect the clock pin of a
+dont_touch instance (ODB-0370). The ECO must clear the mark on a cell and on
+its tie net before it reconnects a pin.
+
+Each spare flop has D tied low and its clock pin on the ungated ``clk`` net,
+so the tree builder gives it a leaf like any other register. An unclocked
+flop would be a register without a clock for the flow's timing checks and for
+sign-off's constraint checks, and the ECO can use a clocked spare without
+changing the clock tree. The spare flops are plain flops. Apart from the reset
+synchronizers they are the only flops outside the scan chains, because
+stitching takes scan flops only, and the chain lengths do not change. The 150
+cells add 18 um2 of cell area and are included in the placed cell count.
+
 Power grid and IR drop
 ----------------------
 
@@ -1107,17 +1224,17 @@ The grid ties into the chip's M8 and M9 power, and the block's supply pins
    * - M7
      - vertical
      - 0.544 um
-     - 10.8 um
+     - 2.7 um
      - straps
    * - M8
      - horizontal
-     - 2 um
-     - 10 um for each rail, VDD centred at 4.8 um and VSS at 9.8 um from the origin
+     - two 1.5 um straps per rail, 1 um apart
+     - 10 um for each rail, VDD pairs from 3.97 um and VSS pairs from 8.97 um
      - straps on the rows of the bump sites
    * - M9
      - vertical
-     - 2 um
-     - 10 um for each rail, VDD centred at 4.8 um and VSS at 9.8 um from the origin
+     - two 1.5 um straps per rail, 1 um apart
+     - 10 um for each rail, VDD pairs from 3.97 um and VSS pairs from 8.97 um
      - straps on the columns of the bump sites, supply pins
 
 The M8 and M9 straps follow the chip's bump lattice. Each rail's bumps lie
@@ -1125,6 +1242,13 @@ The M8 and M9 straps follow the chip's bump lattice. Each rail's bumps lie
 with the rails 5 um apart puts every bump site on a crossing of its own
 rail's M8 and M9 straps. The sites are listed in the Integration
 notes, section Power.
+
+The drop is made in carrying the line-buffer current north and south to the
+bump rows on M7 and M9, not in the via stacks or the macros' pin connections
+(runs/grid-1.rst). M7 therefore stands at a quarter of the kit-style 10.8 um
+pitch, and M8 and M9 carry two straps per rail, because a single strap is held
+to 2 um by the layers' maximum width. Signals lose about a third of their M7
+capacity, and global routing stays free of overflow.
 
 Static IR drop is judged at most 3% per rail, fed from the bump sites only,
 not from whole straps. The macros are taken at 1.5 mW for each 64x64 and

@@ -14,6 +14,17 @@ proc fail {message} {
     exit 1
 }
 
+# IR_MACRO_MW replaces the macro figures, for example with the higher power that sign-off takes
+if {[info exists ::env(IR_MACRO_MW)]} {
+    set macro_mw $::env(IR_MACRO_MW)
+    if {[catch {dict size $macro_mw}] || [dict size $macro_mw] != 2
+            || [lsort [dict keys $macro_mw]] ne {fakeregfile_128x64 fakeregfile_64x64}
+            || ![string is double -strict [dict get $macro_mw fakeregfile_64x64]]
+            || ![string is double -strict [dict get $macro_mw fakeregfile_128x64]]} {
+        fail "IR_MACRO_MW '$macro_mw' does not give mW for fakeregfile_64x64 and fakeregfile_128x64"
+    }
+    puts "check_ir: macro power overridden to $macro_mw"
+}
 foreach name {CHECK_DB POWER_TSV CHECKS_DIR} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} { fail "$name is not given or missing" }
 }
@@ -41,7 +52,7 @@ if {[llength $vias] != 24} { fail "setRC.tcl gives [expr {[llength $vias] / 3}] 
 foreach {all via per_cut} $vias { [$tech findLayer $via] setResistance [expr {$per_cut * 1e3}] }
 puts "check_ir: ohms per square [join [lmap {layer ohms} $ohms_per_square { format "%s %.3f" $layer $ohms }] {, }]"
 
-# logic power from the sign-off workload, macros at the requirements' figures
+# logic power from the sign-off workload, macros at the requirements' figures unless overridden
 set handle [open $::env(POWER_TSV)]
 gets $handle header
 if {[lindex [split $header \t] 0] ne "instance" || [lindex [split $header \t] end] ne "total_w"} {

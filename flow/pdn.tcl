@@ -5,16 +5,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and the kit's M5 and M6 straps, then M7, and M8 and M9 on the chip's pitch with the supply pins on M9
 # the chip's bumps sit on a 50 um lattice per rail, VSS 25 um off VDD, so a 10 um
-# pitch puts a strap of the right rail under every bump site. M8 and M9 take 0.4 ohm
-# a square at sign-off, so the straps take the layers' greatest width, 2 um.
+# pitch puts a strap of the right rail under every bump site
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10 -offset 3.72 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10 -offset 3.72 -starts_with POWER
+
+# M7 carries the line-buffer current north and south to the bump rows, and signals use
+# about an eighth of it, so its straps stand at a quarter of the old 10.8 um pitch
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.7
+
+# M8 and M9 hold no signals. Two 1.5 um straps per rail in every 10 um, 1 um apart
+# (the wide-metal spacing), give 3 um of metal per rail where one strap of at most
+# 2 um (MAXWIDTH) would give 2. The strap pattern must come from one stripe set with
+# repeated nets, because pdngen drops a second set on a layer without a message.
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 10 -offset 3.97 -nets {VDD VDD VSS VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 10 -offset 3.97 -nets {VDD VDD VSS VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
