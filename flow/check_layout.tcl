@@ -95,6 +95,103 @@ if {!$cells} {
 if {$share > $slvt_ceiling} { lappend problems [format "%.2f%% SLVT, above the ceiling of %.2f%%" [expr {100 * $share}] [expr {100 * $slvt_ceiling}]] }
 verdict [format "SLVT share: %d of %d cells, %.2f%%" $slvt $cells [expr {100 * $share}]] $problems [format " (ceiling %.0f%%)" [expr {100 * $slvt_ceiling}]]
 
+# nothing of ours in the notch: cells, pins, special wires and every routed shape
+# read from the wire encoding, not the guides. A shape that only touches the notch edge
+# is outside. RECT patches of the encoding are not decoded, since their rectangle is
+# not readable from Tcl in this release.
+set problems {}
+if {[catch { notch_outline } notch]} {
+    verdict "notch kept empty" [list $notch]
+    finish
+}
+lassign $notch notch_x notch_y
+set shifted [setting CHECK_NOTCH_SHIFT 0]
+if {![string is double -strict $shifted]} {
+    verdict "notch kept empty" [list "notch shift '$shifted' is not a number"]
+    finish
+}
+if {$shifted != 0} {
+    puts "NOTE  notch moved $shifted um south and west"
+    set notch_x [expr {$notch_x - round($shifted * [$block getDbUnitsPerMicron])}]
+    set notch_y [expr {$notch_y - round($shifted * [$block getDbUnitsPerMicron])}]
+}
+proc in_notch {x0 y0 x1 y1} {
+    global notch_x notch_y
+    return [expr {$x1 > $notch_x && $y1 > $notch_y}]
+}
+
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { lappend problems "cell [$inst getName]" }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { lappend problems "pin [$bterm getName]" }
+        }
+    }
+}
+
+# decoder opcodes: PATH JUNCTION SHORT VWIRE start a path on a layer, POINT and
+# POINT_EXT extend it, VIA and TECH_VIA stand at the last point, END_DECODE is 12
+set wires 0
+set shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            incr shapes
+            if {[in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                set layer [expr {[$box isVia] ? "a via" : [[$box getTechLayer] getName]}]
+                lappend problems "special wire of [$net getName] on $layer"
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr wires
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set half 0
+    set last {}
+    set found ""
+    while {[set opcode [$decoder next]] != 12} {
+        switch $opcode {
+            0 - 1 - 2 - 3 {
+                set half [expr {[[$decoder getLayer] getWidth] / 2}]
+                set last {}
+            }
+            4 - 5 {
+                lassign [$decoder getPoint] x y
+                incr shapes
+                if {[llength $last]} {
+                    lassign $last lx ly
+                    set box [list [expr {min($x, $lx) - $half}] [expr {min($y, $ly) - $half}] \
+                        [expr {max($x, $lx) + $half}] [expr {max($y, $ly) + $half}]]
+                } else {
+                    set box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+                }
+                if {[in_notch {*}$box]} { set found "wire on [[$decoder getLayer] getName] at ($x, $y)" }
+                set last [list $x $y]
+            }
+            6 - 7 {
+                set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+                lassign $last x y
+                incr shapes
+                foreach box [$via getBoxes] {
+                    if {[in_notch [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]} {
+                        set found "via [$via getName] at ($x, $y)"
+                    }
+                }
+                set half [expr {[[$decoder getLayer] getWidth] / 2}]
+            }
+        }
+        if {$found ne ""} break
+    }
+    if {$found ne ""} { lappend problems "[$net getName]: $found" }
+}
+if {!$wires} { lappend problems "no routed net, so nothing was measured" }
+verdict "notch kept empty" $problems ": $wires routed nets and $shapes shapes measured"
+
 # functional mode, with the port budgets referred to the built tree
 set ::clock_tree_built 1
 file mkdir $report_dir

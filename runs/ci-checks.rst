@@ -81,3 +81,21 @@ inputs:
 A first version read the Liberty files before the drop analysis, which then
 took instance power of its own and read 2.5 V of drop on a 0.7 V rail; the
 check reads no Liberty now.
+
+The notch item of ``flow/check_layout.tcl`` reads the cells, block pins,
+special wires and every path point and via of the routed wires from the
+database. It passes on the final database of ``route-4`` (79,194 routed nets
+and 3,003,939 shapes). The item's own code, run alone in a session on the
+same database, failed on two bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken input
+     - what the check printed
+   * - a copy of that database with one M3 wire of a new net drawn at
+       (120, 150) um, inside the notch
+     - ``FAIL  notch kept empty``, ``planted_notch_wire: wire on M3 at (120000, 150000)``
+   * - ``CHECK_NOTCH_SHIFT=0.5``, the notch taken 0.5 um larger to the south
+       and west
+     - ``FAIL  notch kept empty``, with the TL pins on both inner edges listed
