@@ -73,6 +73,7 @@ order_chains_by_leaf $scan_order_step
 estimate_parasitics -placement
 report_corners $out_dir/tree.rpt
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin -max_utilization $max_utilization
 
 # hold repair with delay cells alone, against both corners
 set_dont_use [get_lib_cells {*/BUF* */HB*}]

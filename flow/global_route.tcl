@@ -23,7 +23,9 @@ report_corners $out_dir/route.rpt
 # repair on the routed estimate, then route again
 # repair runs outside incremental routing, which legalized after every move
 # and took over 40 minutes for 50 hold cells
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin -max_utilization $max_utilization
 report_corners $out_dir/setup_repair.rpt
 # the routed estimate takes the earlier stages' margin. 10 ps more asked for delay
 # cells on 9,145 nets after the tree of clock-tree-3, whose worst fast hold here was -17.1 ps
@@ -40,6 +42,7 @@ set worst [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
 puts [format "global route: setup %.1f ps after the second route" $worst]
 if {$worst < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+    repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin -max_utilization $max_utilization
     report_corners $out_dir/setup_repair_2.rpt
     detailed_placement
     tee -file $out_dir/global_route_repair.log [list global_route -congestion_iterations $congestion_iterations \

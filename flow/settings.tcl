@@ -43,6 +43,10 @@ set synchroniser_first_stage {*_sync.meta*}
 set setup_margin 0
 set place_setup_margin 40
 set max_utilization 80
+# repair_timing clones gates onto the driver's net without rebuffering it, which left a
+# 79 fF net with a 538 ps slew and 179 ps of wire delay on the worst global-route path
+set design_slew_margin 10
+set design_cap_margin 10
 
 # clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
