@@ -227,3 +227,167 @@ scan-shift``; no sign-off run of the layout has been made yet.
        cycle of a register access, and an access in the first cycle after
        each reset)
      - passed: reset, handshake
+
+The partial-write credit change of the ECO version was reviewed in the same
+way, against the requirements and the change's own specification alone, by
+working concrete cases through it cycle by cycle. The review reported four
+faults, eight ambiguities and four remarks. Each was then decided against the
+patched RTL, the ECO message model and directed simulations of the ECO copy.
+None of them showed a fault of the RTL. It already applies one credit rule
+with three sources, raises the landing flag from the write-wait queue whatever
+the beat's byte enables, and fixes the class of a command when it is decoded.
+Rows E1 to E11 are the findings that showed a fault or a real ambiguity of the
+text, and the Specification and the Interface document were corrected for each.
+The others were already settled by the design and the frozen text: the class of
+a write under ``hrst_n`` or a window change, the depth of the write-wait queue
+and its stall, MMIO write data under ``axil_wready`` back-pressure, and the
+two clauses of the definition of a partial write.
+
+The ECO rows rest on three runs: ``make model-eco`` (no error, 9,856,520
+states), ``make eco-bench`` with the patches unchanged (11 of 11 runs pass), and
+a directed simulation of the ECO RTL that is not part of the testbench. That
+simulation ran the cases of every row except E9 and E10 and checked the credit
+rule and the
+conservation of the 8 credits in each of its 4,584 cycles out of reset, without
+a mismatch. No row is passed, because none of its cases is in the ECO
+testbench yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 26 20 14
+
+   * - id
+     - failing case
+     - severity
+     - fix as built
+     - covered by
+     - status
+   * - E1
+     - ``pr_wr_mem`` P1 and P2 with their beats in cycles 0 and 1, a read in
+       cycle 3. P1 lands in cycle 4 with the read's acceptance, and P2 in
+       cycle 5 while a credit is owed. The text gave two separate rules, which
+       offer two credits to one register in cycle 5, and one of the 8 credits
+       is lost until ``rst_n``.
+     - high
+     - The credit unit loads its register from the acceptance, the landing or
+       a non-zero owed count, and the count rises when an acceptance meets a
+       landing. The Interface document states this as one rule.
+     - bench case with pulses expected in cycles 5, 6 and 7, and in 5 to 9
+       with reads in cycles 3, 4 and 5. Rule checker in every run.
+     - open: directed simulation gave 5, 6, 7 and 5 to 9
+   * - E2
+     - ``pr_wr_mem`` with its beat one cycle after the command. The text
+       promised the credit in b + 3 = 4, but the beat cannot leave the data
+       FIFO before D + 2 = 3, so it comes in cycle 5. The Interface document
+       gave 5 and 6 cycles without a condition on the beats.
+     - low
+     - The Interface document gives the cycle in which each beat is taken and
+       the pulse at max(c + 5, b + 3) and max(c + 6, b\ :sub:`1` + 4,
+       b\ :sub:`2` + 3).
+     - bench case with the beat 2 cycles before, and 0 to 4 cycles after,
+       the command, and seven beat pairs of a partial ``write_mem.be``
+     - open: directed simulation matched all 13 cases
+   * - E3
+     - The link holds 3 command credits and partial writes hold 5 when
+       ``rst_n`` is asserted. A link that keeps its 3 holds 11 after the
+       release and overruns the 8-entry command FIFO.
+     - high
+     - The Interface document requires the link to clear its credits at
+       ``rst_n``. The bridge drops every credit it holds and returns 8 and 8.
+     - bench case with ``rst_n`` while beats are held, credits counted after
+       the release
+     - open: directed simulation of this case returned 8 and 8, as after five
+       resets around a landing
+   * - E4
+     - A partial write is accepted and the link holds its beat across
+       ``rst_n``. Sent after the release, the beat is taken as beat 0 of the
+       next ``write_mem`` and written to memory. The frozen version has the
+       same exposure.
+     - high
+     - The Interface document requires the link to discard at ``rst_n`` every
+       beat it has not sent, for the frozen and the ECO version.
+     - bench case with ``rst_n`` between the decision and the beat, then a
+       ``write_mem``, memory checked
+     - open: directed simulation with a link that kept the beat showed the
+       fault
+   * - E5
+     - ``rst_n`` falls in the cycle in which a landing's credit pulses. The
+       pulse stays on ``tl_cmd_credit`` up to the next ``clk`` edge, and a
+       link that counted it would hold 9 credits after the release.
+     - high
+     - The Interface document states that both credit outputs can stay high
+       up to the first or second ``clk`` edge after ``rst_n`` falls and that
+       the link, being in reset, ignores them. This holds for the frozen
+       version too.
+     - bench case with ``rst_n`` falling in each of cycles 3 to 7 after a
+       ``pr_wr_mem``
+     - open: directed simulation saw the pulse at the first reset edge and 8
+       credits after each release
+   * - E6
+     - ``write_mem.be`` with ``be`` = 0x0000_0000_FFFF_FFFF, whose second
+       beat enables no byte. With the credit tied to the macro write, a write
+       skipped by the clock gating returns no credit.
+     - high
+     - ``partial_landed`` comes from the write-wait queue entry when the last
+       beat is taken, whatever its mask. The macros skip empty writes.
+     - bench case with each half alone (credit in cycle 6) and back to back
+       (6 and 8), memory checked
+     - open: the merge run's held-beat case, with such writes, passed on the
+       ECO copy but does not check the cycle. Directed simulation gave cycle
+       6 for each half alone, and 6 and 8 back to back.
+   * - E7
+     - P1 (bytes 0 to 31 of line A) waits for its beat, A closes, and P2
+       (bytes 32 to 63) opens a second line on A. The text said that A's W
+       beats wait for every pending write and did not say that A's AW leaves
+       first, so one held beat holds the W channel.
+     - low
+     - The Specification states that a closing line leaves the compare, that
+       its W beats wait for writes pending on that line only, that the second
+       line drains after it, and that a held beat holds the W channel.
+     - bench case with and without overlap of P1 and P2, memory and AW order
+       checked
+     - open: directed simulation wrote both lines correctly, AW in cycles 6
+       and 14, W in 46 and 47
+   * - E8
+     - The credit of a partial write was given a cycle, but pulses carry no
+       command, so no testbench can check it. The bound on the owed count
+       left out the credit register.
+     - medium
+     - The Interface document gives the rule in A(n), L(n) and C(n). The
+       Specification gives the conservation of the 8 credits and shows that
+       the count stays at 6 or less after the release.
+     - rule and conservation checker in every run, covers of the count
+     - open: checked in every cycle of the directed simulation, where the
+       count reached 5
+   * - E9
+     - The acceptance now reaches the credit register through the partial
+       mask and the count through an adder. Generic synthesis of the patch
+       places ``cmd_pop`` 5 gates from the credit register and 10 from the
+       count, against 1 and 1 in the frozen version, in the merge cone.
+     - medium
+     - The class is registered at ingress. The ECO netlist must make
+       ``cmd_pop`` the select of one multiplexer at each register.
+     - ECO timing on both paths, equivalence of the ECO netlist with the
+       patched RTL
+     - open: no ECO database yet
+   * - E10
+     - "Within 3 cycles of its pulse" reads as cycle p + 2 or p + 3, and one
+       ``pr_wr_mem`` per cycle is more than the x8 link's 30.1 bytes a cycle,
+       so the link had no budget at its own rate.
+     - low
+     - The Interface document defines the link's delay d, the rate
+       8 / (5 + d) and the limit at the link's rate.
+     - sustained ``pr_wr_mem`` run with d = 3 (one per cycle) and d = 6
+       (8 / 11 per cycle)
+     - open
+   * - E11
+     - A partial write is accepted with its beat held, and a read of the same
+       bytes follows. The text did not say when the write is answered.
+     - low
+     - The Interface document states that the response leaves after the
+       landing, 5 cycles later without contention, and refers to Ordering for
+       the read.
+     - bench case with the beat held 40 cycles, response cycles and read data
+       checked
+     - open: directed simulation answered the write 5 cycles after its
+       landing and both reads after it, with the new bytes

@@ -400,44 +400,97 @@ which either side is still in reset:
 Partial-write credits (ECO version)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the ECO version the command credit of a partial write is returned only
-after the write's bytes are in the line buffer. A partial write is
-``pr_wr_mem`` to the memory window, or ``write_mem.be`` with some but not all
-of its 64 ``be`` bits set. Every other command, and every data beat, returns
-its credit under the table above.
+In the ECO version the command credit of a partial write is returned once the
+write's bytes are in the line buffer instead of when the command is accepted. A
+partial write is a command to the memory window that passes decode with 1 to 63
+of its 64 byte enables set. That is every ``pr_wr_mem`` to memory, which carries
+at most 32 bytes, and every ``write_mem.be`` with some but not all ``be`` bits
+set. Every other command, ``pr_wr_mem`` to the MMIO window and failed commands
+included, returns its credit as in the frozen version. The class is fixed when
+the command is decoded, and data credits are unchanged.
+
+Cycles are counted as in the Specification, section Pipeline. A command is on
+the pins in cycle c and accepted in its decision cycle D, which is c + 1
+without contention. Write beats are taken from the data FIFO one per cycle in
+command order, those of failed writes and of ``write_mem.be`` without enables
+included. A write's first beat is taken in cycle
+T\ :sub:`1` = max(D + 2, b\ :sub:`1` + 1, T\ :sub:`0` + 1), where b\ :sub:`1`
+is the cycle in which the beat was on the pins and T\ :sub:`0` the cycle in
+which the previous beat was taken. A second beat is taken in T\ :sub:`2` =
+max(T\ :sub:`1` + 1, b\ :sub:`2` + 1). A partial write lands in the cycle after
+its last beat is taken, whatever the byte enables of that beat.
+
+The command credits follow one rule. For cycle n, let A(n) be 1 when a command
+other than a partial write is accepted, L(n) be 1 when a partial write lands,
+and C(n) be the number of credits owed, which is 8 when the wait after reset
+ends. From that cycle on:
+
+* ``tl_cmd_credit`` is asserted in cycle n + 1 exactly when
+  A(n) + L(n) + C(n) > 0.
+* C(n + 1) = C(n) + A(n) + L(n) - 1 when that sum is positive, and C(n)
+  otherwise.
+
+A landing is therefore always followed by a pulse in the next cycle. Credit
+pulses do not name a command, so the credit that a pulse returns cannot be
+told apart on the pins. Without contention, which here also means that no
+earlier write waits for its beats, that C is 0 and that no other command is
+accepted in the landing cycle, the pulse comes in the cycle below.
 
 .. list-table::
    :header-rows: 1
 
-   * - credit
-     - returned when
-   * - command of a partial write
-     - ``tl_cmd_credit`` pulses in the cycle after the write's last beat is
-       written into the line buffer, or later when that cycle already carries
-       another credit
-   * - command of any other command
-     - the command leaves the command FIFO
-   * - data
-     - the beat leaves the data FIFO
+   * - command
+     - beats on the pins
+     - frozen version
+     - ECO version
+   * - ``pr_wr_mem`` to memory
+     - b
+     - c + 2
+     - max(c + 5, b + 3)
+   * - ``write_mem.be`` with some enables
+     - b\ :sub:`1`, b\ :sub:`2`
+     - c + 2
+     - max(c + 6, b\ :sub:`1` + 4, b\ :sub:`2` + 3)
+   * - every other command
+     -
+     - c + 2
+     - c + 2
 
-Without contention the partial write's credit pulses 5 cycles after the
-command was on the pins for ``pr_wr_mem`` and 6 cycles after for
-``write_mem.be``, and no earlier than 3 cycles after its last beat was on the
-pins. Beats are written in command order, so the credit also follows the
-beats of every earlier write. Credits owed in this way, and the 8 credits
-after reset, leave one per cycle in cycles that carry no other command
-credit. Command credits therefore no longer return in command order. The
-order between a partial write's credit and its response flit is free.
+A partial write is answered after it lands, 5 cycles later without contention,
+so a ``pr_wr_mem`` with its beat in cycle 0 has its credit in cycle 5 and its
+response flit in cycle 9. The link must accept either order. A read accepted
+after a partial write that has not landed waits for it and returns its bytes,
+as under Ordering.
 
-The link must send a write's data beats without waiting for a command credit.
-When all 8 command credits are held by partial writes whose beats have not
-arrived, those beats are the only way to free them. For one ``pr_wr_mem`` per
-cycle the link must spend a credit within 3 cycles of its pulse, against 6
-in the frozen version.
+The link sends the beats of its writes in command order and needs only a data
+credit for each. It never holds a beat back for a command credit, a response or
+a later command, because when every command credit is held by partial writes
+whose beats have not arrived, only those beats can free them.
 
-A reset of ``rst_n`` drops the credits held by partial writes, and the bridge
-then returns all 8 command credits in the release order above. A reset of
-``hrst_n`` alone does not change the credits.
+A credit that pulses in cycle p can carry a command that is on the pins in
+cycle p + d, where d is the link's own delay and is 0 when it spends the credit
+in the cycle of the pulse. A partial write's credit comes back 5 + d cycles
+after the link received it, so the 8 command credits carry 8 / (5 + d)
+``pr_wr_mem`` per cycle, which is one per cycle up to d = 3, against d = 6 in
+the frozen version. The x8 link delivers 30.1 bytes per ``clk`` cycle, so with
+d = 3 or less no stream of partial writes is limited by the credits. With a
+larger d, a stream of ``pr_wr_mem`` is limited only when each takes less than
+30.1 (5 + d) / 8 bytes of the link, which is 41 bytes at d = 6. A partial
+``write_mem.be`` needs one command every two cycles and is not limited up to
+d = 10.
+
+The link is reset by ``rst_n`` together with the bridge. While ``rst_n`` is
+asserted it clears its command and data credits and discards every command and
+every beat that it has not sent, beats of commands that the bridge has already
+accepted included. The bridge drops the credits held in its FIFOs, by partial
+writes and in the owed count, and returns 8 command and 8 data credits in the
+release order above. A beat of a write sent before the reset is otherwise taken
+as data of the first write after it. The reset reaches the credit registers at
+a ``clk`` edge, so ``tl_cmd_credit`` and ``tl_dat_credit`` can stay high up to
+the first ``clk`` edge after ``rst_n`` falls, or up to the second when it falls
+within the setup time of the first. The link is then in reset and ignores them.
+These two rules hold for the frozen version too. A reset of ``hrst_n`` alone
+does not change any credit.
 
 Address windows
 ---------------

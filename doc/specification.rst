@@ -392,99 +392,85 @@ derived under Budgets.
 Partial-write credits (ECO version)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO version returns the command credit of a partial write only once the
-write's bytes are in the line buffer. A partial write is a memory write that
-takes a line with fewer than all 64 byte enables set, which is ``pr_wr_mem`` to
-the memory window and ``write_mem.be`` with some but not all enables set.
-Every other command keeps the rule above and returns its credit from the
-decision cycle. That covers ``write_mem``, ``write_mem.be`` with all 64 enables
-set, reads, MMIO commands (``pr_wr_mem`` to the MMIO window included), failed
-commands and ``write_mem.be`` with no enables, which writes no byte. Data
-credits are unchanged. A beat returns its data credit when it leaves the data
-FIFO, which for a partial write is one cycle before the beat is written.
+The ECO version returns the command credit of a partial write once the write's
+bytes are in the line buffer. The Interface document, section Partial-write
+credits (ECO version), defines the partial write, the landing cycle and the
+credit rule. This section describes how the bridge implements them.
 
-The write's last beat is taken from the data FIFO in cycle T and written into
-the line data macros from the staging register in cycle T + 1. In that cycle a
-flag of the write-wait queue (``partial_landed``) asks the credit unit for one
-credit. The credit register is loaded at the end of the cycle, so the credit
-pulses on ``tl_cmd_credit`` in cycle T + 2, the cycle after the macro write. If
-an accepted command returns its own credit in cycle T + 1, that credit goes
-first, and the landing credit is added to the count of owed credits
-(``cmd_initial``, which also holds the 8 credits after reset). The acceptance
-is the late input of the credit register, so it keeps the only direct path,
-and the merge cone gains no logic level. The count returns one credit in every
-cycle in which no accepted command returns one. It cannot exceed 8, because
-each of the 8 credits is held by the link, by a command in the FIFO, by an
-accepted partial write or by the count.
+The class is decoded in cycle 0 with the window check and is carried in the
+command entry as ``head_write`` set and ``head_full`` clear, so ``cmd_partial``
+comes from the head register at the decision. A register write to a window, or
+a reset of ``hclk`` alone, which leaves the ``clk`` registers as they are,
+cannot change the class of a command already decoded.
 
-.. list-table:: Command credit without contention, command and beats on the TL pins from cycle 0
-   :header-rows: 1
+A write reaches the write-wait queue through the decision register, so its
+first beat can leave the data FIFO no earlier than cycle D + 2. A beat leaves
+the data FIFO in cycle T into the line buffer's staging register and is written
+into the line data macros in T + 1. A macro is written only when the beat
+enables one of its bytes, but the queue takes the beat either way. In T + 1 the
+queue raises ``partial_landed`` when the entry that it completed in T is a
+partial write. The entry decides this alone: a one-beat write always, and a
+two-beat write when either half of its enables has a bit clear.
+``first_half_partial`` keeps the verdict on the first half until the second
+beat is taken, because only the half being written is on the port
+(``beat_wr_strb``). The entry holds the command's own enables and drop flag, so
+this agrees with ``cmd_partial`` at the decision, and every accepted partial
+write raises the flag exactly once.
 
-   * - command
-     - frozen version
-     - ECO version
-   * - ``pr_wr_mem`` to memory
-     - cycle 2
-     - cycle 5
-   * - partial ``write_mem.be``, beats in cycles 0 and 1
-     - cycle 2
-     - cycle 6
-   * - every other command
-     - cycle 2
-     - cycle 2
+The credit unit has one register behind ``tl_cmd_credit`` and the count of
+owed credits (``cmd_initial``), which the reset loads with 8 and which also
+sends the credits after reset. In every cycle after reset the credits held by
+the link (``cmd_held``, which includes a command on its way to the input
+register), the entries of the command FIFO, the partial writes accepted before
+the cycle that have not raised ``partial_landed`` before it, the count and the
+credit register add up to 8. Once the wait after reset has ended, the credit
+register holds a credit whenever the count is not zero. The count rises only in
+a cycle that accepts a command and lands a write, which hold two more credits,
+so it rises only from 5 or less. It is 8 until the first credit after reset
+leaves and 7 in the next cycle, and never exceeds 6 afterwards, so 4 bits never
+wrap.
 
-A beat that arrives late delays the credit with it. When the last beat is on
-the pins in cycle b, the credit pulses no earlier than cycle b + 3. It pulses
-exactly then when the write is already accepted, no earlier write waits for
-data and no accepted command returns its credit in cycle b + 2.
-The write-wait queue lands beats in command order, so a partial write's credit
-also waits for the beats of every write accepted before it.
+A landing waits only for its own beats and for the beats of the writes accepted
+before it. The beat write has its own port on each line data macro, and the
+staging register never stalls. The drain, AW back-pressure and B responses do
+not reach the queue. An MMIO write's beat leaves the data FIFO in the cycle
+after its decision, into its command queue entry, and an MMIO command is
+accepted only while no earlier command owes beats, so ``axil_wready`` never
+holds back a memory write's beat. The stalls under Decision hold a command in
+the FIFO, where its credit stays as in the frozen version.
 
-Nothing else holds the credit back. The beat write has its own port on each
-line data macro and is never stalled. Overlapping bytes are counted in
-``OVERLAP_COUNT`` and overwritten without a stall. The byte-valid port
-reservation, a shortage of tags and a full command queue stall only the
-decision. A line that closes while a partial write to it waits for data stays
-in the table until the write lands, because its W beats wait for every
-pending write, so the write lands and returns its credit as if the line were
-open. The drain, AW back-pressure and B responses do not reach the write-wait
-queue.
+A line that closes while a partial write to it waits for its beat leaves the
+compare, so a later write to its address opens a second line, which drains
+after it. The closed line's AW can leave at once, but its W beats wait until no
+write is pending on that line. One beat held by the link therefore holds the W
+channel, and every drain behind that line, until it arrives. This is the
+frozen version's behaviour, and the credit lands as described.
 
-A reset of ``clk`` empties the FIFOs, the write-wait queue and the owed count,
-so the credits held by partial writes are dropped together with the writes.
-After release the bridge returns its 8 command credits as after any reset,
-and the link, which is reset by the same pin, starts with none. A reset of
-``hclk`` alone does not reach the ``clk`` domain, so held credits are returned
-as usual.
+The acceptance (``cmd_pop``) is the latest input of the credit unit and reaches
+two registers, the credit register and the count. In the frozen version it
+enters each through one gate. The ECO netlist keeps that depth by making
+``cmd_pop`` the select of one 2-input multiplexer at each register, with every
+other input settled earlier:
 
-The link sees partial-write credits come back later and no longer in command
-order. A credit that pays for a partial write returns 5 + d cycles after the
-link received it, where d is the number of cycles the link takes from a credit
-pulse to the command flit that spends it (0 when it spends the credit in the
-cycle of the pulse). The 8 command credits therefore carry one ``pr_wr_mem``
-per cycle while d is at most 3, against 6 in the frozen version. For larger d
-a stream of ``pr_wr_mem`` runs at (5 + d) / 8 cycles per command. A partial
-``write_mem.be`` needs one command every two cycles, and its credit round trip
-of 6 + d cycles fits up to d = 10. Full-line writes, reads and MMIO keep the
-frozen version's margin. When all 8 command credits are held by partial writes
-waiting for their data, only the data beats can free them. The data credits
-are separate and return as the beats leave the data FIFO, so the link must
-send a write's beats without waiting for a command credit, as the Interface
-document requires. The ECO message model checks that no credit is lost or
-returned twice and that this state does not deadlock.
+* ``tl_cmd_credit`` is loaded with ``!cmd_partial || owed`` when ``cmd_pop`` is
+  set and with ``owed`` otherwise. ``owed`` is set once the wait after reset
+  has ended while the count is not zero or ``partial_landed`` is set.
+* With ``cmd_pop`` set and ``cmd_partial`` clear, the count steps up when
+  ``partial_landed`` is set. Otherwise it steps down when ``owed`` is set and
+  ``partial_landed`` is clear.
+
+Generic synthesis of the patched RTL, which knows no arrival times, places
+``cmd_pop`` 5 gates from the credit register and 10 from the count, against 1
+and 1 in the frozen version. The ECO must therefore be built in this form by
+hand, and its timing shown on both paths.
 
 The change is small enough for a metal ECO with spare cells. The merge unit
-gains two flops. ``partial_landed`` is set when the head of the write-wait
-queue takes its last beat and is a partial write, which is judged from the
-strobes on the line buffer's write port (``beat_wr_strb``) and the queue
-entry's beat count. ``first_half_partial`` keeps the judgement of the first
-beat of a two-beat write until the second beat lands, because the queue puts
-only the half being written on that port. The credit unit gains a term that
-masks the acceptance of a partial write (``cmd_partial``, decoded from the FIFO
-head) and an increment input on ``cmd_initial``. Generic synthesis of the
-credit unit grows by 13 gates with the same 40 flops, and the merge unit needs
-a 32-input AND and a few gates more, so the change is about 30 gates and two
-flops. The existing registers keep their names.
+gains two flops (``partial_landed`` and ``first_half_partial``), a 32-input
+AND and a few gates. The credit unit gains the masking of the acceptance
+(``cmd_partial``, decoded from the FIFO head) and an increment input on
+``cmd_initial``. Generic synthesis of the credit unit grows by 13 gates with
+the same 40 flops, so the change is about 30 gates and two flops. The existing
+registers keep their names.
 
 Byte-enable check
 ~~~~~~~~~~~~~~~~~
