@@ -33,6 +33,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
 set taps [ungated_taps $macro_clocks]
+# the tap's own wire to the macro pin, in ps per um, which the estimate leaves out
+set macro_tap_wire_delay 0.5
 set index 0
 foreach entry $macro_clocks {
     lassign $entry inst clock terms
@@ -44,21 +46,24 @@ foreach entry $macro_clocks {
         set best ""
         foreach candidate [dict get $taps $clock candidates] {
             lassign $candidate net arrival feed_x feed_y
-            set miss [expr {abs($arrival - $target)}]
             set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+            set miss [expr {abs($arrival + $macro_tap_wire_delay * $distance / $dbu - $target)}]
             # a picosecond of arrival weighs as much as 4 um of wire
             set score [expr {$miss + $distance / (4.0 * $dbu)}]
-            if {$best eq "" || $score < [lindex $best 1]} { set best [list $net $score $arrival $distance] }
+            if {$best eq "" || $score < [lindex $best 1]} { set best [list $net $score $arrival $distance $feed_x $feed_y] }
         }
         if {$best eq ""} { stage_fail "no tap of the $clock tree for [$inst getName]/$term" }
-        lassign $best feed score arrival distance
+        lassign $best feed score arrival distance feed_x feed_y
         set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
         set net [odb::dbNet_create $block clknet_macro_$index]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net
         $iterm connect $net
-        $buffer setLocation $x $y
+        # the tap stands by its feed, so the wire to the macro hangs on the tap's own net.
+        # Placed at the pin, it loaded a shared tree net with 54 fF, and the registers on
+        # that net arrived 130 ps late after global routing.
+        $buffer setLocation $feed_x $feed_y
         $buffer setPlacementStatus PLACED
         puts [format "macro clock: %-44s %-5s from %-32s at %6.1f ps for %6.1f, %6.1f um" [$inst getName] $term \
             [$feed getName] $arrival $target [expr {$distance / double($dbu)}]]
