@@ -25,3 +25,21 @@ $(ECO_SOURCE)/.applied: $(ECO_PATCHES) $(ECO_INPUTS)
 eco-bench: $(ECO_SOURCE)/.applied
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tests/tests.mk bench \
 	  BENCH_DIR=$(CURDIR)/$(ECO_DIR)/bench BENCH_JOBS=$(ECO_BENCH_JOBS)
+
+# design.json of the patched copy, with paths from the project root
+ECO_DESIGN := $(ECO_SOURCE)/design.json
+
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DESIGN): design.json $(ECO_SOURCE)/.applied
+	jq --arg source $(ECO_SOURCE)/ \
+	  '.files |= map($$source + .) | .bench.files |= map($$source + .) | .model = $$source + .model | .bench.plusargs += ["+test=credits"]' \
+	  design.json > $@
+
+# function checks of the ECO version
+ECO_SIGNOFF_CONFIG := signoff/lpcb_eco.toml
+
+.PHONY: eco-function
+
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/eco-function -j $(SIGNOFF_JOBS)
