@@ -7,6 +7,7 @@ include tests/tests.mk
 include eco/eco.mk
 include model/model.mk
 include flow/flow.mk
+include views/views.mk
 include tests/checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/lpcb.toml

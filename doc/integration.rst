@@ -242,34 +242,112 @@ package, is the chip's share and comes on top. The analysis takes each 64x64
 macro at 1.5 mW and each 128x64 macro at 2.5 mW, and the logic at the power of
 the sign-off workload run.
 
-Hand-off views
---------------
+Views
+-----
 
 Every view is delivered for the frozen block and for its ECO version. The ECO
 changes one behaviour, a partial write's command credit returns once its bytes
 are in the line buffer rather than when it is accepted, and keeps the outline,
 pins and macro placement of the frozen block.
 
+``make views`` writes the views of one final database into
+``build/views/VERSION``, where ``VERSION`` is ``frozen`` (the default) or
+``eco`` (``make views VIEWS_VERSION=eco``). The target does not build the
+database. It takes ``lpcb.odb``, ``lpcb.gds`` and ``lpcb.spef`` from the final
+stage, in ``build/flow/final`` for the frozen block and in
+``build/eco/flow/final`` for the ECO, and ``VIEWS_ODB``, ``VIEWS_GDS`` and
+``VIEWS_SPEF`` can name other files. Each view is then read back by the tool
+that consumes it, and the target fails if any read-back fails. The file
+``read_back.rpt`` beside the views lists what was read.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 48 22
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the full layout. The kit has no layout for the register-file macros, so
-       their cells are empty.
-   * - netlist
-     - scan-inserted Verilog of the final layout, kit cells and macros
-   * - SDC
-     - one file for each mode, func and shift
-   * - LEF abstract
-     - outline with the notch, pins, routing obstructions on M1 to M7, and
-       the M9 supply pins
-   * - Liberty model
-     - timing model of the block at SS, TT and FF, each written on its own
-   * - SPEF
-     - parasitics extracted from the final layout, one file for each corner
+     - use
+   * - ``lpcb.gds``
+     - the final layout, copied from the flow. The kit has no layout for the
+       register-file macros, so their cells are empty.
+     - stream-in at the chip
+   * - ``lpcb.v``
+     - scan-inserted netlist of the final database, without supply pins and
+       without fill and tap cells
+     - timing, gate-level simulation
+   * - ``lpcb_power.v``
+     - the same netlist with ``VDD`` and ``VSS`` ports and every placed cell
+     - LVS
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of each mode, complete in one file
+     - timing of the block from ``lpcb.v`` and the SPEF
+   * - ``lpcb.lef``
+     - abstract of the L
+     - placement and routing at the chip
+   * - ``lpcb_slow.lib``, ``lpcb_fast.lib``
+     - timing model of the func mode at SS (0.63 V, 100 C) and at FF
+       (0.77 V, 0 C)
+     - timing at the chip
+   * - ``lpcb_slow.spef``, ``lpcb_fast.spef``, ``lpcb_typical.spef``
+     - parasitics of the final layout
+     - flat timing at the chip
+
+Constraints
+~~~~~~~~~~~
+
+``func.sdc`` and ``shift.sdc`` are the block's sign-off constraints with the
+port budgets written out. In the block's own flow each budget counts from the
+mean clock arrival at the registers, which is measured on the layout. The
+hand-off files name instead, with ``-reference_pin``, the register clock pin
+that lies nearest that mean at both corners, and give the mean arrivals in a
+comment. They must therefore be read with the netlist of the same database and
+its SPEF, and they set every clock propagated. ``func`` holds ``scan_en`` and
+``test_mode`` at 0, and ``shift`` holds both at 1.
+
+Abstract
+~~~~~~~~
+
+The ``SIZE`` of ``lpcb.lef`` is the bounding box, 181.44 um by 181.44 um, with
+the origin at its southwest corner. Every pin keeps the layer and the shapes of
+the final layout, in the order of the DEF. ``VDD`` and ``VSS`` are on M9, one
+shape for each of their 18 straps. Obstructions on M1 to M9 and on the
+threshold-voltage implant layers (LVTN, LVTP, SLVTN, SLVTP) cover the two arms
+of the L with one rectangle an arm and a layer, and none enters the notch, the
+90.72 um square at the northeast corner. M8 and M9 are obstructed too, because
+the block's straps fill them, and the chip joins its grid to the M9 pins.
+
+The kit's technology LEF defines no OVERLAP layer, so the L is given by the
+obstructions alone. A placer that checks the ``SIZE`` sees the notch as
+occupied, so the link controller is placed in the notch as a fixed instance,
+with the overlap of the two boxes allowed.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written from the routed, extracted database, in a session that
+loads only its own corner, because with both corners loaded the fast model
+takes the slow corner's clock-to-output delays. The constraints are those of
+``func.sdc`` without ``set_driving_cell``, since the model would otherwise add
+the input driver into every arc. Each input has setup and hold arcs to ``clk``
+or ``hclk``, and each output a clock-to-output arc. Both clocks carry minimum
+and maximum clock tree path arcs, which give the block's insertion delay, so
+the chip times the block with propagated clocks. ``VDD`` and ``VSS`` are pg
+pins.
+
+The models carry no derate, because ``write_timing_model`` ignores
+``set_timing_derate``. The chip must apply its 5% OCV to the instance. The
+register files have a typical Liberty view only, so every arc that passes
+through a macro is an estimate. Sign-off derates the macros by 10%, and the
+chip's 5% on the instance covers only half of that. The shift mode has no
+model. It is timed from ``shift.sdc``, ``lpcb.v`` and the SPEF.
+
+Parasitics
+~~~~~~~~~~
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same extraction, which sign-off also reads at every corner. They are hard
+links to one file. At the chip each is read with ``read_spef -path`` and the
+instance name.
 
 Estimates
 ---------
