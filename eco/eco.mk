@@ -43,3 +43,6 @@ ECO_SIGNOFF_CONFIG := signoff/lpcb_eco.toml
 
 eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/eco-function -j $(SIGNOFF_JOBS)
+
+# netlist edits for the routed-database ECO
+include eco/netlist.mk
