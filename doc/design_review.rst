@@ -272,9 +272,11 @@ testbench yet.
      - The credit unit loads its register from the acceptance, the landing or
        a non-zero owed count, and the count rises when an acceptance meets a
        landing. The Interface document states this as one rule.
-     - bench case with pulses expected in cycles 5, 6 and 7, and in 5 to 9
-       with reads in cycles 3, 4 and 5. Rule checker in every run.
-     - open: directed simulation gave 5, 6, 7 and 5 to 9
+     - credits run: two landings behind one read (pulses 5, 6 and 7) and
+       behind reads in cycles 3, 4 and 5 (5 to 9), and 300 random commands
+       with write beats 0 to 10 cycles late. The credit ledger checks every
+       ECO run at the ports.
+     - passed: credits run (``eco-bench-2``)
    * - E2
      - ``pr_wr_mem`` with its beat one cycle after the command. The text
        promised the credit in b + 3 = 4, but the beat cannot leave the data
@@ -284,9 +286,11 @@ testbench yet.
      - The Interface document gives the cycle in which each beat is taken and
        the pulse at max(c + 5, b + 3) and max(c + 6, b\ :sub:`1` + 4,
        b\ :sub:`2` + 3).
-     - bench case with the beat 2 cycles before, and 0 to 4 cycles after,
-       the command, and seven beat pairs of a partial ``write_mem.be``
-     - open: directed simulation matched all 13 cases
+     - credits run: ``pr_wr_mem`` with its beat 2 cycles before, and 0 to 4
+       cycles after, the command, and seven beat pairs of a partial
+       ``write_mem.be``, each placed in exact cycles
+     - passed: credits run, pulses 5, 5, 5, 5, 6 and 7, and 6, 6, 6, 6, 6,
+       7 and 8 cycles after the command
    * - E3
      - The link holds 3 command credits and partial writes hold 5 when
        ``rst_n`` is asserted. A link that keeps its 3 holds 11 after the
@@ -294,10 +298,12 @@ testbench yet.
      - high
      - The Interface document requires the link to clear its credits at
        ``rst_n``. The bridge drops every credit it holds and returns 8 and 8.
-     - bench case with ``rst_n`` while beats are held, credits counted after
-       the release
-     - open: directed simulation of this case returned 8 and 8, as after five
-       resets around a landing
+     - credits run: ``rst_n`` for 16 cycles with five partial writes waiting
+       and 3 credits at the link, and ``rst_n`` falling in each of the 8
+       cycles of the credit release after a reset. Credits are counted after
+       each release.
+     - passed: credits run, 8 command credits in 8 consecutive cycles and 8
+       data credits each time, overflow bits clear
    * - E4
      - A partial write is accepted and the link holds its beat across
        ``rst_n``. Sent after the release, the beat is taken as beat 0 of the
@@ -306,10 +312,10 @@ testbench yet.
      - high
      - The Interface document requires the link to discard at ``rst_n`` every
        beat it has not sent, for the frozen and the ECO version.
-     - bench case with ``rst_n`` between the decision and the beat, then a
-       ``write_mem``, memory checked
-     - open: directed simulation with a link that kept the beat showed the
-       fault
+     - credits run: ``pr_wr_mem`` with its beat held across ``rst_n``, which
+       the link model discards, then a ``write_mem``, memory checked
+     - passed: credits run, the ``write_mem`` line holds its own 64 bytes and
+       the dropped write's line is untouched
    * - E5
      - ``rst_n`` falls in the cycle in which a landing's credit pulses. The
        pulse stays on ``tl_cmd_credit`` up to the next ``clk`` edge, and a
@@ -319,10 +325,12 @@ testbench yet.
        up to the first or second ``clk`` edge after ``rst_n`` falls and that
        the link, being in reset, ignores them. This holds for the frozen
        version too.
-     - bench case with ``rst_n`` falling in each of cycles 3 to 7 after a
-       ``pr_wr_mem``
-     - open: directed simulation saw the pulse at the first reset edge and 8
-       credits after each release
+     - credits run: ``rst_n`` falling in cycles 3 to 7 after a ``pr_wr_mem``
+       and in cycles 1 and 2 of a ``rd_mem``. In every run no credit may be
+       high from the third ``clk`` edge of a reset.
+     - passed: credits run, the landing credit reaches the link only when
+       ``rst_n`` falls in cycle 6 or later, and exactly 8 credits follow each
+       release
    * - E6
      - ``write_mem.be`` with ``be`` = 0x0000_0000_FFFF_FFFF, whose second
        beat enables no byte. With the credit tied to the macro write, a write
@@ -330,11 +338,9 @@ testbench yet.
      - high
      - ``partial_landed`` comes from the write-wait queue entry when the last
        beat is taken, whatever its mask. The macros skip empty writes.
-     - bench case with each half alone (credit in cycle 6) and back to back
-       (6 and 8), memory checked
-     - open: the merge run's held-beat case, with such writes, passed on the
-       ECO copy but does not check the cycle. Directed simulation gave cycle
-       6 for each half alone, and 6 and 8 back to back.
+     - credits run: ``write_mem.be`` with each half alone (credit in cycle 6)
+       and both back to back (6 and 8), memory checked
+     - passed: credits run
    * - E7
      - P1 (bytes 0 to 31 of line A) waits for its beat, A closes, and P2
        (bytes 32 to 63) opens a second line on A. The text said that A's W
@@ -344,10 +350,13 @@ testbench yet.
      - The Specification states that a closing line leaves the compare, that
        its W beats wait for writes pending on that line only, that the second
        line drains after it, and that a held beat holds the W channel.
-     - bench case with and without overlap of P1 and P2, memory and AW order
-       checked
-     - open: directed simulation wrote both lines correctly, AW in cycles 6
-       and 14, W in 46 and 47
+     - credits run: a second line opens on the address of a closed line
+       whose write waits, with and without overlap, and pulses, drains, AW
+       order and memory are checked. A line closed after the waiting line
+       must send its W data after it.
+     - passed: credits run, pulses 43 and 44, two drains in close order, the
+       closed line's AW ahead of the held beat and no W data before the
+       landing
    * - E8
      - The credit of a partial write was given a cycle, but pulses carry no
        command, so no testbench can check it. The bound on the owed count
@@ -356,9 +365,13 @@ testbench yet.
      - The Interface document gives the rule in A(n), L(n) and C(n). The
        Specification gives the conservation of the 8 credits and shows that
        the count stays at 6 or less after the release.
-     - rule and conservation checker in every run, covers of the count
-     - open: checked in every cycle of the directed simulation, where the
-       count reached 5
+     - credit ledger in every ECO run, which bounds the credits at the ports.
+       Seven landings among 24 reads with exact pulses, whose schedule leaves
+       5 credits owed. The testbench may not reach inside the bridge, so the
+       count itself is not read.
+     - passed at the ports: credits run, highest owed count 5. A count of 6
+       needs a link that spends a credit in the cycle of its pulse and was
+       not reached.
    * - E9
      - The acceptance now reaches the credit register through the partial
        mask and the count through an adder. Generic synthesis of the patch
@@ -369,7 +382,7 @@ testbench yet.
        ``cmd_pop`` the select of one multiplexer at each register.
      - ECO timing on both paths, equivalence of the ECO netlist with the
        patched RTL
-     - open: no ECO database yet
+     - open: no ECO database yet, and no bench case applies
    * - E10
      - "Within 3 cycles of its pulse" reads as cycle p + 2 or p + 3, and one
        ``pr_wr_mem`` per cycle is more than the x8 link's 30.1 bytes a cycle,
@@ -377,9 +390,10 @@ testbench yet.
      - low
      - The Interface document defines the link's delay d, the rate
        8 / (5 + d) and the limit at the link's rate.
-     - sustained ``pr_wr_mem`` run with d = 3 (one per cycle) and d = 6
-       (8 / 11 per cycle)
-     - open
+     - credits run: 300 ``pr_wr_mem`` (pl 5) with the link's delay d at 3
+       and at 6, and 300 partial ``write_mem.be`` at d = 10, two to each line
+     - passed: credits run, 1.000, 0.727 and 0.491 commands per cycle against
+       1, 8 / 11 and 0.5, each within 2%
    * - E11
      - A partial write is accepted with its beat held, and a read of the same
        bytes follows. The text did not say when the write is answered.
@@ -387,7 +401,9 @@ testbench yet.
      - The Interface document states that the response leaves after the
        landing, 5 cycles later without contention, and refers to Ordering for
        the read.
-     - bench case with the beat held 40 cycles, response cycles and read data
-       checked
-     - open: directed simulation answered the write 5 cycles after its
-       landing and both reads after it, with the new bytes
+     - credits run: ``pr_wr_mem`` with its beat 40 cycles late, a ``rd_mem``
+       and a ``pr_rd_mem`` of its line behind it, response cycles and read
+       data checked, and a ``pr_wr_mem`` alone
+     - passed: credits run. The write is answered in cycle 47, 5 cycles after
+       its landing, and both reads after the landing with its bytes. Alone,
+       the credit comes in cycle 5 and the response in cycle 9.

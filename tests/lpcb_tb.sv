@@ -476,6 +476,21 @@ module lpcb_tb;
     end
   end
 
+  // ahb_irq after hrst_n
+  // The hclk registers leave reset at the second edge after hrst_n rises, and
+  // the interrupt level passes its own two-stage synchronizer, so ahb_irq must
+  // stay low for the first four edges. Test mode bypasses the reset synchronizer.
+  int hreset_release_edges = 0;
+  always @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n)
+      hreset_release_edges = 0;
+    else if (hreset_release_edges < 4 && !test_mode) begin
+      hreset_release_edges++;
+      if (ahb_irq)
+        bench_fail($sformatf("ahb_irq high at hclk edge %0d after hrst_n rose", hreset_release_edges));
+    end
+  end
+
   // AHB-Lite master
 
   typedef enum int {AHB_IDLE, AHB_ADDRESS, AHB_DATA} ahb_state_e;
