@@ -93,16 +93,9 @@ foreach net [$block getNets] {
             if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} { lappend problems "[$net getName] has a special wire in the notch" }
         }
     }
-    # a wire's bounding box is not readable from Tcl in this release, so routed
-    # nets are judged by their guides, which the detailed router keeps updated
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
-            lappend problems "[$net getName] is routed into the notch"
-            break
-        }
-    }
 }
+# routing guides reach past the notch edge by up to a global-routing tile, so the
+# routed wires are judged in check_layout.tcl, shape by shape
 verdict "notch kept empty" $problems
 
 # macros: orientation, channels and pin edges

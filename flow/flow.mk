@@ -104,13 +104,18 @@ FLOW_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7
 	$(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 FLOW_GDS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(FLOW_DIR)/final/lpcb.gds: $(FLOW_DIR)/final/lpcb.odb
+# GDS of a final folder, streamed from its DEF
+define write_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
-		--output $(FLOW_DIR)/final/lpcb.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_DIR)/final
-	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=lpcb -rd in_def=$(FLOW_DIR)/final/lpcb.def \
-		-rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/final/partial.gds -rd tech_file=$(FLOW_DIR)/final/lpcb.lyt \
-		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/final/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final/gds.log; exit 1; }
-	mv $(FLOW_DIR)/final/partial.gds $@
+		--output $(1)/lpcb.lyt --lef-files $(FLOW_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=lpcb -rd in_def=$(1)/lpcb.def \
+		-rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd out_file=$(1)/partial.gds -rd tech_file=$(1)/lpcb.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	mv $(1)/partial.gds $(1)/lpcb.gds
+endef
+
+$(FLOW_DIR)/final/lpcb.gds: $(FLOW_DIR)/final/lpcb.odb
+	$(call write_gds,$(FLOW_DIR)/final)
 
 # floorplan and scan targets, on the latest placed database (CHECK_DB overrides)
 CHECK_DB ?= $(FLOW_DIR)/gplace/lpcb.odb

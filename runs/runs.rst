@@ -177,3 +177,43 @@ repair.
      -
      - routing, DRC and LVS pass
      - 11,511 um2
+   * - ``global-route-5``
+     - global routing on the tree of ``clock-tree-3``, by hand
+     - -78.7 ps
+     - -2.2 ns
+     - -34.0 ps
+     - 0
+     - not run
+     - 10,415 um2
+   * - ``global-route-6``
+     - third pass, global routing (macro taps at the pins)
+     - -40.9 ps
+     - -4.6 ns
+     - -102.8 ps
+     - 0
+     - stopped
+     - 10,440 um2
+   * - ``global-route-7``
+     - third pass, global routing (macro taps by their feed)
+     - -20.5 ps
+     - -0.2 ns
+     - -8.4 ps
+     - 0
+     - not run
+     - 10,439 um2
+   * - ``route-5``
+     - third pass, detailed routing, SLVT swaps, GDS
+     - +4.5 ps
+     - 0
+     - -7.4 ps
+     - 0
+     - 0
+     - 10,439 um2
+   * - ``signoff-2``
+     - sign-off run on ``route-5``, verdict OPEN
+     - +4.5 ps
+     - 0
+     - -7.4 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,439 um2
