@@ -14,15 +14,12 @@ and low for lost performance on some traffic. A row is passed once every test
 listed for it has run and passed, missed when one of them has run and fallen
 short, and open while one has not run.
 
-The status below comes from two sets of runs. The bench runs are the ten runs
-of ``make bench`` on the RTL of commit ab6ef05 and the testbench that goes with
-it (workload, latency, merge,
-hazards, mmio, errors, random with seeds 1 and 2, reset and handshake), all of
-which printed BENCH PASS. The model runs are those recorded in the Model check
-document, section Results: both models ran without error and every fault
-variant stopped with an error trace. The layout rows rest on the flow runs
-``placement-3``, ``placement-4`` and ``clock-tree-1`` and on ``make
-scan-shift``; no sign-off run of the layout has been made yet.
+The status below comes from the sign-off run ``signoff-2`` on the layout of
+``route-5``, whose bench and mutant checks ran the eleven bench runs of the
+frozen testbench and all passed, from the model runs recorded in the Model
+check document, section Results (both models ran without error and every fault
+variant stopped with an error trace), from ``make check-layout`` and ``make
+scan-shift`` on the same layout, and from the flow runs named in each row.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +133,9 @@ scan-shift``; no sign-off run of the layout has been made yet.
        delay cells, and the macro clock pins join the register tree.
      - flow runs at placement and after the clock tree (placed cells, hold
        cells, utilization)
-     - missed: run ``clock-tree-1`` places 67,608 cells with 2,124 tree and
-       9,719 hold cells, above the 48,000 of the plan (corrected in the
+     - missed: run ``route-5`` has 65,129 cells routed, with 104 delay
+       cells at the tree and 1,144 at global routing (9,719 and 7,552 in the
+       second pass), above the 48,000 of the plan (corrected in the
        Specification, section Size)
    * - R12
      - The ``hclk`` domain has about 150 flops, so chain 15 cannot come within
@@ -177,8 +175,8 @@ scan-shift``; no sign-off run of the layout has been made yet.
        allows the scan flops and clock gates and bars ``DFFHQx4``.
      - flow runs at placement and after the clock tree, shift-mode hold from
        sign-off
-     - open: the flow repaired hold with the test pins free (run
-       ``clock-tree-1``), but shift-mode hold from sign-off has not run
+     - missed: ``signoff-2`` reads shift-mode hold -7.4 ps at FF at 4
+       endpoints, the same scan-input endpoints as in functional mode
    * - S1
      - Window expiry and a forced close mark lines A and C closed in one
        cycle. While A waits for the drain FIFO, a full-line write to A's

@@ -358,3 +358,25 @@ is an estimate. The macro powers are given figures, not analysed ones. Until
 the outline is frozen, the box size, the feed points and the chain lengths are
 estimates as well. The figures measured on each delivered version are listed
 in the README and in the run records.
+
+ECO version
+-----------
+
+The ECO version returns a partial write's command credit once the write's
+bytes are in the line buffer, instead of when the command is accepted. The
+Interface document, section Partial-write credits (ECO version), gives the
+rule, the cycle of each credit and the link's obligations. Every other
+command, every data credit and every other port behave as in the frozen
+version.
+
+The ECO is made on the frozen routed database. The outline, the pins and
+their order, the macros and the placement of every unchanged cell stay as in
+the frozen DEF, so the LEF abstract and the floorplan rules above hold for
+both versions. The change uses the spare cells that the frozen layout carries
+beside the credit registers and the line buffer's write staging registers
+(Specification, section Spare cells), and adds a few cells on free sites
+next to them. The two new registers are plain flip-flops outside the scan
+chains, so the chains and their lengths are those of the frozen version.
+
+``make views VIEWS_VERSION=eco`` writes the ECO version's views into
+build/views/eco, in the same form as the frozen version's.
