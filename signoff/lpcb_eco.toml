@@ -1,6 +1,27 @@
 include = "signoff/lpcb.limits.toml"
 design = "build/eco/src/design.json"
 
+# the ECO's resynthesized netlist and the database patched from the frozen one
+[files]
+synth = "build/eco/synth/lpcb.v"
+odb = "build/eco/flow/final/lpcb.odb"
+gds = "build/eco/flow/final/lpcb.gds"
+
+# feed points at the chip's bump sites over the frozen outline, one on each
+# site's M9 strap; the sites are listed in the integration notes
+[power]
+sources.VDD = [["M9", 5.0, 5.0], ["M9", 55.0, 5.0], ["M9", 105.0, 5.0], ["M9", 155.0, 5.0], ["M9", 5.0, 55.0], ["M9", 55.0, 55.0], ["M9", 105.0, 55.0], ["M9", 155.0, 55.0], ["M9", 5.0, 105.0], ["M9", 55.0, 105.0], ["M9", 5.0, 155.0], ["M9", 55.0, 155.0]]
+sources.VSS = [["M9", 30.0, 30.0], ["M9", 80.0, 30.0], ["M9", 130.0, 30.0], ["M9", 30.0, 80.0], ["M9", 80.0, 80.0], ["M9", 130.0, 80.0], ["M9", 30.0, 130.0], ["M9", 80.0, 130.0]]
+
+
+# the frozen layout is the start; the cells of the old credit logic that the
+# patched cones replace are the only ones removed, and fill is placed again
+[frozen]
+start = "build/flow/final/lpcb.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["_88682_", "_77003_", "_77002_", "place6326", "place6312", "_77001_", "_77000_", "_76999_", "_76998_", "_88686_", "_88685_", "_76997_", "_76996_", "_76995_", "_76994_", "_76993_", "_76992_", "FILLER*"]
+reason = "the old next-state logic of tl_cmd_credit and u_credit.cmd_initial, which the ECO's cones replace, and the fill cells that the ECO stage removes and places again around the new cells"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
