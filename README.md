@@ -8,56 +8,74 @@ AXI4-Lite; the bridge's registers are reached over AHB-Lite on the fabric clock.
 It is one flat ASAP7 block at 850 MHz with 17 register-file macros in an
 L-shaped outline, and the chip has one at each of its two host ports.
 
-![routed lpcb](runs/route-4.png)
+![routed lpcb](runs/route-5.png)
 
-The picture is the final layout of run `route-4` (macros red, standard cells
+The picture is the final layout of run `route-5` (macros red, standard cells
 blue, clock gates green, fill and taps grey), drawn by `flow/layout_picture.py`
 from the final DEF. The transaction layer's link controller sits in the notch
 at the northeast corner.
 
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. Its frozen layout was built
+by `make final` with the flow of commit ee8a270 (runs `global-route-7`,
+`route-5`) and judged by `signoff-2`. Later commits change documents, tests,
+checks and the ECO scripts, not the frozen flow's stages.
+
+**The release is not signed off.** `signoff run signoff/lpcb.toml` ends
+SIGNOFF OPEN: 24 checks pass, and four stand in signoff/pending with their
+figures. Hold misses by 7.4 ps at FF at 4 endpoints. 31 pins exceed the slew
+limit at SS and 10 at FF. Port skew is 98.9 ps against 58.8 ps at 14 of
+1,560 port registers, and clock slew 72.4 ps against 60 ps at 5 clock pins.
+Sign-off's VSS drop is 3.61%, a tool row explained below. Among the project's
+own checks, the `clk` spread misses its 120 ps budget. The ECO version
+(the late credit change) is specified, reviewed, model-checked and verified
+in simulation, and `make eco-final` builds it on the frozen routed database
+(49 spares reused, 46 cells added, 17 removed, 185 nets rerouted, runs
+`route-eco-3`). Its sign-off run `signoff-eco-1` fails: setup misses by
+89.8 ps at SS on 6 endpoints of the new logic, which the ECO stage does not
+repair after extraction, besides the frozen version's hold, slew and clock
+misses. `signoff run --release` was not run, because neither configuration
+ends SIGNOFF PASS.
+
 ## Targets and results
 
-Sign-off figures are from `make signoff` on commit 6627e64's flow (runs
-`global-route-4`, `route-4`, `signoff-1`); runs/signoff.csv holds the
-recorded figures.
+Figures for the frozen version are from `signoff-2` and `make own-checks` on
+the layout of `route-5` (flow of commit ee8a270); runs/signoff.csv holds the
+recorded figures. ECO figures are from the ECO copy under build/eco.
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | setup passes at every corner, worst +9.2 ps at SS | `signoff-1` | 6627e64 |
-| hold | no negative slack | -38.1 ps at FF (165 endpoints) and -20.3 ps at TT (79), into the line buffers' write registers: **not met** | `signoff-1` | 6627e64 |
-| slew, capacitance | Liberty's limits | 231 pins over slew at SS and 34 over capacitance, on delay cells: **not met** | `signoff-1` | 6627e64 |
-| clock quality | sign-off's clock slew and port skew | clock slew 81.3 ps at TT against 60 at 22 pins, port skew 83.6 ps against 58.8 at 4 of 1,560 port registers: **not met** | `signoff-1` | 6627e64 |
-| routing, DRC, LVS | no marker, no open or short | routing, DRC and LVS pass; the flow's router ended with 0 violations | `route-4`, `signoff-1` | 6627e64 |
-| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-1` | 6627e64 |
-| power | at the workload | 132.2 mW, 110 mW of it the macros as sign-off takes them | `signoff-1` | 6627e64 |
-| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: VDD 3.62%, VSS 6.13% with the macros at Liberty's power plus those figures (open, see below); own check at the required macro power: VDD 1.86%, VSS 2.47% | `signoff-1`, `make check-ir` | 6627e64 |
-| write throughput | at most 2.0 cycles per line | 2.000 (B latency 150, R latency 96) | bench `test=workload` (`signoff --only bench`) | 64a3af5 |
-| read throughput | at most 2.0 cycles per line | 2.000 (R latency 96); 2.753 at R latency 150, the tag-bound rate that `test=tag_bound` asserts | bench `test=workload`, `test=tag_bound` | 64a3af5 |
-| command latency | at most 8 cycles | 6 | bench `test=latency` | 6181798 |
-| cells | about 48,000 placed | 58,580 before the clock tree; 78,298 routed, with the tree and 7,552 delay cells at global routing | `global-route-4` | 6627e64 |
-| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 51.9% of the L at the floorplan, 63.5% routed (the floorplan check's ceiling is 62%) | `global-route-4` | 6627e64 |
-| SLVT share | at most 25% of cells | 2.8% | `make check-layout` on `route-4` | 6627e64 |
-| clock spread and insertion | 120 ps and 500 ps per clock (specification, Budgets) | `clk` 140.4 ps and 498.1 ps at slow extracted: spread **not met**; `hclk` 14.7 ps and 161.1 ps | `make check-layout` on `route-4` | 6627e64 |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass | `signoff-1` | 6627e64 |
-| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-4` | 6627e64 |
-| reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` | 6627e64 |
+| target | specification | frozen version | run | ECO version | run |
+|---|---|---|---|---|---|
+| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | setup passes at every corner, worst +4.5 ps at SS | `signoff-2` | -89.8 ps at SS at 6 endpoints (into `u_merge.first_half_partial`): **not met** | `signoff-eco-1` |
+| hold | no negative slack | -7.4 ps at FF in both modes at 4 endpoints (16.4 ps in all): **not met**; TT passes | `signoff-2` | -9.5 ps at FF at 3 endpoints: **not met** | `signoff-eco-1` |
+| slew, capacitance | Liberty's limits | 31 pins over slew at SS and 10 at FF, none over capacitance: **not met** | `signoff-2` | 43 pins over slew at SS and 10 at FF, 1 over capacitance (an ECO gate, 27.7 fF against 23.0): **not met** | `signoff-eco-1` |
+| clock quality | sign-off's clock slew and port skew | port skew 98.9 ps against 58.8 at 14 of 1,560 port registers, clock slew 72.4 ps against 60 at 5 pins: **not met** | `signoff-2` | no routed database | |
+| routing, DRC, LVS | no marker, no open or short | pass; the router ended with 0 violations | `route-5`, `signoff-2` | LVS passes; every routing window ended with 0 violations | `route-eco-3`, `signoff-eco-1` |
+| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-2` | equivalence with the resynthesized patched RTL, structure and crossings pass | `signoff-eco-1` |
+| power | at the workload | 133.5 mW, about 110 mW of it the macros as sign-off takes them | `signoff-2` | not run | |
+| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: VDD 2.07%, VSS 3.61% with the macros at Liberty's power plus those figures (tool row); own check at the required macro power: VDD 1.36%, VSS 1.70% | `signoff-2`, `make check-ir` | not run | |
+| write throughput | at most 2.0 cycles per line | 2.000 (B latency 150, R latency 96) | bench `test=workload` | 2.000 | `eco-bench-1` |
+| read throughput | at most 2.0 cycles per line | 2.000 (R latency 96); 2.753 at R latency 150, the tag-bound rate that `test=tag_bound` asserts | bench `test=workload`, `test=tag_bound` | 2.000 | `eco-bench-1` |
+| command latency | at most 8 cycles | 6 | bench `test=latency` | 6 | `eco-bench-1` |
+| partial-write credit | returned once the bytes are in the line buffer (ECO) | not applicable | | every schedule of `test=credits` and the credit ledger in every run pass; rows E1 to E8, E10 and E11 of the change review passed | `eco-bench-2` |
+| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,129 routed, with 104 delay cells at the tree and 1,144 at global routing | `global-route-7`, `route-5` | 49 spares reused, 46 cells and 2 delay cells added, 17 removed, no unchanged cell moved | `route-eco-3` |
+| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.2% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-5`, `make check-layout` | same outline, pins and macros by construction | |
+| SLVT share | at most 25% of cells | 2.6% | `make check-layout` on `route-5` | | |
+| clock spread and insertion | 120 ps and 500 ps per clock (Specification, Budgets) | `clk` registers 140.6 ps, every clock pin 217.1 ps, latest 494.9 ps at SS: spread **not met**; `hclk` 15.8 ps and 163.1 ps | `make check-layout` on `route-5` | | |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass; mutants 29 of 30 | `signoff-2` | pass: 12 of 12 runs, lines 100%, branches 99.5%, mutants 29 of 30 | `eco-bench-2` |
+| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-5` | | |
+| reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` | | |
+| hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back | `views-1`, `make views` on `route-5` | written and read back | `make views VIEWS_VERSION=eco` |
 
-The design is not signed off. The last full `signoff run` (`signoff-1`) ended
-OPEN. Hold, slew and capacitance, clock slew and port skew, and IR drop stand in
-signoff/pending with their figures, and so do the project's own
-layout checks (clock spread 140.4 ps against 120 ps, the L at 63.5% against the
-floorplan check's 62%). These figures are from the second pass. The tree stage
-has since been restructured (runs/clock-tree-3.rst), but no full run has been
-made with it yet. The two throughput goals that `signoff-1` missed now pass in
-`signoff --only bench` with the workload inside the tag bound (64a3af5). The IR row is a tool item: `signoff` adds the
-[power.macro_mw] figures to each register file's own Liberty power (about
-4.6 mW at the workload), so it takes the 17 macros at 110 mW where the
-requirements take them at 29.5 mW; `make check-ir` takes the required figures
-and passes. The design is flat, so flat timing across a hierarchy does not
-apply. One line every two cycles is sustained up to an R latency of 102 cycles
-and a B latency of 248 cycles at the pins, because 64 tags bound a read's round
-trip. The workload runs at R latency 96 and B latency 150 and meets both
-throughput goals.
+The IR row is a tool item: `signoff` adds the [power.macro_mw] figures to each
+register file's own Liberty power, so it takes each 64x64 macro at about
+6.1 mW and each 128x64 at about 7.3 mW where the requirements take them at 1.5
+and 2.5 mW. Three grid changes, each recorded in runs/grid-1.rst, took
+sign-off's figure from 3.62% and 6.13% to 2.07% and 3.61%, and `make check-ir`
+at the required figures passes. The design is flat, so flat timing across a
+hierarchy does not apply. One line every two cycles is sustained up to an R
+latency of 102 cycles and a B latency of 248 cycles at the pins, because 64
+tags bound a read's round trip.
 
 ## RTL freeze and outline
 
@@ -96,11 +114,15 @@ supplies), `flow/check_floorplan.tcl` on the placed database and `signoff run
     make signoff
 
 builds everything from the sources to the GDS (`make final`), runs `signoff
-run signoff/lpcb.toml` (every check, both modes, both corners) and then the
-project's own checks (`make own-checks`), and fails if any part failed. On 12
-threads, global routing took 50 minutes and detailed routing 92 in the second
-pass (`global-route-4`, `route-4`), and the sign-off run 17 minutes on 12
-cores. `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
+run signoff/lpcb.toml` (every check, both modes, both corners) and the
+project's own checks (`make own-checks`), then builds the ECO version on the
+frozen database (`make eco-final`), runs `signoff run signoff/lpcb_eco.toml`
+and the own checks on it (`make own-checks OWN_VERSION=eco`), and writes the
+hand-off views of both (`make views VIEWS_VERSION=frozen` and `eco`). Every
+part runs, and the target fails if any part failed. On 12 threads, the third
+pass took about 25 minutes to the tree, 14 minutes of global routing and 90 of
+detailed routing (`route-5`), and the sign-off run 17 minutes on 10 cores.
+`make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
 
 The project's own checks cover what `signoff` does not measure:
 
@@ -113,10 +135,16 @@ The project's own checks cover what `signoff` does not measure:
 
 Their misses stand in signoff/pending under keys without a colon. Other
 targets: `make bench` (the eleven testbench runs), `make model` (the two Murphi
-models, outside CI; needs rumur), and the flow stages `make synth`,
-`floorplan`, `gplace`, `place`, `cts`, `groute`, `droute`, `eco` (setup
-repair on the routed database by SLVT swaps, which need no new routing) and
-`final` (database, DEF, netlists, SPEF and GDS).
+models and the ECO message model, outside CI; needs rumur), the flow stages
+`make synth`, `floorplan`, `gplace`, `place`, `cts`, `groute`, `droute`, `eco`
+(setup repair on the routed database by SLVT swaps, which need no new routing)
+and `final` (database, DEF, netlists, SPEF and GDS), and `make views`.
+
+The ECO version is built from patches. `make eco-source` applies eco/*.patch to
+a copy of rtl/, tests/, model/ and models/ under build/eco/src, `make
+eco-bench` and `make eco-function` test it, `make eco-synth` and `make
+eco-edit` resynthesize it and generate the netlist edit, and `make eco-final`
+applies that edit to the frozen routed database.
 
 ## Tools
 
