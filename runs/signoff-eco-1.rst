@@ -36,8 +36,21 @@ The setup miss is on the ECO's own logic. The stage repairs the edit only
 before routing, when its new nets have no parasitics, and nothing is
 repaired after the second extraction. The slew and hold misses are mostly
 the frozen version's, and one ECO gate drives 27.7 fF against 23.0 fF.
-signoff/pending lists them under ``lpcb_eco``. The checks still running when
-this record was written (routing, DRC, gate simulation, RTL, mutants, ir,
-clocks, timing constraints) are not reported here. ``make own-checks
+signoff/pending lists them under ``lpcb_eco``. The full run ended SIGNOFF FAIL, 22 checks passing (equiv, LVS, gatesim,
+power, sdc and goals among them). Besides the misses above, the router's
+checker found 18 corner-spacing markers on M2 and 60 on M3 around the credit
+group, between rerouted nets and held ones, and the DRC deck 14 of M3.S.6 in
+the windows it ran. The windowed routing saw 0 violations, so the splice of
+the new wires back into the full layout is where they arise, and the ECO's
+routing is not clean. Clocks and ir fail as in the frozen version, and record
+errs because runs/signoff.csv has no ``lpcb_eco`` row.
+
+::
+
+   fail rules/Corner_Spacing/M3: 60 in .../routing/violations.txt: _00215_ and net8478 at 63.495 60.845 um, ...
+   fail rule/M3.S.6: 14 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (76.92, 60.84) in lpcb, ...
+   SIGNOFF FAIL lpcb_eco (not signed off): 22 passed; failed: frozen, routing, ir, drc, slack, clocks, electrical, record
+
+``make own-checks
 OWN_VERSION=eco`` was not run. ``make views VIEWS_VERSION=eco`` wrote and
 read back every view.

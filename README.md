@@ -34,8 +34,9 @@ in simulation, and `make eco-final` builds it on the frozen routed database
 (49 spares reused, 46 cells added, 17 removed, 185 nets rerouted, runs
 `route-eco-3`). Its sign-off run `signoff-eco-1` fails: setup misses by
 89.8 ps at SS on 6 endpoints of the new logic, which the ECO stage does not
-repair after extraction, besides the frozen version's hold, slew and clock
-misses. `signoff run --release` was not run, because neither configuration
+repair after extraction, and its spliced routing has 78 corner-spacing
+markers on M2 and M3 that the windowed router did not see, besides the frozen
+version's hold, slew and clock misses. `signoff run --release` was not run, because neither configuration
 ends SIGNOFF PASS.
 
 ## Targets and results
@@ -50,7 +51,7 @@ recorded figures. ECO figures are from the ECO copy under build/eco.
 | hold | no negative slack | -7.4 ps at FF in both modes at 4 endpoints (16.4 ps in all): **not met**; TT passes | `signoff-2` | -9.5 ps at FF at 3 endpoints: **not met** | `signoff-eco-1` |
 | slew, capacitance | Liberty's limits | 31 pins over slew at SS and 10 at FF, none over capacitance: **not met** | `signoff-2` | 43 pins over slew at SS and 10 at FF, 1 over capacitance (an ECO gate, 27.7 fF against 23.0): **not met** | `signoff-eco-1` |
 | clock quality | sign-off's clock slew and port skew | port skew 98.9 ps against 58.8 at 14 of 1,560 port registers, clock slew 72.4 ps against 60 at 5 pins: **not met** | `signoff-2` | no routed database | |
-| routing, DRC, LVS | no marker, no open or short | pass; the router ended with 0 violations | `route-5`, `signoff-2` | LVS passes; every routing window ended with 0 violations | `route-eco-3`, `signoff-eco-1` |
+| routing, DRC, LVS | no marker, no open or short | pass; the router ended with 0 violations | `route-5`, `signoff-2` | LVS passes; every routing window ended with 0 violations, but the spliced layout has 78 corner-spacing markers (M2, M3) and 14 M3.S.6 DRC errors: **not met** | `route-eco-3`, `signoff-eco-1` |
 | equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-2` | equivalence with the resynthesized patched RTL, structure and crossings pass | `signoff-eco-1` |
 | power | at the workload | 133.5 mW, about 110 mW of it the macros as sign-off takes them | `signoff-2` | not run | |
 | static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: VDD 2.07%, VSS 3.61% with the macros at Liberty's power plus those figures (tool row); own check at the required macro power: VDD 1.36%, VSS 1.70% | `signoff-2`, `make check-ir` | not run | |
