@@ -11,7 +11,7 @@ eco-final: $(ECO_FLOW_DIR)/final/lpcb.gds
 # the changed nets routed alone, fill and extraction
 $(ECO_FLOW_DIR)/eco.key: $(ECO_START_DB) $(ECO_EDIT_TCL) FORCE
 	$(call flow_key,$< $(ECO_EDIT_TCL) $(dir $(ECO_EDIT_TCL))registers.txt eco/edit_procs.tcl eco/route_eco.tcl \
-		eco/eco_route.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+		flow/routed_procs.tcl eco/eco_route.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(ECO_FLOW_DIR)/eco/lpcb.odb: $(ECO_FLOW_DIR)/eco.key
 	$(call flow_run,functional ECO on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \

@@ -19,7 +19,7 @@ define flow_run
 	@touch $(2)
 endef
 
-.PHONY: synth floorplan gplace place cts groute droute eco final check-floorplan flow-ci flow-clean FORCE
+.PHONY: synth floorplan gplace place cts groute droute eco repair-routed final check-floorplan flow-ci flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth/lpcb.v
 floorplan: $(FLOW_DIR)/floorplan/lpcb.odb
@@ -30,6 +30,7 @@ groute: $(FLOW_DIR)/groute/lpcb.odb
 droute: $(FLOW_DIR)/droute/lpcb.odb
 eco: $(FLOW_DIR)/eco/lpcb.odb
 final: $(FLOW_DIR)/final/lpcb.gds
+repair-routed: $(FLOW_DIR)/repair/lpcb.odb
 
 $(FLOW_DIR)/synth.key: FORCE
 	$(call flow_key,$(FLOW_RTL) flow/synth.tcl flow/platform.tcl)
@@ -90,6 +91,16 @@ $(FLOW_DIR)/eco.key: $(FLOW_DIR)/droute/lpcb.odb FORCE
 $(FLOW_DIR)/eco/lpcb.odb: $(FLOW_DIR)/eco.key
 	$(call flow_run,repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(FLOW_DIR)/droute/lpcb.odb \
 		DETAIL_ROUTE_LOG=$(FLOW_DIR)/droute/detailed_route.log openroad -no_init -threads $(FLOW_THREADS) -exit flow/route_eco.tcl)
+
+# Repair that adds cells and reroutes the whole die, kept out of the chain to
+# final until a run of it completes (runs/route-6.rst)
+$(FLOW_DIR)/repair.key: $(FLOW_DIR)/droute/lpcb.odb FORCE
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/clock_edits.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(FLOW_DIR)/repair/lpcb.odb: $(FLOW_DIR)/repair.key
+	$(call flow_run,repair and rerouting on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
+		DETAIL_ROUTE_DB=$(FLOW_DIR)/droute/lpcb.odb DETAIL_ROUTE_LOG=$(FLOW_DIR)/droute/detailed_route.log ECO_ROUNDS=1 \
+		openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
 
 $(FLOW_DIR)/final.key: $(FLOW_DIR)/eco/lpcb.odb FORCE
 	$(call flow_key,$< flow/final.tcl $(FLOW_SDC) $(FLOW_COMMON))

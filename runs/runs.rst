@@ -217,3 +217,11 @@ repair.
      -
      - routing, DRC and LVS pass
      - 10,439 um2
+   * - ``route-6``
+     - repair and rerouting of the whole die on ``route-5``'s routing, stopped
+     - not reached
+     -
+     -
+     -
+     - 4,809 after four passes
+     -

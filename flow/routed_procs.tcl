@@ -1,0 +1,348 @@
+# Extraction drops the router's patches from the database in memory, so it runs
+# on a written database in a session of its own and the SPEF is read back here.
+proc extract_corners {db spef} {
+    set ::env(EXTRACT_DB) $db
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -threads $::env(FLOW_THREADS) -exit flow/extract.tcl > $spef.log 2>@1
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
+proc failing_endpoints {side corner} {
+    return [llength [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]]
+}
+
+# pins over Liberty's slew, capacitance and fanout limits at one corner
+proc electrical_misses {corner file} {
+    tee -file $file -quiet [list report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators]
+    set counts {slew 0 capacitance 0 fanout 0}
+    set section ""
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} { set section $kind }
+        if {$section ne "" && [string match *VIOLATED* $line]} { dict incr counts $section }
+    }
+    close $handle
+    return $counts
+}
+
+proc summary {label file} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set worst_setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+        set worst_hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+        set misses [electrical_misses $corner [file rootname $file]_$corner.rpt]
+        puts [format "eco %s, %s: setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints), %d slew, %d capacitance, %d fanout" \
+            $label $corner $worst_setup [failing_endpoints max $corner] $worst_hold [failing_endpoints min $corner] \
+            [dict get $misses slew] [dict get $misses capacitance] [dict get $misses fanout]]
+    }
+}
+
+# Cells on failing paths take their SLVT twin, whose layout and pins are the
+# LVT cell's. Cells short of hold slack keep theirs.
+proc swap_to_slvt {rounds hold_floor} {
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set candidates {}
+        foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 \
+                -endpoint_path_count 1 -slack_max 0] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                dict set candidates [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+            }
+        }
+        set count 0
+        set block [ord::get_db_block]
+        dict for {name pin} $candidates {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {^(SDF|DFF|ICG|TAP|FILL|TIE)} $base]} continue
+            set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+            if {$twin eq ""} continue
+            set hold [get_property [get_pins $pin] slack_min]
+            if {$hold ne "" && $hold < $hold_floor} continue
+            replace_cell [get_cells $name] $twin
+            incr count
+        }
+        puts "eco round $round: [dict size $candidates] cells on failing paths, $count swapped to SLVT"
+        incr swapped $count
+        if {!$count} break
+    }
+    return $swapped
+}
+
+# Hold misses on the extracted parasitics. Each net's failing loads are put behind
+# delay cells in groups of nearby loads, at most group_size to a cell and within
+# group_span um, so that no cell breaks Liberty's slew or capacitance limit.
+proc repair_hold_extracted {rounds margin setup_floor group_size group_span prefix {only_nets {}}} {
+    set inserted 0
+    set skipped 0
+    set refused 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        # path objects die at the next timing query, so names and slacks are copied first
+        set failing {}
+        foreach corner {fast slow} {
+            foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 20000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+                set name [get_full_name [$path pin]]
+                set needed [expr {$margin - [sta::time_sta_ui [$path slack]]}]
+                if {![dict exists $failing $name] || [dict get $failing $name] < $needed} {
+                    dict set failing $name $needed
+                }
+            }
+        }
+        set loads {}
+        dict for {name needed} $failing {
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || [$pin is_top_level_port]} { incr refused; continue }
+            if {[get_property $pin slack_max] < $setup_floor} { incr skipped; continue }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} { incr refused; continue }
+            if {[llength $only_nets] && [get_full_name $net] ni $only_nets} { incr refused; continue }
+            dict lappend loads [get_full_name $net] [list $needed $pin]
+        }
+        puts "hold round $round: [dict size $loads] nets"
+        if {![dict size $loads]} break
+        dict for {net entries} $loads {
+            foreach group [nearby_groups $entries $group_size $group_span] {
+                set needed [tcl::mathfunc::max {*}[lmap entry $group { lindex $entry 0 }]]
+                set pins [lmap entry $group { lindex $entry 1 }]
+                set cell [expr {$needed > 30 ? "HB4xp67_ASAP7_75t_L" : ($needed > 15 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L")}]
+                # insert_buffer appends a number to the names, and crashes without them
+                if {[catch {insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
+                        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted} message]} {
+                    puts "hold: no delay cell on $net: $message"
+                    incr refused
+                    continue
+                }
+                incr inserted
+            }
+        }
+    }
+    puts "hold: $inserted delay cells, $skipped failing loads left for lack of setup slack, $refused ports or nets refused"
+    if {[llength $only_nets] && $refused} { puts "hold: loads outside the edit are left as they were" }
+    return $inserted
+}
+
+# Loads in order along x, a new group started at size loads or where the next load
+# lies more than span um from the group's first. The database names the pins with
+# escaped brackets, so they are found through the timer.
+proc nearby_groups {entries size span} {
+    set reach [expr {round($span * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set keyed {}
+    foreach entry $entries {
+        lassign [[sta::sta_to_db_pin [lindex $entry 1]] getAvgXY] found x y
+        lappend keyed [list $x $y $entry]
+    }
+    set groups {}
+    set group {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lassign $item x y entry
+        if {[llength $group] && ([llength $group] >= $size || abs($x - $x0) + abs($y - $y0) > $reach)} {
+            lappend groups $group
+            set group {}
+        }
+        if {![llength $group]} { lassign [list $x $y] x0 y0 }
+        lappend group $entry
+    }
+    if {[llength $group]} { lappend groups $group }
+    return $groups
+}
+
+# Registers of the edit, as instances of the routed database. A changed register
+# keeps its frozen instance and a new one takes its name from the edit.
+proc changed_registers {file} {
+    set block [ord::get_db_block]
+    set handle [open $file]
+    set found {}
+    foreach line [split [string trim [read $handle]] \n] {
+        lassign [split $line \t] key kind group cells name frozen
+        # the database keeps the netlist's escaped brackets
+        set inst [$block findInst [string map {[ \\[ ] \\]} [expr {$frozen eq "-" ? $name : $frozen}]]]
+        if {$inst eq "NULL"} { stage_fail "register $key of the edit is not in the design" }
+        lappend found $inst
+    }
+    close $handle
+    return $found
+}
+
+# cells that the edit added, renamed or took from the spares
+proc edit_cells {before} {
+    set cells [lindex $before 0]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [dict exists $eco::reused $name]} { lappend found $name }
+    }
+    return $found
+}
+
+proc register_pins {registers} {
+    set pins {}
+    foreach inst $registers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+                if {$pin eq "NULL" || $pin eq ""} { stage_fail "no timing pin for [$inst getName]" }
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+proc register_paths {registers side corner slack count} {
+    return [find_timing_paths -to [register_pins $registers] -path_delay $side -scenes $corner \
+        -group_path_count $count -endpoint_path_count 1 -slack_max $slack -sort_by_slack]
+}
+
+# path objects die at the next timing query, so each is read at once
+proc report_registers {label registers} {
+    foreach corner {slow fast} {
+        set line [format "eco %s, %s: changed registers" $label $corner]
+        foreach {side kind} {max setup min hold} {
+            set path [lindex [register_paths $registers $side $corner 1e30 1] 0]
+            append line [format " %s %.1f ps at %s" $kind [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+        }
+        puts $line
+    }
+}
+
+# The next stronger master of the same function with the same pins, SLVT
+# before a larger size, among the masters that the flow allows.
+proc stronger_master {master} {
+    global flow_dont_use
+    set name [$master getName]
+    if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$twin ne "NULL"} { return $twin }
+    }
+    set function [regsub $eco::master_suffix $name ""]
+    set pins [lsort [lmap term [$master getMTerms] { $term getName }]]
+    set best NULL
+    foreach library [[ord::get_db] getLibs] {
+        foreach other [$library getMasters] {
+            set other_name [$other getName]
+            if {![string match *_ASAP7_75t_SL $other_name] || [regsub $eco::master_suffix $other_name ""] ne $function} continue
+            set barred 0
+            foreach pattern $flow_dont_use { if {[string match $pattern $other_name]} { set barred 1 } }
+            if {$barred || [lsort [lmap term [$other getMTerms] { $term getName }]] ne $pins} continue
+            if {[$other getWidth] <= [$master getWidth]} continue
+            if {$best eq "NULL" || [$other getWidth] < [$best getWidth]} { set best $other }
+        }
+    }
+    return $best
+}
+
+# Setup on paths into the changed registers, by SLVT swaps and sizing of the
+# edit's own cells. A cell short of hold slack keeps its master.
+proc repair_edit_setup {registers cells rounds margin hold_floor} {
+    set block [ord::get_db_block]
+    set resized {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set candidates {}
+        foreach path [register_paths $registers max slow $margin 100] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set name [get_full_name [get_cells -of_objects $pin]]
+                if {$name in $cells} { dict set candidates $name [get_full_name $pin] }
+            }
+        }
+        set count 0
+        dict for {name pin_name} $candidates {
+            set pin [sta::find_pin $pin_name]
+            set inst [$block findInst $name]
+            set master [stronger_master [$inst getMaster]]
+            if {$master eq "NULL"} continue
+            set hold [get_property $pin slack_min]
+            if {$hold ne "" && $hold < $hold_floor} continue
+            replace_cell [get_cells -of_objects $pin] [lindex [get_lib_cells */[$master getName]] 0]
+            dict set resized $name [$master getName]
+            incr count
+        }
+        puts "eco setup round $round: [dict size $candidates] edit cells on paths within $margin ps, $count resized"
+        if {!$count} break
+    }
+    dict for {name master} $resized { puts "eco: resized $name $master" }
+    return $resized
+}
+
+# master, location and orientation of each cell, and the pins of each net
+proc snapshot {} {
+    set cells {}
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        dict set nets [$net getName] [net_pins $net]
+    }
+    return [list $cells $nets]
+}
+
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+}
+
+proc same_layout {master other} {
+    return [expr {[regsub {_ASAP7_75t_S?L$} $master ""] eq [regsub {_ASAP7_75t_S?L$} $other ""]}]
+}
+
+# New and resized cells are left free to move, and every other cell is locked,
+# so that the legalizer cannot shift routed cells to make room.
+proc legalize_changed {before} {
+    set cells [lindex $before 0]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name]} continue
+        if {![same_layout [lindex [dict get $cells $name] 0] [[$inst getMaster] getName]]} continue
+        if {[$inst getPlacementStatus] in {PLACED}} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    puts "eco: [llength $locked] cells locked during legalization"
+}
+
+# nets with new or lost pins, and the nets of new, resized or moved cells
+proc touched_nets {before} {
+    lassign $before cells nets
+    set block [ord::get_db_block]
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $cells $name]} {
+            set was [dict get $cells $name]
+            if {[lrange $was 1 end] eq [lrange $now 1 end] && [same_layout [lindex $was 0] [lindex $now 0]]} continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} { dict set touched $name $net }
+    }
+    return [dict values $touched]
+}
+
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}

@@ -36,8 +36,13 @@ in simulation, and `make eco-final` builds it on the frozen routed database
 89.8 ps at SS on 6 endpoints of the new logic, which the ECO stage does not
 repair after extraction, and its spliced routing has 78 corner-spacing
 markers on M2 and M3 that the windowed router did not see, besides the frozen
-version's hold, slew and clock misses. `signoff run --release` was not run, because neither configuration
-ends SIGNOFF PASS.
+version's hold, slew and clock misses. A repair stage that adds cells and
+routes the whole die again, with clock edits for the port skew and clock
+slew misses, was run on `route-5` and did not converge: after four passes the
+router stood at 4,809 violations, most of them M1 and M2 spacing that did not
+fall, and two pins without access points had restarted it (`route-6`). Its
+fixes therefore have no signed-off figure. `signoff run --release` was not
+run, because neither configuration ends SIGNOFF PASS.
 
 ## Targets and results
 
@@ -139,7 +144,11 @@ targets: `make bench` (the eleven testbench runs), `make model` (the two Murphi
 models and the ECO message model, outside CI; needs rumur), the flow stages
 `make synth`, `floorplan`, `gplace`, `place`, `cts`, `groute`, `droute`, `eco`
 (setup repair on the routed database by SLVT swaps, which need no new routing)
-and `final` (database, DEF, netlists, SPEF and GDS), and `make views`.
+and `final` (database, DEF, netlists, SPEF and GDS), and `make views`. `make
+repair-routed` runs the clock edits of `flow/clock_edits.tcl`, electrical,
+hold and setup repair on the extracted routed database and routes the whole
+die again (`flow/repair_routed.tcl`). It is outside the chain to `final`,
+because its only run did not converge (`route-6`).
 
 The ECO version is built from patches. `make eco-source` applies eco/*.patch to
 a copy of rtl/, tests/, model/ and models/ under build/eco/src, `make
