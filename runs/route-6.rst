@@ -34,7 +34,10 @@ net held as special wiring, wires spliced back), whose windows routed clean
 but whose spliced result had 78 corner-spacing markers and 14 M3.S.6 errors
 in ``signoff-eco-1``. The ECO version still uses the windowed stage
 (``eco/route_eco.tcl``). The procedures that both stages use are in
-``flow/routed_procs.tcl``.
+``flow/routed_procs.tcl``. With them moved there, ``make eco-final
+FLOW_THREADS=8`` was run again on ``route-5``: it took 39 min 48 s at 9.2 GB,
+gave the figures of ``route-eco-3`` line for line (setup -89.8 ps at SS on
+6 endpoints, 185 nets rerouted) and a DEF with the same checksum.
 
 Clock edits
 -----------
@@ -131,10 +134,21 @@ after every pass, against 142 and 336 after the first pass of ``route-5``:
     eolKeepOut           0    150      0     40      0    153      0      9      0      0      0
 
 Their cause was not found: the marker report is written only at the end of
-routing, and the run was stopped before it. The 222 changed nets and about
+routing, and the run was stopped before it. Afterwards the stage was run
+again up to the router, on 4 threads, and its database was written before
+``detailed_route``. ``drt::check_drc`` on a 16 um box around one of the new
+delay cells (``hold_eco_1_8917565``) found 10 markers, all on M4 on or beside the net ``net8651``
+(end-of-line and corner spacing), and none on M1 or M2. The same command
+finds the same 10 markers on the routed database of ``route-5``, whose
+routing sign-off passed, so they come from this way of calling the check and
+not from the edits. The M1 and M2 spacing errors therefore arise in routing,
+at least in that box. The guides of every twentieth net were compared between the routed database
+and the database written before the router: 3,321 nets, of which the 15 that
+differ are nets whose wires the stage destroyed, and every new net has
+guides. The 222 changed nets and about
 110 new cells cannot account for several thousand fixed M1 and M2 spacing
-errors, so the starting layout as the router read it (the routed wires with
-the guides of the incremental global route) is the first suspect. Peak memory
+errors, and the guides of the untouched nets are unchanged, so the cause lies in how
+the router treats the routed wires that it starts from. Peak memory
 was 30.3 GB.
 
 The functional mode was run on the final database of ``route-5`` as far as
