@@ -142,7 +142,7 @@ delay cells (``hold_eco_1_8917565``) found 10 markers, all on M4 on or beside th
 finds the same 10 markers on the routed database of ``route-5``, whose
 routing sign-off passed, so they come from this way of calling the check and
 not from the edits. The M1 and M2 spacing errors therefore arise in routing,
-at least in that box. The guides of every twentieth net were compared between the routed database
+at least in that box (see the marker report below). The guides of every twentieth net were compared between the routed database
 and the database written before the router: 3,321 nets, of which the 15 that
 differ are nets whose wires the stage destroyed, and every new net has
 guides. The 222 changed nets and about
@@ -158,12 +158,43 @@ a stronger master, and the worst setup path into the changed registers went
 from ``u_merge.first_half_partial`` (-89.8 ps in ``signoff-eco-1``) to
 ``u_credit.cmd_initial[3]`` at +59.1 ps on the estimate.
 
+Marker report
+-------------
+
+To read the markers, the router's first pass was run alone
+(``detailed_route -droute_end_iter 0`` on 6 threads, 40 min) on the database
+written before routing, with the wires of the two DRT-1231 nets destroyed
+first. It ended at 3,182 violations, and its report names the nets:
+
+.. code-block:: text
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      488    966      0     47      0     15      0      8      0      5      0      2
+    Short                0    173      6    217     10    144      7     84      3     96      0      5
+
+Of the 1,454 metal spacing markers on M1 and M2, 1,423 involve a clock net,
+and 1,214 lie between a clock net and a supply rail (VDD or VSS). They fall
+on 574 clock nets, none of which an edit touched, for example:
+
+.. code-block:: text
+
+    srcs: net:VSS net:clknet_0_u_merge.g_drain_entry\[49\].entry_clk
+    srcs: net:u_merge.g_outstanding\[5\].entry_clk net:VDD
+
+The clock nets carry the tree's non-default rule (double spacing), and the
+full detailed route of ``route-5`` placed them clean. The router that starts
+from the routed layout rips them up and then fails their spacing to the rails
+on the pin-access layers. The non-default rule on the clock nets is therefore
+the lead for the next run, for example taken off the untouched clock nets
+and their wires kept out of the rip-up, or the clock nets' wires destroyed
+and routed again with the rule.
+
 Not done
 --------
 
 * No database was written, so the clock edits, the hold and slew repair and
   the ECO's repair have no extracted or signed-off figure.
 * The DRT-1231 pins could be released before routing (every net of a cell
-  that abuts a new or moved cell), and the M1 and M2 markers need a run that
-  writes its marker report, for example with ``-droute_end_iter 1``.
+  that abuts a new or moved cell), and the clock nets' spacing to the rails
+  (above) must be cleared before the stage can converge.
 * ``make final`` still takes the swap-only stage (``flow/route_eco.tcl``).
