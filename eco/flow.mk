@@ -1,28 +1,35 @@
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_START_DB ?= $(FLOW_DIR)/final/lpcb.odb
-ECO_START_LOG ?= $(FLOW_DIR)/droute/detailed_route.log
+ECO_START_LOG ?= $(FLOW_DIR)/reroute3/detailed_route.log
 
 .PHONY: eco-flow eco-final
 
-eco-flow: $(ECO_FLOW_DIR)/eco/lpcb.odb
+eco-flow: $(ECO_FLOW_DIR)/reroute/lpcb.odb
 eco-final: $(ECO_FLOW_DIR)/final/lpcb.gds
 
-# the generated edits on the closed routed database, a repair kept to the edit,
-# the changed nets routed alone, fill and extraction
-$(ECO_FLOW_DIR)/eco.key: $(ECO_START_DB) $(ECO_EDIT_TCL) FORCE
-	$(call flow_key,$< $(ECO_EDIT_TCL) $(dir $(ECO_EDIT_TCL))registers.txt eco/edit_procs.tcl eco/route_eco.tcl \
-		flow/routed_procs.tcl eco/eco_route.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+# the generated edits on the closed routed database and a repair kept to the
+# edit (flow/repair_routed.tcl with ECO_EDIT_TCL), then detailed routing of
+# the whole die from its wires, fill and extraction (flow/reroute.tcl)
+$(ECO_FLOW_DIR)/repair.key: $(ECO_START_DB) $(ECO_EDIT_TCL) FORCE
+	$(call flow_key,$< $(ECO_EDIT_TCL) $(dir $(ECO_EDIT_TCL))registers.txt eco/edit_procs.tcl flow/repair_routed.tcl \
+		flow/routed_procs.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
-$(ECO_FLOW_DIR)/eco/lpcb.odb: $(ECO_FLOW_DIR)/eco.key
+$(ECO_FLOW_DIR)/repair/lpcb.odb: $(ECO_FLOW_DIR)/repair.key
 	$(call flow_run,functional ECO on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
 		DETAIL_ROUTE_DB=$(ECO_START_DB) DETAIL_ROUTE_LOG=$(ECO_START_LOG) ECO_EDIT_TCL=$(ECO_EDIT_TCL) \
-		openroad -no_init -threads $(FLOW_THREADS) -exit eco/route_eco.tcl)
+		openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
 
-$(ECO_FLOW_DIR)/final.key: $(ECO_FLOW_DIR)/eco/lpcb.odb FORCE
+$(ECO_FLOW_DIR)/reroute.key: $(ECO_FLOW_DIR)/repair/lpcb.odb FORCE
+	$(call flow_key,$< flow/reroute.tcl flow/routed_procs.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(ECO_FLOW_DIR)/reroute/lpcb.odb: $(ECO_FLOW_DIR)/reroute.key
+	$(call reroute_run,$(ECO_FLOW_DIR)/repair/lpcb.odb,$@,ECO_EDIT_TCL=$(ECO_EDIT_TCL))
+
+$(ECO_FLOW_DIR)/final.key: $(ECO_FLOW_DIR)/reroute/lpcb.odb FORCE
 	$(call flow_key,$< flow/final.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(ECO_FLOW_DIR)/final/lpcb.odb: $(ECO_FLOW_DIR)/final.key
-	$(call flow_run,ECO final views,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(ECO_FLOW_DIR)/eco/lpcb.odb \
+	$(call flow_run,ECO final views,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(ECO_FLOW_DIR)/reroute/lpcb.odb \
 		openroad -no_init -threads $(FLOW_THREADS) -exit flow/final.tcl)
 
 $(ECO_FLOW_DIR)/final/lpcb.gds: $(ECO_FLOW_DIR)/final/lpcb.odb

@@ -19,7 +19,23 @@ define flow_run
 	@touch $(2)
 endef
 
-.PHONY: synth floorplan gplace place cts groute droute eco repair-routed final check-floorplan flow-ci flow-clean FORCE
+# detailed routing of the whole die from a repaired database: $(1) the database,
+# $(2) the target, $(3) more environment; at most five attempts
+define reroute_run
+	@mkdir -p $(dir $(2))
+	@rm -f $(dir $(2))released.txt
+	@echo "flow: detailed routing of the whole die, log in $(dir $(2))log"
+	@cd $(CURDIR) && for attempt in 1 2 3 4 5; do \
+	  FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $(2)) REPAIR_DB=$(1) $(3) \
+	    openroad -no_init -threads $(FLOW_THREADS) -exit flow/reroute.tcl > $(dir $(2))log 2>&1; status=$$?; \
+	  cp $(dir $(2))log $(dir $(2))log.$$attempt; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -40 $(dir $(2))log; exit 1; fi
+	@touch $(2)
+endef
+
+.PHONY: synth floorplan gplace place cts groute droute repair reroute repair2 reroute2 repair3 reroute3 final check-floorplan flow-ci flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth/lpcb.v
 floorplan: $(FLOW_DIR)/floorplan/lpcb.odb
@@ -28,9 +44,13 @@ place: $(FLOW_DIR)/place/lpcb.odb
 cts: $(FLOW_DIR)/cts/lpcb.odb
 groute: $(FLOW_DIR)/groute/lpcb.odb
 droute: $(FLOW_DIR)/droute/lpcb.odb
-eco: $(FLOW_DIR)/eco/lpcb.odb
 final: $(FLOW_DIR)/final/lpcb.gds
-repair-routed: $(FLOW_DIR)/repair/lpcb.odb
+repair: $(FLOW_DIR)/repair/lpcb.odb
+reroute: $(FLOW_DIR)/reroute/lpcb.odb
+repair2: $(FLOW_DIR)/repair2/lpcb.odb
+reroute2: $(FLOW_DIR)/reroute2/lpcb.odb
+repair3: $(FLOW_DIR)/repair3/lpcb.odb
+reroute3: $(FLOW_DIR)/reroute3/lpcb.odb
 
 $(FLOW_DIR)/synth.key: FORCE
 	$(call flow_key,$(FLOW_RTL) flow/synth.tcl flow/platform.tcl)
@@ -84,29 +104,59 @@ $(FLOW_DIR)/droute/lpcb.odb: $(FLOW_DIR)/droute.key
 	$(call flow_run,detailed routing,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) ROUTE_DB=$(FLOW_DIR)/groute/lpcb.odb \
 		openroad -no_init -threads $(FLOW_THREADS) -exit flow/detail_route.tcl)
 
-# setup repair on the extracted routed database, by swaps that need no new routing
-$(FLOW_DIR)/eco.key: $(FLOW_DIR)/droute/lpcb.odb FORCE
-	$(call flow_key,$< flow/route_eco.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
-
-$(FLOW_DIR)/eco/lpcb.odb: $(FLOW_DIR)/eco.key
-	$(call flow_run,repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(FLOW_DIR)/droute/lpcb.odb \
-		DETAIL_ROUTE_LOG=$(FLOW_DIR)/droute/detailed_route.log openroad -no_init -threads $(FLOW_THREADS) -exit flow/route_eco.tcl)
-
-# Repair that adds cells and reroutes the whole die, kept out of the chain to
-# final until a run of it completes (runs/route-6.rst)
+# Repair that adds cells on the routed database (clock edits, electrical, hold
+# and SLVT repair), and detailed routing of the whole die from its wires
 $(FLOW_DIR)/repair.key: $(FLOW_DIR)/droute/lpcb.odb FORCE
-	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/clock_edits.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/repair_edits_1.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/repair/lpcb.odb: $(FLOW_DIR)/repair.key
-	$(call flow_run,repair and rerouting on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
-		DETAIL_ROUTE_DB=$(FLOW_DIR)/droute/lpcb.odb DETAIL_ROUTE_LOG=$(FLOW_DIR)/droute/detailed_route.log ECO_ROUNDS=1 \
-		openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
+	$(call flow_run,repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
+		DETAIL_ROUTE_DB=$(FLOW_DIR)/droute/lpcb.odb DETAIL_ROUTE_LOG=$(FLOW_DIR)/droute/detailed_route.log \
+		ROUND_EDITS=flow/repair_edits_1.tcl openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
 
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/eco/lpcb.odb FORCE
+$(FLOW_DIR)/reroute.key: $(FLOW_DIR)/repair/lpcb.odb FORCE
+	$(call flow_key,$< flow/reroute.tcl flow/routed_procs.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+# the router is started again, from the written database, after each stop on a
+# pin without an access point (status 3, see flow/reroute.tcl)
+$(FLOW_DIR)/reroute/lpcb.odb: $(FLOW_DIR)/reroute.key
+	$(call reroute_run,$(FLOW_DIR)/repair/lpcb.odb,$@,)
+
+# a second round on the routed layout of the first, with its own clock edits
+$(FLOW_DIR)/repair2.key: $(FLOW_DIR)/reroute/lpcb.odb FORCE
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/repair_edits_2.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(FLOW_DIR)/repair2/lpcb.odb: $(FLOW_DIR)/repair2.key
+	$(call flow_run,second repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
+		DETAIL_ROUTE_DB=$(FLOW_DIR)/reroute/lpcb.odb DETAIL_ROUTE_LOG=$(FLOW_DIR)/reroute/detailed_route.log \
+		ROUND_EDITS=flow/repair_edits_2.tcl openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
+
+$(FLOW_DIR)/reroute2.key: $(FLOW_DIR)/repair2/lpcb.odb FORCE
+	$(call flow_key,$< flow/reroute.tcl flow/routed_procs.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(FLOW_DIR)/reroute2/lpcb.odb: $(FLOW_DIR)/reroute2.key
+	$(call reroute_run,$(FLOW_DIR)/repair2/lpcb.odb,$@,)
+
+# a third round on the routed layout of the second
+$(FLOW_DIR)/repair3.key: $(FLOW_DIR)/reroute2/lpcb.odb FORCE
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/repair_edits_3.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(FLOW_DIR)/repair3/lpcb.odb: $(FLOW_DIR)/repair3.key
+	$(call flow_run,third repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
+		DETAIL_ROUTE_DB=$(FLOW_DIR)/reroute2/lpcb.odb DETAIL_ROUTE_LOG=$(FLOW_DIR)/reroute2/detailed_route.log \
+		ROUND_EDITS=flow/repair_edits_3.tcl openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
+
+$(FLOW_DIR)/reroute3.key: $(FLOW_DIR)/repair3/lpcb.odb FORCE
+	$(call flow_key,$< flow/reroute.tcl flow/routed_procs.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(FLOW_DIR)/reroute3/lpcb.odb: $(FLOW_DIR)/reroute3.key
+	$(call reroute_run,$(FLOW_DIR)/repair3/lpcb.odb,$@,)
+
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/reroute3/lpcb.odb FORCE
 	$(call flow_key,$< flow/final.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/final/lpcb.odb: $(FLOW_DIR)/final.key
-	$(call flow_run,final views,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(FLOW_DIR)/eco/lpcb.odb \
+	$(call flow_run,final views,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(FLOW_DIR)/reroute3/lpcb.odb \
 		openroad -no_init -threads $(FLOW_THREADS) -exit flow/final.tcl)
 
 # the macros have no layout, so they stay empty cells in the GDS
@@ -137,4 +187,4 @@ flow-ci: gplace check-floorplan
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/synth* $(FLOW_DIR)/floorplan* $(FLOW_DIR)/gplace* $(FLOW_DIR)/place* $(FLOW_DIR)/cts* $(FLOW_DIR)/groute* \
-		$(FLOW_DIR)/droute* $(FLOW_DIR)/eco* $(FLOW_DIR)/final*
+		$(FLOW_DIR)/droute* $(FLOW_DIR)/repair* $(FLOW_DIR)/reroute* $(FLOW_DIR)/final*

@@ -142,19 +142,25 @@ The project's own checks cover what `signoff` does not measure:
 Their misses stand in signoff/pending under keys without a colon. Other
 targets: `make bench` (the eleven testbench runs), `make model` (the two Murphi
 models and the ECO message model, outside CI; needs rumur), the flow stages
-`make synth`, `floorplan`, `gplace`, `place`, `cts`, `groute`, `droute`, `eco`
-(setup repair on the routed database by SLVT swaps, which need no new routing)
-and `final` (database, DEF, netlists, SPEF and GDS), and `make views`. `make
-repair-routed` runs the clock edits of `flow/clock_edits.tcl`, electrical,
-hold and setup repair on the extracted routed database and routes the whole
-die again (`flow/repair_routed.tcl`). It is outside the chain to `final`,
-because its only run did not converge (`route-6`).
+`make synth`, `floorplan`, `gplace`, `place`, `cts`, `groute`, `droute`,
+three rounds of repair on the routed database (`repair`, `reroute`,
+`repair2`, `reroute2`, `repair3`, `reroute3`) and `final` (database, DEF,
+netlists, SPEF and GDS), and `make views`. Each repair round
+(`flow/repair_routed.tcl`) reads the extracted routed database, makes the
+round's named edits (`flow/repair_edits_N.tcl`), runs electrical, hold and
+SLVT repair, legalizes with every unchanged cell locked and writes the
+database before detailed routing; its reroute stage (`flow/reroute.tcl`)
+routes the whole die from those wires, extracts, fills and checks. A router
+stop on a pin without an access point (DRT-1231) releases that pin's net and
+starts the stage again from the written database.
 
 The ECO version is built from patches. `make eco-source` applies eco/*.patch to
 a copy of rtl/, tests/, model/ and models/ under build/eco/src, `make
 eco-bench` and `make eco-function` test it, `make eco-synth` and `make
 eco-edit` resynthesize it and generate the netlist edit, and `make eco-final`
-applies that edit to the frozen routed database.
+applies that edit to the frozen routed database with the same two stages
+(`flow/repair_routed.tcl` with the edit in place of the named edits, and a
+repair kept to the edit's cells and nets, then `flow/reroute.tcl`).
 
 ## Tools
 
