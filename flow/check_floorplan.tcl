@@ -261,6 +261,12 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {!$supply_pins} { lappend problems "no supply pins" }
+# decoder opcodes: PATH JUNCTION SHORT VWIRE (0 to 3) start a path on a layer,
+# POINT and POINT_EXT (4, 5) extend it, VIA and TECH_VIA (6, 7) change its layer,
+# END_DECODE is 12. A path may start on M1 at a pin and leave it by a via at
+# once, so a layer below the lowest counts only where a wire runs on it; any
+# wire or via landing above the highest counts.
+set highest_index [lsearch $routing_layers $highest]
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -269,12 +275,22 @@ foreach net [$block getNets] {
     incr routed
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set op [$decoder next]] != 3} {
-        if {$op == 0 || $op == 1} {
+    set last {}
+    set found ""
+    while {[set op [$decoder next]] != 12} {
+        if {$op <= 3 || $op == 6 || $op == 7} {
             set layer [[$decoder getLayer] getName]
-            if {$layer ni $allowed} { lappend problems "[$net getName] routed on $layer"; break }
+            if {[lsearch $routing_layers $layer] > $highest_index} { set found $layer }
+            if {$op <= 3} { set last {} }
+        } elseif {$op == 4 || $op == 5} {
+            set point [$decoder getPoint]
+            set layer [[$decoder getLayer] getName]
+            if {[llength $last] && $point ne $last && $layer ni $allowed} { set found $layer }
+            set last $point
         }
+        if {$found ne ""} break
     }
+    if {$found ne ""} { lappend problems "[$net getName] routed on $found" }
 }
 verdict "routing layers" $problems [format ": signals on %s to %s, %d supply pins on %s, %s" $lowest $highest $supply_pins $top_supply \
     [expr {$routed ? "$routed routed nets" : "no signal wires yet"}]]

@@ -225,3 +225,19 @@ repair.
      -
      - 4,809 after four passes
      -
+   * - ``route-7``
+     - three rounds of repair and whole-die rerouting on ``route-5``'s routing, GDS
+     - +2.9 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 10,462 um2
+   * - ``signoff-4``
+     - sign-off run on ``route-7``, verdict OPEN (ir, a tool row)
+     - +2.9 ps
+     - 0
+     - +9.8 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,462 um2
