@@ -377,6 +377,11 @@ beside the credit registers and the line buffer's write staging registers
 (Specification, section Spare cells), and adds a few cells on free sites
 next to them. The two new registers are plain flip-flops outside the scan
 chains, so the chains and their lengths are those of the frozen version.
+The detailed router runs over the whole die from the frozen wires, and a
+second round adds a few delay cells where the new routing left a hold or
+slew miss, so wires of unchanged nets can differ from the frozen version's:
+each version's SPEF and timing models belong to its own GDS and are not
+interchangeable.
 
 ``make views VIEWS_VERSION=eco`` writes the ECO version's views into
 build/views/eco, in the same form as the frozen version's.

@@ -4,7 +4,7 @@ ECO_START_LOG ?= $(FLOW_DIR)/reroute3/detailed_route.log
 
 .PHONY: eco-flow eco-final
 
-eco-flow: $(ECO_FLOW_DIR)/reroute/lpcb.odb
+eco-flow: $(ECO_FLOW_DIR)/reroute2/lpcb.odb
 eco-final: $(ECO_FLOW_DIR)/final/lpcb.gds
 
 # the generated edits on the closed routed database and a repair kept to the
@@ -25,11 +25,27 @@ $(ECO_FLOW_DIR)/reroute.key: $(ECO_FLOW_DIR)/repair/lpcb.odb FORCE
 $(ECO_FLOW_DIR)/reroute/lpcb.odb: $(ECO_FLOW_DIR)/reroute.key
 	$(call reroute_run,$(ECO_FLOW_DIR)/repair/lpcb.odb,$@,ECO_EDIT_TCL=$(ECO_EDIT_TCL))
 
-$(ECO_FLOW_DIR)/final.key: $(ECO_FLOW_DIR)/reroute/lpcb.odb FORCE
+# a second round, the frozen flow's repair (electrical, hold and SLVT) on the
+# routed ECO layout, without named edits, for what the edit's rerouting left
+$(ECO_FLOW_DIR)/repair2.key: $(ECO_FLOW_DIR)/reroute/lpcb.odb FORCE
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(ECO_FLOW_DIR)/repair2/lpcb.odb: $(ECO_FLOW_DIR)/repair2.key
+	$(call flow_run,second ECO repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
+		DETAIL_ROUTE_DB=$(ECO_FLOW_DIR)/reroute/lpcb.odb DETAIL_ROUTE_LOG=$(ECO_FLOW_DIR)/reroute/detailed_route.log \
+		openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
+
+$(ECO_FLOW_DIR)/reroute2.key: $(ECO_FLOW_DIR)/repair2/lpcb.odb FORCE
+	$(call flow_key,$< flow/reroute.tcl flow/routed_procs.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(ECO_FLOW_DIR)/reroute2/lpcb.odb: $(ECO_FLOW_DIR)/reroute2.key
+	$(call reroute_run,$(ECO_FLOW_DIR)/repair2/lpcb.odb,$@,ECO_EDIT_TCL=$(ECO_EDIT_TCL))
+
+$(ECO_FLOW_DIR)/final.key: $(ECO_FLOW_DIR)/reroute2/lpcb.odb FORCE
 	$(call flow_key,$< flow/final.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(ECO_FLOW_DIR)/final/lpcb.odb: $(ECO_FLOW_DIR)/final.key
-	$(call flow_run,ECO final views,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(ECO_FLOW_DIR)/reroute/lpcb.odb \
+	$(call flow_run,ECO final views,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(ECO_FLOW_DIR)/reroute2/lpcb.odb \
 		openroad -no_init -threads $(FLOW_THREADS) -exit flow/final.tcl)
 
 $(ECO_FLOW_DIR)/final/lpcb.gds: $(ECO_FLOW_DIR)/final/lpcb.odb

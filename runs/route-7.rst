@@ -101,8 +101,8 @@ Round 3
 Edit of ``flow/repair_edits_3.tcl``: ``rbuf_wr_row[2]`` to SDFHx2. Then 3
 delay cells (2 failing loads left for lack of setup slack) and 18 SLVT swaps;
 11 nets touched, 8 wires destroyed. The router needed one attempt: 297, 5
-and 0 violations in 12 min 35 s (peak 27.9 GB). The stage ran from 05:03 to
-05:27 (about 4 minutes of repair, the rest routing, extraction and fill).
+and 0 violations in 12 min 35 s (peak 27.9 GB). The round took about 22
+minutes, 4 of them in the repair stage.
 
 .. code-block:: text
 

@@ -241,3 +241,19 @@ repair.
      -
      - routing, DRC and LVS pass
      - 10,462 um2
+   * - ``route-eco-4``
+     - the ECO on ``route-7``: edit, repair and whole-die rerouting, two rounds, GDS
+     - +4.3 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - 0
+     - 10,465 um2
+   * - ``signoff-eco-3``
+     - sign-off run on ``route-eco-4``, verdict OPEN (ir, a tool row)
+     - +4.3 ps
+     - 0
+     - +10.0 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,465 um2

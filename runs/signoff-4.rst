@@ -64,3 +64,37 @@ to each register file's own Liberty power. The same command was run alone on
 ``route-5`` at the start of this pass with signoff 1.6d
 (``--only ir``) and read the same 3.612% on VSS, so the row was tried again
 and stays.
+
+Own checks
+----------
+
+``make own-checks`` on the same database:
+
+* ``make four-state``: 26,712 samples, 0 control and 0 data misses, PASS.
+* ``make scan-shift``: the target stopped before shifting, because the
+  global-placement log of this build folder, from which it reads the chain
+  lengths, had been overwritten by a rerun of that stage stopped by hand in
+  the previous pass (the stage's key and database were left as they were). It
+  was run again with ``SCAN_LOG`` set to the global-placement log of a clean
+  build of the same commit, whose stage key is the same: all 16 chains pass
+  at their lengths (15 of 881 or 882 flops, one of 88), SCAN PASS.
+* ``make check-layout``: ``flow/check_floorplan.tcl`` timed out after 900 s
+  in its routing-layer item, whose loop over each wire ended on the opcode of
+  VWIRE (3) instead of END_DECODE (12) and so never ended on a routed
+  database. With the loop fixed it took 27 s and passed every item (routing
+  layers: signals on M2 to M7, 71 supply pins on M9, 66,716 routed nets); with
+  M2 taken out of the allowed layers in a scratch copy it failed
+  (``_00000_ routed on M2``). ``flow/check_layout.tcl`` passed every item at
+  fast and all but one at slow:
+
+  .. code-block:: text
+
+      PASS  SLVT share: 1705 of 65481 cells, 2.60% (ceiling 25%)
+      PASS  notch kept empty: 66716 routed nets and 2847396 shapes measured
+      FAIL  clock clk at slow: 13277 sinks, min 277.9, mean 396.2, max 461.9, spread 184.0 ps
+            earliest 277.9 ps at u_line_buffer.g_data[3].u_ram.u_macro/wclk
+            latest 461.9 ps at u_merge.g_line[20].addr[11]$_DFF_P_/CLK
+      PASS  clock clk at fast: 13277 sinks, min 184.6, mean 240.5, max 287.1, spread 102.5 ps
+
+* ``make check-ir`` at the required macro power: VDD 1.36% (9.5 mV), VSS
+  1.70% (11.9 mV), PASS.

@@ -8,9 +8,9 @@ AXI4-Lite; the bridge's registers are reached over AHB-Lite on the fabric clock.
 It is one flat ASAP7 block at 850 MHz with 17 register-file macros in an
 L-shaped outline, and the chip has one at each of its two host ports.
 
-![routed lpcb](runs/route-5.png)
+![routed lpcb](runs/route-7.png)
 
-The picture is the final layout of run `route-5` (macros red, standard cells
+The picture is the final layout of run `route-7` (macros red, standard cells
 blue, clock gates green, fill and taps grey), drawn by `flow/layout_picture.py`
 from the final DEF. The transaction layer's link controller sits in the notch
 at the northeast corner.
@@ -18,67 +18,67 @@ at the northeast corner.
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README. Its frozen layout was built
-by `make final` with the flow of commit ee8a270 (runs `global-route-7`,
-`route-5`) and judged by `signoff-2`. Later commits change documents, tests,
-checks and the ECO scripts, not the frozen flow's stages.
+by `make final FLOW_THREADS=12`: the stages to detailed routing as in `route-5`
+(runs `global-route-7`, `route-5`), then three rounds of repair on the routed
+database, each routed again over the whole die (run `route-7`), and it is
+judged by `signoff-4`.
 
 **The release is not signed off.** `signoff run signoff/lpcb.toml` ends
-SIGNOFF OPEN: 24 checks pass, and four stand in signoff/pending with their
-figures. Hold misses by 7.4 ps at FF at 4 endpoints. 31 pins exceed the slew
-limit at SS and 10 at FF. Port skew is 98.9 ps against 58.8 ps at 14 of
-1,560 port registers, and clock slew 72.4 ps against 60 ps at 5 clock pins.
-Sign-off's VSS drop is 3.61%, a tool row explained below. Among the project's
-own checks, the `clk` spread misses its 120 ps budget. The ECO version
-(the late credit change) is specified, reviewed, model-checked and verified
-in simulation, and `make eco-final` builds it on the frozen routed database
-(49 spares reused, 46 cells added, 17 removed, 185 nets rerouted, runs
-`route-eco-3`). Its sign-off run `signoff-eco-1` fails: setup misses by
-89.8 ps at SS on 6 endpoints of the new logic, which the ECO stage does not
-repair after extraction, and its spliced routing has 78 corner-spacing
-markers on M2 and M3 that the windowed router did not see, besides the frozen
-version's hold, slew and clock misses. A repair stage that adds cells and
-routes the whole die again, with clock edits for the port skew and clock
-slew misses, was run on `route-5` and did not converge: after four passes the
-router stood at 4,809 violations, most of them M1 and M2 spacing that did not
-fall, and two pins without access points had restarted it (`route-6`). Its
-fixes therefore have no signed-off figure. `signoff run --release` was not
-run, because neither configuration ends SIGNOFF PASS.
+SIGNOFF OPEN: 27 checks pass, among them slack, electrical, clocks, routing,
+DRC and LVS, and only ir stands in signoff/pending. That is a tool row:
+sign-off adds the required macro power to each register file's own Liberty
+power and reads a VSS drop of 3.61% against 3%; `make check-ir` at the
+required macro power passes (explained below). Among the project's own
+checks, the `clk` spread misses its 120 ps budget at SS (184.0 ps, the
+register files' write clocks planned ahead of their registers included).
+The ECO version (the late credit change) is specified, reviewed,
+model-checked and verified in simulation, and `make eco-final` builds it on
+the frozen routed database with the same routed-database stages (49 spares
+reused, 46 cells added, 17 removed, run `route-eco-4`). `signoff run
+signoff/lpcb_eco.toml` ends SIGNOFF OPEN as well (`signoff-eco-3`): 28
+checks pass, the frozen layout's pins, pin order, outline and placement
+among them, and only the same IR tool row is open.
+`signoff run --release` was not run, because neither configuration ends
+SIGNOFF PASS.
 
 ## Targets and results
 
-Figures for the frozen version are from `signoff-2` and `make own-checks` on
-the layout of `route-5` (flow of commit ee8a270); runs/signoff.csv holds the
-recorded figures. ECO figures are from the ECO copy under build/eco.
+Figures for the frozen version are from `signoff-4` and `make own-checks` on
+the layout of `route-7`; those of the ECO version from `signoff-eco-3` and
+the own checks on the layout of `route-eco-4`, built on `route-7`.
+runs/signoff.csv holds the recorded figures of both.
 
 | target | specification | frozen version | run | ECO version | run |
 |---|---|---|---|---|---|
-| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | setup passes at every corner, worst +4.5 ps at SS | `signoff-2` | -89.8 ps at SS at 6 endpoints (into `u_merge.first_half_partial`): **not met** | `signoff-eco-1` |
-| hold | no negative slack | -7.4 ps at FF in both modes at 4 endpoints (16.4 ps in all): **not met**; TT passes | `signoff-2` | -9.5 ps at FF at 3 endpoints: **not met** | `signoff-eco-1` |
-| slew, capacitance | Liberty's limits | 31 pins over slew at SS and 10 at FF, none over capacitance: **not met** | `signoff-2` | 43 pins over slew at SS and 10 at FF, 1 over capacitance (an ECO gate, 27.7 fF against 23.0): **not met** | `signoff-eco-1` |
-| clock quality | sign-off's clock slew and port skew | port skew 98.9 ps against 58.8 at 14 of 1,560 port registers, clock slew 72.4 ps against 60 at 5 pins: **not met** | `signoff-2` | no routed database | |
-| routing, DRC, LVS | no marker, no open or short | pass; the router ended with 0 violations | `route-5`, `signoff-2` | LVS passes; every routing window ended with 0 violations, but the spliced layout has 78 corner-spacing markers (M2, M3) and 14 M3.S.6 DRC errors: **not met** | `route-eco-3`, `signoff-eco-1` |
-| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-2` | equivalence with the resynthesized patched RTL, structure and crossings pass | `signoff-eco-1` |
-| power | at the workload | 133.5 mW, about 110 mW of it the macros as sign-off takes them | `signoff-2` | not run | |
-| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: VDD 2.07%, VSS 3.61% with the macros at Liberty's power plus those figures (tool row); own check at the required macro power: VDD 1.36%, VSS 1.70% | `signoff-2`, `make check-ir` | not run | |
+| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | passes; worst +2.9 ps at SS, +175.6 at TT, +247.5 at FF | `signoff-4` | passes; worst +4.3 ps at SS | `signoff-eco-3` |
+| hold | no negative slack | passes in both modes; worst +9.8 ps at FF, +17.1 at TT | `signoff-4` | passes; worst +10.0 ps at FF | `signoff-eco-3` |
+| slew, capacitance | Liberty's limits | no miss at any corner; worst slew 319.8 ps at SS, worst load 20.2 fF against 23.0 | `signoff-4` | no miss; worst slew 313.9 ps at SS, worst load 20.7 fF | `signoff-eco-3` |
+| clock quality | sign-off's clock slew and port skew | port skew 53.1 ps against 58.8 at SS, clock slew 58.4 ps against 60 at TT | `signoff-4` | port skew 55.0 ps, clock slew 58.4 ps | `signoff-eco-3` |
+| routing, DRC, LVS | no marker, no open or short | pass; each of the three rounds routed to 0 violations | `route-7`, `signoff-4` | pass; both rounds routed to 0 violations | `route-eco-4`, `signoff-eco-3` |
+| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-4` | pass, against the resynthesized patched RTL | `signoff-eco-3` |
+| frozen layout | pins, pin order, outline and placement of the frozen DEF | | | pass, with the 17 removed cells and 2 renamed spare flops listed | `signoff-eco-3` |
+| power | at the workload | 133.5 mW, 110.0 mW of it the macros as sign-off takes them | `signoff-4` | 133.6 mW | `signoff-eco-3` |
+| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: VDD 2.07%, VSS 3.61% with the macros at Liberty's power plus those figures (tool row); own check at the required macro power: VDD 1.36%, VSS 1.70% | `signoff-4`, `make check-ir` | signoff: VDD 2.07%, VSS 3.61% (tool row); own check at the required macro power: VDD 1.36%, VSS 1.70% | `signoff-eco-3`, `make check-ir` |
 | write throughput | at most 2.0 cycles per line | 2.000 (B latency 150, R latency 96) | bench `test=workload` | 2.000 | `eco-bench-1` |
 | read throughput | at most 2.0 cycles per line | 2.000 (R latency 96); 2.753 at R latency 150, the tag-bound rate that `test=tag_bound` asserts | bench `test=workload`, `test=tag_bound` | 2.000 | `eco-bench-1` |
 | command latency | at most 8 cycles | 6 | bench `test=latency` | 6 | `eco-bench-1` |
 | partial-write credit | returned once the bytes are in the line buffer (ECO) | not applicable | | every schedule of `test=credits` and the credit ledger in every run pass; rows E1 to E8, E10 and E11 of the change review passed | `eco-bench-2` |
-| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,129 routed, with 104 delay cells at the tree and 1,144 at global routing | `global-route-7`, `route-5` | 49 spares reused, 46 cells and 2 delay cells added, 17 removed, no unchanged cell moved | `route-eco-3` |
-| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.2% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-5`, `make check-layout` | same outline, pins and macros by construction | |
-| SLVT share | at most 25% of cells | 2.6% | `make check-layout` on `route-5` | | |
-| clock spread and insertion | 120 ps and 500 ps per clock (Specification, Budgets) | `clk` registers 140.6 ps, every clock pin 217.1 ps, latest 494.9 ps at SS: spread **not met**; `hclk` 15.8 ps and 163.1 ps | `make check-layout` on `route-5` | | |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass; mutants 29 of 30 | `signoff-2` | pass: 12 of 12 runs, lines 100%, branches 99.5%, mutants 29 of 30 | `eco-bench-2` |
-| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-5` | | |
-| reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` | | |
-| hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back | `views-1`, `make views` on `route-5` | written and read back | `make views VIEWS_VERSION=eco` |
+| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,481 routed, with 104 delay cells at the tree, 1,144 at global routing and 339 in the routed-database rounds | `global-route-7`, `route-7` | 65,521: the edit reuses 49 spares, adds 46 cells and removes 17; sign-off counts 59 added, 19 removed (the 2 renamed spare flops included), 9 resized, none moved, 233 nets rerouted | `route-eco-4`, `signoff-eco-3` |
+| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.2% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-7`, `make check-layout` | same outline, pins and macros | `signoff-eco-3` |
+| SLVT share | at most 25% of cells | 2.6% | `make check-layout` on `route-7` | 2.6% (1,721 of 65,521 cells) | `make check-layout` on `route-eco-4` |
+| clock spread and insertion | 120 ps and 500 ps per clock (Specification, Budgets) | `clk` 184.0 ps over every register and macro clock pin at SS (earliest a macro write clock at 277.9 ps), latest 461.9 ps: spread **not met**; 102.5 ps at FF; `hclk` 15.8 ps and 163.1 ps | `make check-layout` on `route-7` | `clk` 184.2 ps at SS, latest 462.1 ps: spread **not met**; 104.2 ps at FF | `make check-layout` on `route-eco-4` |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass; lines 100%, branches 99.5%, mutants 29 of 30 | `signoff-4` | pass: lines 100%, branches 99.5%, mutants 29 of 30 | `signoff-eco-3` |
+| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-7` | every chain shifts at its length on the ECO netlist | `make scan-shift` on `route-eco-4` |
+| reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` | 0 unknown in 26,712 samples | `make four-state` on the ECO RTL |
+| hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back | `views-2`, `make views` on `route-7` | written and read back | `views-2`, `make views VIEWS_VERSION=eco` |
 
 The IR row is a tool item: `signoff` adds the [power.macro_mw] figures to each
 register file's own Liberty power, so it takes each 64x64 macro at about
 6.1 mW and each 128x64 at about 7.3 mW where the requirements take them at 1.5
 and 2.5 mW. Three grid changes, each recorded in runs/grid-1.rst, took
 sign-off's figure from 3.62% and 6.13% to 2.07% and 3.61%, and `make check-ir`
-at the required figures passes. The design is flat, so flat timing across a
+at the required figures passes. The row was tried again with signoff 1.6d on
+the layouts of `route-5`, `route-7` and `route-eco-4`, with the same figures. The design is flat, so flat timing across a
 hierarchy does not apply. One line every two cycles is sustained up to an R
 latency of 102 cycles and a B latency of 248 cycles at the pins, because 64
 tags bound a read's round trip.
@@ -125,9 +125,12 @@ project's own checks (`make own-checks`), then builds the ECO version on the
 frozen database (`make eco-final`), runs `signoff run signoff/lpcb_eco.toml`
 and the own checks on it (`make own-checks OWN_VERSION=eco`), and writes the
 hand-off views of both (`make views VIEWS_VERSION=frozen` and `eco`). Every
-part runs, and the target fails if any part failed. On 12 threads, the third
-pass took about 25 minutes to the tree, 14 minutes of global routing and 90 of
-detailed routing (`route-5`), and the sign-off run 17 minutes on 10 cores.
+part runs, and the target fails if any part failed. On 12 threads
+(`FLOW_THREADS=12`, which the recorded layouts used; make's default is 8),
+the third pass took about 25 minutes to the tree, 14 minutes of global
+routing and 90 of detailed routing (`route-5`), then about 22 minutes for
+each of the three repair rounds (`route-7`), and the sign-off run 22 minutes
+on 8 cores. The ECO's two rounds took 55 minutes (`route-eco-4`).
 `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
 
 The project's own checks cover what `signoff` does not measure:
