@@ -111,3 +111,18 @@ minutes, 4 of them in the repair stage.
 
 ``make final`` then wrote the database, DEF, netlists, SPEF and GDS; its
 extracted figures are those above. ``signoff-4`` judges this layout.
+
+Build notes
+-----------
+
+* After round 1 had run, the round's edit file was passed to the repair
+  stage through an environment variable instead of a fixed path, and the
+  edit files were renamed ``flow/repair_edits_N.tcl``. The keys of the two
+  repair stages already run were rewritten by hand to the new checksums,
+  with their dates kept older than the stages' databases, so that make did
+  not run them again; the scripts behave as before for those rounds. One
+  accidental restart of round 1's repair stage overwrote its log before it
+  was stopped; the figures of round 1's repair above were read from that log
+  while the run was in progress, and its database was not rewritten.
+* make's default thread count is 8; every stage here ran with
+  ``FLOW_THREADS=12``, and the router's result depends on the thread count.

@@ -98,3 +98,23 @@ Own checks
 
 * ``make check-ir`` at the required macro power: VDD 1.36% (9.5 mV), VSS
   1.70% (11.9 mV), PASS.
+
+The ``clk`` arrivals of the same database by kind, read with the timer of
+``flow/check_layout.tcl`` (one corner a session) and split by pin:
+
+.. code-block:: text
+
+    SPREAD slow regs: 13243 pins, min 359.4 (u_axi_master.u_w.skid_data[269]$_DFF_P_/CLK), mean 396.3, max 461.9 (u_merge.g_line[20].addr[11]$_DFF_P_/CLK), spread 102.4
+    SPREAD slow rclk: 17 pins, min 338.7 (u_line_buffer.g_data[3].u_ram.u_macro/rclk), mean 381.2, max 417.7 (u_cmd_queue.u_ram_high.u_macro/rclk), spread 79.0
+    SPREAD slow wclk: 17 pins, min 277.9 (u_line_buffer.g_data[3].u_ram.u_macro/wclk), mean 317.9, max 352.4 (u_rsp_buffer.g_macro[1].u_ram.u_macro/wclk), spread 74.5
+    SPREAD fast regs: 13243 pins, min 217.8 (u_merge.g_line[16].addr[4]$_DFF_P_/CLK), mean 240.5, max 287.1 (axi_awvalid$_SDFFE_PN0P_/CLK), spread 69.3
+    SPREAD fast rclk: 17 pins, min 216.5 (u_line_buffer.g_data[3].u_ram.u_macro/rclk), mean 235.0, max 262.4 (u_line_buffer.g_data[5].u_ram.u_macro/rclk), spread 45.9
+    SPREAD fast wclk: 17 pins, min 184.6 (u_line_buffer.g_data[3].u_ram.u_macro/wclk), mean 199.3, max 222.7 (u_rsp_buffer.g_macro[1].u_ram.u_macro/wclk), spread 38.1
+
+The registers alone stay within the 120 ps budget at both corners. The
+spread over every pin is set by the write clocks, which the flow plans
+40 ps ahead of the read clocks at the fast corner (``flow/settings.tcl``) for
+the register files' 50 ps input hold, and by the taps of
+``u_line_buffer.g_data[3]``, the earliest macro at both corners. The script
+was a scratch copy of the check's first part with this split appended, and
+is not part of the repository.

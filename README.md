@@ -39,7 +39,10 @@ signoff/lpcb_eco.toml` ends SIGNOFF OPEN as well (`signoff-eco-3`): 28
 checks pass, the frozen layout's pins, pin order, outline and placement
 among them, and only the same IR tool row is open.
 `signoff run --release` was not run, because neither configuration ends
-SIGNOFF PASS.
+SIGNOFF PASS. `make signoff` has not been run from a clean checkout with this
+flow: the recorded layouts were built stage by stage in one build folder,
+each stage rerun only when its key changed (runs/route-7.rst says where a key
+was rewritten by hand).
 
 ## Targets and results
 
