@@ -787,6 +787,68 @@ one ``clk`` period. A held word is sampled no earlier than three destination
 periods after its toggle left, which is at least 3.5 ns, so all of its bits
 have settled by then.
 
+Clock tree
+~~~~~~~~~~
+
+The layout's ``clk`` tree has three parts:
+
+* **Register tree.** The tree builder builds it over every register clock
+  pin and clock gate. Its leaves are clustered to at most 16 sinks and 30 um,
+  with BUFx12 buffers under a BUFx24 root. Clock wires are estimated on M5
+  while the tree is built, and routed on M4 to M7. The 300 clock gates of the
+  RTL sit in the tree with their registers behind them.
+* **Macro clock taps.** The register files' clock pins leave the clock net
+  before the tree is built. Once it is built, each pin gets its own tap
+  buffer, fed from the buffer of the ungated tree that arrives nearest the
+  pin's planned time:
+
+  * the read clock is planned at the registers' mean arrival less 20 ps for
+    the tap;
+  * the write clock is planned 40 ps ahead of the read clock at the fast
+    corner, because the register files ask 50 ps of hold on their write
+    inputs. Setup into the macros pays about 1.45 times that lead at the
+    slow corner.
+
+* **Edits on the routed layout.** These were read from the extracted tree
+  (``flow/repair_edits_1.tcl`` to ``_3.tcl``):
+
+  * the leaf of 14 AXI4 port registers, hung 64 um off its level-4 net, moves
+    to the west level-4 net;
+  * that net's buffer becomes a BUFx24;
+  * one stage-clock pin moves to a nearer leaf;
+  * three local buffers serve registers placed far from their gated leaf.
+
+.. list-table:: ``clk`` arrivals of the layout (run ``route-7``, sign-off run ``signoff-4``)
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - register clock pins (13,243): mean, earliest, latest, spread
+     - 396.3, 359.4, 461.9, 102.4 ps
+     - 240.5, 217.8, 287.1, 69.3 ps
+   * - macro read clocks (17)
+     - 338.7 to 417.7 ps
+     - 216.5 to 262.4 ps
+   * - macro write clocks (17)
+     - 277.9 to 352.4 ps
+     - 184.6 to 222.7 ps
+   * - every register and macro clock pin: spread
+     - 184.0 ps
+     - 102.5 ps
+   * - port skew of the 1,560 ``clk`` port registers (sign-off limit 58.8 ps)
+     - 53.1 ps
+     - 46.6 ps
+   * - clock slew, worst register clock pin (sign-off limit 60 ps at TT)
+     - 58.4 ps at TT
+     -
+
+The clock spread budget (section Budgets) counts every register and macro
+clock pin. The registers alone meet it at both corners, and every pin
+together meets it at the fast corner. At the slow corner, the planned
+write-clock lead and the earliest macro's taps (``u_line_buffer.g_data[3]``)
+put every pin together at 184.0 ps, which is listed as open in the README.
+
 Resets
 ~~~~~~
 
