@@ -126,3 +126,15 @@ Build notes
   while the run was in progress, and its database was not rewritten.
 * make's default thread count is 8; every stage here ran with
   ``FLOW_THREADS=12``, and the router's result depends on the thread count.
+
+Repeatability
+-------------
+
+Round 3 was run again outside make, from the same input database and with
+the same scripts and 12 threads, into a scratch folder (the repair stage,
+then the reroute stage). The repair stage's database, and the reroute stage's
+routed database and DEF, have the same MD5 checksums as those of the round
+above (``5f096bf6...``, ``98100815...``, ``d9461706...``). The router's
+passes also matched (297, 5 and 0 violations), and the extracted figures were
+the same (setup +2.9 ps at slow, hold +9.8 ps at fast). Rounds 1 and 2 were
+not repeated.
