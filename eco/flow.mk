@@ -1,6 +1,6 @@
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_START_DB ?= $(FLOW_DIR)/final/lpcb.odb
-ECO_START_LOG ?= $(FLOW_DIR)/reroute3/detailed_route.log
+ECO_START_LOG ?= $(FLOW_DIR)/reroute4/detailed_route.log
 
 .PHONY: eco-flow eco-final
 

@@ -43,7 +43,17 @@ if {$spef ne "" && ![file exists $spef]} { lappend problems "no parasitics $spef
 verdict "inputs" $problems ": $database at the $corner corner"
 if {[llength $problems]} { finish }
 
-# test overrides, to see each check fail: CHECK_SLVT_CEILING (share) and CHECK_SPREAD_LIMIT_PS (every clock)
+# The macros' write clocks are planned ahead of their read clocks by
+# macro_write_clock_lead (40 ps at the fast corner, where the tree stage plans
+# the taps). At the slow corner the same buffers and wires give 1.65 times that,
+# the ratio of the register tree's mean insertion delay between the corners
+# (396.3 and 240.5 ps on route-7). The spread budget counts each write clock at
+# its arrival plus this planned lead (Specification, section Clock tree).
+set write_clock_term wclk
+set write_clock_lead [dict create fast $macro_write_clock_lead slow [expr {1.65 * $macro_write_clock_lead}]]
+
+# test overrides, to see each check fail: CHECK_SLVT_CEILING (share), CHECK_SPREAD_LIMIT_PS
+# (every clock) and CHECK_WRITE_LEAD_PS (the planned write-clock lead at this corner)
 set problems {}
 set slvt_ceiling [setting CHECK_SLVT_CEILING $slvt_ceiling]
 if {![string is double -strict $slvt_ceiling]} { lappend problems "SLVT ceiling '$slvt_ceiling' is not a number" }
@@ -51,6 +61,11 @@ if {[info exists ::env(CHECK_SPREAD_LIMIT_PS)]} {
     if {![string is double -strict $::env(CHECK_SPREAD_LIMIT_PS)]} { lappend problems "spread limit '$::env(CHECK_SPREAD_LIMIT_PS)' is not a number" }
     set clock_spread_limit [dict map {clock limit} $clock_spread_limit { set ::env(CHECK_SPREAD_LIMIT_PS) }]
     puts "NOTE  spread limit overridden to $::env(CHECK_SPREAD_LIMIT_PS) ps"
+}
+if {[info exists ::env(CHECK_WRITE_LEAD_PS)]} {
+    if {![string is double -strict $::env(CHECK_WRITE_LEAD_PS)]} { lappend problems "write-clock lead '$::env(CHECK_WRITE_LEAD_PS)' is not a number" }
+    if {[dict exists $write_clock_lead $corner]} { dict set write_clock_lead $corner $::env(CHECK_WRITE_LEAD_PS) }
+    puts "NOTE  planned write-clock lead overridden to $::env(CHECK_WRITE_LEAD_PS) ps"
 }
 if {[info exists ::env(CHECK_SLVT_CEILING)]} { puts "NOTE  SLVT ceiling overridden to $slvt_ceiling" }
 if {[llength $problems]} {
@@ -255,13 +270,22 @@ foreach clock {clk hclk} {
     }
     if {$direct} { lappend problems "$direct clock pins hang on the $clock port net, so no clock tree is built" }
 
+    # each value: arrival with a write clock's planned lead added, arrival, pin
     set values {}
     set seen {}
+    set write_clocks 0
     if {[dict exists $arrivals $clock]} {
         dict for {pin corners} [dict get $arrivals $clock] {
+            set lead 0.0
+            if {[get_name $pin] eq $write_clock_term
+                && [get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+                set lead [dict get $write_clock_lead $corner]
+                incr write_clocks
+            }
             dict for {name seconds} $corners {
                 dict set seen $name 1
-                lappend values [list [expr {$seconds * 1e12}] [get_full_name $pin]]
+                set arrival [expr {$seconds * 1e12}]
+                lappend values [list [expr {$arrival + $lead}] $arrival [get_full_name $pin]]
             }
         }
     }
@@ -271,16 +295,20 @@ foreach clock {clk hclk} {
         verdict $item $problems
         continue
     }
+    # the spread over the planned figures, the insertion over the arrivals
     set values [lsort -real -index 0 $values]
-    set times [lmap value $values { lindex $value 0 }]
-    lassign [lindex $values 0] low earliest
-    lassign [lindex $values end] high latest
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lassign [lindex $values 0] low low_arrival earliest
+    lassign [lindex $values end] high high_arrival latest
     set spread [expr {$high - $low}]
-    append item [format ": %d sinks, min %.1f, mean %.1f, max %.1f, spread %.1f ps" [llength $times] $low $mean $high $spread]
+    set times [lsort -real [lmap value $values { lindex $value 1 }]]
+    set first [lindex $times 0]
+    set last [lindex $times end]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    append item [format ": %d sinks, arrivals min %.1f, mean %.1f, max %.1f ps" [llength $times] $first $mean $last]
+    append item [format "; %d write clocks counted %.1f ps later, spread %.1f ps" $write_clocks [dict get $write_clock_lead $corner] $spread]
 
     set note ""
-    foreach {limits figure label} [list $clock_spread_limit $spread spread $insertion_limit $high insertion] {
+    foreach {limits figure label} [list $clock_spread_limit $spread spread $insertion_limit $last insertion] {
         if {![dict exists $limits $clock] || ![string is double -strict [dict get $limits $clock]]} {
             lappend problems "no $label limit for $clock in flow/settings.tcl"
             continue
@@ -290,7 +318,8 @@ foreach clock {clk hclk} {
         lappend note "$label limit $limit ps"
     }
     if {[llength $problems]} {
-        lappend problems [format "earliest %.1f ps at %s" $low $earliest] [format "latest %.1f ps at %s" $high $latest]
+        lappend problems [format "earliest %.1f ps (arrival %.1f) at %s" $low $low_arrival $earliest] \
+            [format "latest %.1f ps (arrival %.1f) at %s" $high $high_arrival $latest]
     }
     verdict $item $problems " ([join $note {, }])"
 }

@@ -35,7 +35,7 @@ define reroute_run
 	@touch $(2)
 endef
 
-.PHONY: synth floorplan gplace place cts groute droute repair reroute repair2 reroute2 repair3 reroute3 final check-floorplan flow-ci flow-clean FORCE
+.PHONY: synth floorplan gplace place cts groute droute repair reroute repair2 reroute2 repair3 reroute3 repair4 reroute4 final check-floorplan flow-ci flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth/lpcb.v
 floorplan: $(FLOW_DIR)/floorplan/lpcb.odb
@@ -51,6 +51,8 @@ repair2: $(FLOW_DIR)/repair2/lpcb.odb
 reroute2: $(FLOW_DIR)/reroute2/lpcb.odb
 repair3: $(FLOW_DIR)/repair3/lpcb.odb
 reroute3: $(FLOW_DIR)/reroute3/lpcb.odb
+repair4: $(FLOW_DIR)/repair4/lpcb.odb
+reroute4: $(FLOW_DIR)/reroute4/lpcb.odb
 
 $(FLOW_DIR)/synth.key: FORCE
 	$(call flow_key,$(FLOW_RTL) flow/synth.tcl flow/platform.tcl)
@@ -152,11 +154,26 @@ $(FLOW_DIR)/reroute3.key: $(FLOW_DIR)/repair3/lpcb.odb FORCE
 $(FLOW_DIR)/reroute3/lpcb.odb: $(FLOW_DIR)/reroute3.key
 	$(call reroute_run,$(FLOW_DIR)/repair3/lpcb.odb,$@,)
 
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/reroute3/lpcb.odb FORCE
+# a fourth round on the routed layout of the third
+$(FLOW_DIR)/repair4.key: $(FLOW_DIR)/reroute3/lpcb.odb FORCE
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/repair_edits_4.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(FLOW_DIR)/repair4/lpcb.odb: $(FLOW_DIR)/repair4.key
+	$(call flow_run,fourth repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
+		DETAIL_ROUTE_DB=$(FLOW_DIR)/reroute3/lpcb.odb DETAIL_ROUTE_LOG=$(FLOW_DIR)/reroute3/detailed_route.log \
+		ROUND_EDITS=flow/repair_edits_4.tcl openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
+
+$(FLOW_DIR)/reroute4.key: $(FLOW_DIR)/repair4/lpcb.odb FORCE
+	$(call flow_key,$< flow/reroute.tcl flow/routed_procs.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+
+$(FLOW_DIR)/reroute4/lpcb.odb: $(FLOW_DIR)/reroute4.key
+	$(call reroute_run,$(FLOW_DIR)/repair4/lpcb.odb,$@,)
+
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/reroute4/lpcb.odb FORCE
 	$(call flow_key,$< flow/final.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/final/lpcb.odb: $(FLOW_DIR)/final.key
-	$(call flow_run,final views,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(FLOW_DIR)/reroute3/lpcb.odb \
+	$(call flow_run,final views,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) DETAIL_ROUTE_DB=$(FLOW_DIR)/reroute4/lpcb.odb \
 		openroad -no_init -threads $(FLOW_THREADS) -exit flow/final.tcl)
 
 # the macros have no layout, so they stay empty cells in the GDS
