@@ -52,7 +52,7 @@ OWN_VERSION ?= frozen
 ifeq ($(OWN_VERSION),eco)
 OWN_ARGS := SCAN_DB=$(ECO_FINAL_DB) CHECK_DB=$(ECO_FINAL_DB) IR_DB=$(ECO_FINAL_DB) CHECK_SPEF=build/eco/flow/final/lpcb.spef \
 	IR_POWER=build/signoff/lpcb_eco/power/instances.tsv CHECKS_DIR=build/checks-eco \
-	FOUR_STATE_RTL="$$(ls $(ECO_SOURCE)/rtl/*.sv $(ECO_SOURCE)/models/*.sv)"
+	FOUR_STATE_RTL="$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)) $(sort $(wildcard $(ECO_SOURCE)/models/*.sv))"
 else
 OWN_ARGS := SCAN_DB=$(FINAL_DB) CHECK_DB=$(FINAL_DB) IR_DB=$(FINAL_DB)
 endif
