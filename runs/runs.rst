@@ -257,3 +257,43 @@ repair.
      -
      - routing, DRC and LVS pass
      - 10,465 um2
+   * - ``route-8``
+     - a fourth round on ``route-7``: the taps of one register file moved later, GDS
+     - +2.9 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 10,462 um2
+   * - ``signoff-5``
+     - sign-off run on ``route-8``, verdict OPEN (ir, a tool row)
+     - +2.9 ps
+     - 0
+     - +9.8 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,462 um2
+   * - ``route-eco-5``
+     - the ECO on ``route-8``: edit, repair and whole-die rerouting, two rounds, GDS
+     - +3.2 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - 0
+     - 10,466 um2
+   * - ``signoff-eco-4``
+     - sign-off run on ``route-eco-5``, verdict FAIL (rtl, not reproduced)
+     - +3.2 ps
+     - 0
+     - +10.0 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,466 um2
+   * - ``signoff-eco-5``
+     - sign-off run on ``route-eco-5`` again, verdict OPEN (ir, a tool row)
+     - +3.2 ps
+     - 0
+     - +10.0 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,466 um2
