@@ -297,3 +297,11 @@ repair.
      -
      - routing, DRC and LVS pass
      - 10,466 um2
+   * - ``clean-1``
+     - the flow from a fresh clone, to the final database; clock slew fails at TT
+     - +1.1 ps
+     -
+     - +10.0 ps
+     - 0
+     -
+     - 10,473 um2

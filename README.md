@@ -49,9 +49,14 @@ rewritten by hand). A build from a fresh clone does not give them back
 exactly: OpenROAD's databases differ in their bytes from run to run, and the
 detailed placer's mirroring step depends on the thread count and on the
 database it reads, so the clock tree stage mirrors a few cells otherwise and
-the layouts part from global routing on (run `clean-1`).
-That build is recorded as far as it went; its layout has not been judged by
-`signoff`.
+the layouts part from global routing on (run `clean-1`). That build ran
+every stage, with the named edits of the four rounds finding their cells,
+and `signoff run --only slack,electrical,clocks` on its final layout passed
+setup (+1.1 ps) and hold (+10.0 ps) but failed the clock slew limit at TT
+(66.1 ps at 4 pins against 60): the rounds' clock edits were read from the
+recorded layout's tree, not from the clean build's. `make signoff` from a
+clean checkout therefore does not end where the recorded runs do, and has
+not judged both versions.
 
 ## Targets and results
 
