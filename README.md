@@ -18,7 +18,9 @@ at the northeast corner.
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README. Its frozen layout was built
-by `make final FLOW_THREADS=12`: the stages to detailed routing as in `route-5`
+by `make final`, stage by stage in one build folder (the stage logs give 8
+threads to placement, 10 to the tree and global routing and 12 to the rest):
+the stages to detailed routing as in `route-5`
 (runs `global-route-7`, `route-5`), then four rounds of repair on the routed
 database, each routed again over the whole die (runs `route-7` and
 `route-8`), and it is judged by `signoff-5`.
