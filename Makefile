@@ -40,7 +40,7 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-source eco-final || status=1; \
-	signoff run signoff/lpcb_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/lpcb_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_VERSION=eco || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_VERSION=frozen || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_VERSION=eco || status=1; \

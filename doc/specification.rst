@@ -810,14 +810,18 @@ The layout's ``clk`` tree has three parts:
     times as much, the ratio of the register tree's mean insertion delay
     between the corners), and setup into the macros pays that lead.
 
-* **Edits on the routed layout.** These were read from the extracted tree
-  (``flow/repair_edits_1.tcl`` to ``_4.tcl``):
+* **Edits on the routed layout.** Each of the four repair rounds on the
+  routed database reads its own layout's clock pins at the typical corner,
+  where sign-off judges the clock slew (limit 60 ps). Every register, macro
+  and clock gate clock pin over 57 ps there gets a local BUFx4 on its net,
+  one for each group of such pins within 15 um, so that its edge comes over
+  a short wire (``flow/clock_slew.tcl`` and ``repair_clock_slew``). The
+  rounds also carry named edits (``flow/repair_edits_1.tcl`` to ``_4.tcl``),
+  read from the extracted tree of an earlier build:
 
   * the leaf of 14 AXI4 port registers, hung 64 um off its level-4 net, moves
     to the west level-4 net;
   * that net's buffer becomes a BUFx24;
-  * one stage-clock pin moves to a nearer leaf;
-  * three local buffers serve registers placed far from their gated leaf;
   * both taps of ``u_line_buffer.g_data[3]``, which were the earliest macro
     clock pins, take their input from the next buffer down their branch,
     about 30 ps later at the slow corner.

@@ -109,7 +109,7 @@ $(FLOW_DIR)/droute/lpcb.odb: $(FLOW_DIR)/droute.key
 # Repair that adds cells on the routed database (clock edits, electrical, hold
 # and SLVT repair), and detailed routing of the whole die from its wires
 $(FLOW_DIR)/repair.key: $(FLOW_DIR)/droute/lpcb.odb FORCE
-	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/repair_edits_1.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/clock_slew.tcl flow/repair_edits_1.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/repair/lpcb.odb: $(FLOW_DIR)/repair.key
 	$(call flow_run,repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
@@ -126,7 +126,7 @@ $(FLOW_DIR)/reroute/lpcb.odb: $(FLOW_DIR)/reroute.key
 
 # a second round on the routed layout of the first, with its own clock edits
 $(FLOW_DIR)/repair2.key: $(FLOW_DIR)/reroute/lpcb.odb FORCE
-	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/repair_edits_2.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/clock_slew.tcl flow/repair_edits_2.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/repair2/lpcb.odb: $(FLOW_DIR)/repair2.key
 	$(call flow_run,second repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
@@ -141,7 +141,7 @@ $(FLOW_DIR)/reroute2/lpcb.odb: $(FLOW_DIR)/reroute2.key
 
 # a third round on the routed layout of the second
 $(FLOW_DIR)/repair3.key: $(FLOW_DIR)/reroute2/lpcb.odb FORCE
-	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/repair_edits_3.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/clock_slew.tcl flow/repair_edits_3.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/repair3/lpcb.odb: $(FLOW_DIR)/repair3.key
 	$(call flow_run,third repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
@@ -156,7 +156,7 @@ $(FLOW_DIR)/reroute3/lpcb.odb: $(FLOW_DIR)/reroute3.key
 
 # a fourth round on the routed layout of the third
 $(FLOW_DIR)/repair4.key: $(FLOW_DIR)/reroute3/lpcb.odb FORCE
-	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/repair_edits_4.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/clock_slew.tcl flow/repair_edits_4.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/repair4/lpcb.odb: $(FLOW_DIR)/repair4.key
 	$(call flow_run,fourth repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \

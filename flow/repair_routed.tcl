@@ -20,6 +20,14 @@ source flow/routed_procs.tcl
 # after the frozen layout was closed. The limit is in ps at an edit cell's input.
 set edit_slew_limit 150
 
+# Sign-off's clock slew limit is 60 ps at the typical corner. Each round buffers the
+# register, macro and clock gate clock pins over 57 ps there, in clusters at most
+# 15 um across, so that rerouting leaves margin; the rounds' named clock edits were
+# read from one layout's tree, and this reading follows the layout being repaired.
+set clock_slew_target_ps 57
+set clock_slew_span 15
+set clock_slew_buffer BUFx4_ASAP7_75t_L
+
 proc buffer_edit_loads {registers cells margin slew_limit prefix} {
     set block [ord::get_db_block]
     set nets {}
@@ -161,6 +169,11 @@ if {$functional} {
 } else {
     # each round's named edits (flow/repair_edits_N.tcl), read from the layout it starts from
     if {[info exists ::env(ROUND_EDITS)] && $::env(ROUND_EDITS) ne ""} { source $::env(ROUND_EDITS) }
+
+    # then the clock pins that this layout itself shows over the slew target at the
+    # typical corner, read from the database that the round starts from
+    clock_slew_list $::env(DETAIL_ROUTE_DB) $out_dir/before.spef $clock_slew_target_ps $out_dir/clock_slew.txt
+    repair_clock_slew $out_dir/clock_slew.txt $clock_slew_buffer $clock_slew_span clkslew_[file tail $out_dir]
 
     # Electrical repair runs ahead of hold repair, because it resized the new delay
     # cells and gave back 33 ps of hold when it ran after them.

@@ -346,3 +346,132 @@ proc destroy_wires {nets} {
     }
     return $count
 }
+
+# the timing pin of a database pin; the timing names read brackets unescaped
+proc timing_pin {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    foreach form [list $name [string map {\\ ""} $name]] {
+        set pin [sta::find_pin $form]
+        if {$pin ne "" && $pin ne "NULL"} { return $pin }
+    }
+    stage_fail "no timing pin for $name"
+}
+
+# the timing instance of a database cell
+proc timing_instance {inst} {
+    set name [$inst getName]
+    foreach form [list $name [string map {\\ ""} $name]] {
+        set found [sta::find_instance $form]
+        if {$found ne "" && $found ne "NULL"} { return $found }
+    }
+    stage_fail "no timing instance for $name"
+}
+
+# Clock pins over the slew limit at the typical corner, where sign-off judges the
+# clock slew, listed by flow/clock_slew.tcl on the database that the round starts
+# from. The listed register, macro and clock gate pins of each net are gathered in
+# clusters at most $span um across, and each cluster gets one buffer beside it on
+# its net, so that its edge comes over a short wire from a near driver. A pin that
+# an earlier edit of the round moved to another net is left to the next round's
+# reading, and so are buffer inputs, which the rounds' named edits may move.
+proc repair_clock_slew {list cell span prefix} {
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    set handle [open $list]
+    set lines [split [read $handle] \n]
+    close $handle
+    set clusters {}
+    set skipped 0
+    foreach line $lines {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 7} { stage_fail "$list: cannot read '$line'" }
+        lassign $fields kind inst_name pin_name net_name slew x y
+        if {$kind ne "sink"} { incr skipped; continue }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { stage_fail "$list: no cell $inst_name" }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} { incr skipped; continue }
+        set placed 0
+        set members [expr {[dict exists $clusters $net_name] ? [dict get $clusters $net_name] : {}}]
+        for {set i 0} {$i < [llength $members]} {incr i} {
+            lassign [lindex $members $i] seed_x seed_y pins
+            if {abs($x - $seed_x) <= $span && abs($y - $seed_y) <= $span} {
+                lset members $i 2 [concat $pins [list $iterm]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend members [list $x $y [list $iterm]] }
+        dict set clusters $net_name $members
+    }
+    set count 0
+    set resized 0
+    dict for {net_name members} $clusters {
+        # a net whose every load is listed, such as a macro clock tap, takes a
+        # stronger driver, where a buffer would only add a stage
+        set net [$block findNet $net_name]
+        set loads {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        set listed 0
+        foreach member $members { incr listed [llength [lindex $member 2]] }
+        if {$listed == [llength $loads] && $driver ne ""} {
+            set master [[$driver getMaster] getName]
+            set stronger [stronger_clock_buffer $master]
+            if {$stronger ne ""} {
+                replace_cell [timing_instance $driver] [lindex [get_lib_cells */$stronger] 0]
+                puts "clock slew: $listed pins of $net_name, driver [$driver getName] from $master to $stronger"
+                incr resized
+                continue
+            }
+        }
+        foreach member $members {
+            set iterms [lindex $member 2]
+            set xs {}
+            set ys {}
+            foreach iterm $iterms {
+                lassign [$iterm getAvgXY] found px py
+                lappend xs $px
+                lappend ys $py
+            }
+            set location [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $scale}] \
+                [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $scale}]]
+            set loads [lmap iterm $iterms { timing_pin $iterm }]
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+                -location $location -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+            puts [format "clock slew: %d pins of %s behind %s_%d at (%.1f, %.1f)" [llength $iterms] $net_name $prefix $count {*}$location]
+            incr count
+        }
+    }
+    puts "clock slew: $count buffers inserted, $resized drivers resized, $skipped listed pins left to the next reading"
+    return [expr {$count + $resized}]
+}
+
+# the next clock buffer of about twice the drive, or "" past the largest
+proc stronger_clock_buffer {master} {
+    set sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(S?L)$} $master -> size flavour]} { return "" }
+    set drives [lmap name $sizes { regsub -all {[^0-9]} $name "" }]
+    set drive [regsub -all {[^0-9]} $size ""]
+    foreach name $sizes value $drives {
+        if {$value > $drive} { return ${name}_ASAP7_75t_$flavour }
+    }
+    return ""
+}
+
+# clock pins over a slew limit at the typical corner, read in a session of its own
+proc clock_slew_list {db spef limit_ps file} {
+    set ::env(SLEW_DB) $db
+    set ::env(SLEW_SPEF) $spef
+    set ::env(SLEW_LIMIT_PS) $limit_ps
+    set ::env(SLEW_OUT) $file
+    if {[catch { exec openroad -no_init -threads $::env(FLOW_THREADS) -exit flow/clock_slew.tcl > $file.log 2>@1 } message]} {
+        stage_fail "clock slew reading failed ($message), see $file.log"
+    }
+    if {![file exists $file]} { stage_fail "clock slew reading wrote no list, see $file.log" }
+    puts [exec tail -1 $file.log]
+}
