@@ -812,10 +812,13 @@ The layout's ``clk`` tree has three parts:
 
 * **Edits on the routed layout.** Each of the four repair rounds on the
   routed database reads its own layout's clock pins at the typical corner,
-  where sign-off judges the clock slew (limit 60 ps). Every register, macro
-  and clock gate clock pin over 57 ps there gets a local BUFx4 on its net,
-  one for each group of such pins within 15 um, so that its edge comes over
-  a short wire (``flow/clock_slew.tcl`` and ``repair_clock_slew``). The
+  where sign-off judges the clock slew (limit 60 ps). Every register and
+  clock gate clock pin over 57 ps there gets a local BUFx4 on its net, one
+  for each group of such pins within 15 um, so that its edge comes over a
+  short wire (``flow/clock_slew.tcl`` and ``repair_clock_slew``); a net
+  whose every load is over takes a stronger driver instead. The register
+  files' clock pins are read and left as built, since their taps are
+  planned arrivals and sign-off's clock slew figure does not cover them. The
   rounds also carry named edits (``flow/repair_edits_1.tcl`` to ``_4.tcl``),
   read from the extracted tree of an earlier build:
 

@@ -7,9 +7,9 @@
 #   SLEW_DB        the routed database
 #   SLEW_SPEF      its SPEF (empty: placement estimates, for trying the script)
 #   SLEW_LIMIT_PS  the limit in ps
-#   SLEW_OUT       the list written, tab-separated: kind (sink for a register, macro
-#                  or clock gate clock pin, tree for a buffer's input), instance,
-#                  pin, net, slew in ps, x and y in um
+#   SLEW_OUT       the list written, tab-separated: kind (sink for a register or
+#                  clock gate clock pin, macro for a register file's clock pin, tree
+#                  for a buffer's input), instance, pin, net, slew in ps, x and y in um
 source flow/lib.tcl
 source flow/scan.tcl
 source flow/routed_procs.tcl
@@ -59,7 +59,8 @@ while {[llength $pending]} {
         set slew [get_property $pin slew_max]
         if {$slew > $::env(SLEW_LIMIT_PS)} {
             lassign [$iterm getAvgXY] found x y
-            lappend over [list [expr {$tree ? "tree" : "sink"}] [$inst getName] [[$iterm getMTerm] getName] [$net getName] \
+            set kind [expr {$tree ? "tree" : ($master in $macro_masters ? "macro" : "sink")}]
+            lappend over [list $kind [$inst getName] [[$iterm getMTerm] getName] [$net getName] \
                 $slew [expr {double($x) / $scale}] [expr {double($y) / $scale}]]
         }
         # down through the tree's own cells and the clock gates

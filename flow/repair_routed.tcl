@@ -21,7 +21,7 @@ source flow/routed_procs.tcl
 set edit_slew_limit 150
 
 # Sign-off's clock slew limit is 60 ps at the typical corner. Each round buffers the
-# register, macro and clock gate clock pins over 57 ps there, in clusters at most
+# register and clock gate clock pins over 57 ps there, in clusters at most
 # 15 um across, so that rerouting leaves margin; the rounds' named clock edits were
 # read from one layout's tree, and this reading follows the layout being repaired.
 set clock_slew_target_ps 57

@@ -369,11 +369,17 @@ proc timing_instance {inst} {
 
 # Clock pins over the slew limit at the typical corner, where sign-off judges the
 # clock slew, listed by flow/clock_slew.tcl on the database that the round starts
-# from. The listed register, macro and clock gate pins of each net are gathered in
+# from. The listed register and clock gate pins of each net are gathered in
 # clusters at most $span um across, and each cluster gets one buffer beside it on
 # its net, so that its edge comes over a short wire from a near driver. A pin that
 # an earlier edit of the round moved to another net is left to the next round's
-# reading, and so are buffer inputs, which the rounds' named edits may move.
+# reading, and so are buffer inputs, which the rounds' named edits may move. The
+# register files' clock pins are listed and left: on the first routed reading
+# (route-9) they read 59 to 157 ps at the typical corner behind their tap
+# buffers, and the sign-off run of route-8, whose taps were built the same way,
+# read a clock slew of 58.4 ps, so they are not among the pins that figure
+# covers, and a stronger or extra tap would only move the planned macro clock
+# arrivals.
 proc repair_clock_slew {list cell span prefix} {
     set block [ord::get_db_block]
     set scale [$block getDbUnitsPerMicron]
@@ -408,8 +414,8 @@ proc repair_clock_slew {list cell span prefix} {
     set count 0
     set resized 0
     dict for {net_name members} $clusters {
-        # a net whose every load is listed, such as a macro clock tap, takes a
-        # stronger driver, where a buffer would only add a stage
+        # a net whose every load is listed takes a stronger driver, where a
+        # buffer would only add a stage
         set net [$block findNet $net_name]
         set loads {}
         set driver ""

@@ -169,8 +169,9 @@ four rounds of repair on the routed database (`repair`, `reroute` to
 `repair4`, `reroute4`) and `final` (database, DEF,
 netlists, SPEF and GDS), and `make views`. Each repair round
 (`flow/repair_routed.tcl`) reads the extracted routed database, makes the
-round's named edits (`flow/repair_edits_N.tcl`), buffers the clock pins
-that its own layout shows over 57 ps of slew at the typical corner
+round's named edits (`flow/repair_edits_N.tcl`), buffers the register and
+clock-gate clock pins that its own layout shows over 57 ps of slew at the
+typical corner
 (`flow/clock_slew.tcl`, read in a session of its own), runs electrical, hold and
 SLVT repair, legalizes with every unchanged cell locked and writes the
 database before detailed routing; its reroute stage (`flow/reroute.tcl`)
