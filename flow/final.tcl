@@ -18,24 +18,29 @@ proc swap_near_failing {margin hold_floor} {
     set block [ord::get_db_block]
     set swapped 0
     for {set round 0} {$round < 4} {incr round} {
-        set count 0
+        # names first: a swap frees the paths found before it
+        set candidates {}
         foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 \
                 -endpoint_path_count 1 -slack_max $margin] {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin direction] ne "output"} continue
-                set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-                if {$inst eq "NULL"} continue
-                if {![regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]
-                    || [regexp {^(SDF|DFF|ICG|TAP|FILL|TIE)} $base]} continue
-                set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
-                set hold [get_property $pin slack_min]
-                if {$twin eq "" || ($hold ne "" && $hold < $hold_floor)} continue
-                replace_cell [get_cells -of_objects $pin] $twin
-                incr count
+                dict set candidates [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
             }
         }
-        puts "final round $round: $count cells swapped to SLVT"
+        set count 0
+        dict for {name pin} $candidates {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            if {![regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]
+                || [regexp {^(SDF|DFF|ICG|TAP|FILL|TIE)} $base]} continue
+            set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+            set hold [get_property [get_pins $pin] slack_min]
+            if {$twin eq "" || ($hold ne "" && $hold < $hold_floor)} continue
+            replace_cell [get_cells $name] $twin
+            incr count
+        }
+        puts "final round $round: [dict size $candidates] cells on paths within $margin ps, $count swapped to SLVT"
         incr swapped $count
         if {!$count} break
     }
