@@ -14,8 +14,8 @@ and low for lost performance on some traffic. A row is passed once every test
 listed for it has run and passed, missed when one of them has run and fallen
 short, and open while one has not run.
 
-The status below comes from the sign-off run ``signoff-5`` on the layout of
-``route-8``, whose bench and mutant checks ran the eleven bench runs of the
+The status below comes from the sign-off run ``signoff-7`` on the layout of
+``route-9``, whose bench and mutant checks ran the eleven bench runs of the
 frozen testbench and all passed, from the model runs recorded in the Model
 check document, section Results (both models ran without error and every fault
 variant stopped with an error trace), from ``make check-layout`` and ``make
@@ -133,11 +133,12 @@ scan-shift`` on the same layout, and from the flow runs named in each row.
        delay cells, and the macro clock pins join the register tree.
      - flow runs at placement and after the clock tree (placed cells, hold
        cells, utilization)
-     - missed: run ``route-8`` has 65,482 cells routed, with 104 delay
-       cells at the tree, 1,144 at global routing and 340 in the four
-       repair rounds on the routed database (9,719 and 7,552 in the second
-       pass), above the 48,000 of the plan (corrected in the Specification,
-       section Size); hold passes at every corner in ``signoff-5``
+     - missed: run ``route-9`` has 65,139 cells routed, with 551 hold
+       buffers at the tree, 919 delay cells at global routing and 151 in the
+       four repair rounds on the routed database (9,719 and 7,552 in the
+       second pass), above the 48,000 of the plan (corrected in the
+       Specification, section Size); hold passes at every corner in
+       ``signoff-7``
    * - R12
      - The ``hclk`` domain has about 150 flops, so chain 15 cannot come within
        10% of the ``clk`` chains of about 725.
@@ -146,7 +147,7 @@ scan-shift`` on the same layout, and from the flow runs named in each row.
        stated.
      - scan check in CI (chains), scan shift simulation
      - passed: chains of 881 or 882 flops on ``clk`` and 88 on ``hclk``, all
-       shifted at their exact lengths by ``make scan-shift`` on ``route-8``
+       shifted at their exact lengths by ``make scan-shift`` on ``route-9``
    * - R13
      - A write hits line L in cycle 1 and a read closes L in cycle 2. The
        drain reads L before the write lands and frees it, and the answered
@@ -176,8 +177,8 @@ scan-shift`` on the same layout, and from the flow runs named in each row.
        allows the scan flops and clock gates and bars ``DFFHQx4``.
      - flow runs at placement and after the clock tree, shift-mode hold from
        sign-off
-     - passed: ``signoff-5`` reads shift-mode hold +9.8 ps at FF, +17.1 ps
-       at TT and +22.1 ps at SS (-7.4 ps at FF in ``signoff-2``)
+     - passed: ``signoff-7`` reads shift-mode hold +5.9 ps at FF, +17.1 ps
+       at TT and +30.3 ps at SS (-7.4 ps at FF in ``signoff-2``)
    * - S1
      - Window expiry and a forced close mark lines A and C closed in one
        cycle. While A waits for the drain FIFO, a full-line write to A's

@@ -834,32 +834,27 @@ pin, each write clock at its arrival plus its planned lead, so that it
 measures how far the tree departs from its plan. ``make check-layout``
 reports it with the arrivals themselves.
 
-.. list-table:: ``clk`` arrivals of the layout (run ``route-8``, sign-off run ``signoff-5``)
+.. list-table:: ``clk`` arrivals of the layout (run ``route-9``, ``make check-layout`` and sign-off run ``signoff-7``)
    :header-rows: 1
 
    * - figure
      - slow corner
      - fast corner
-   * - register clock pins (13,243): mean, earliest, latest, spread
-     - 396.5, 361.4, 461.9, 100.5 ps
-     - 240.6, 217.8, 287.1, 69.3 ps
-   * - macro read clocks (17)
-     - 357.3 to 417.7 ps
-     - 225.9 to 263.5 ps
-   * - macro write clocks (17)
-     - 303.3 to 352.4 ps
-     - 186.9 to 222.7 ps
+   * - register and macro clock pins (13,277 of ``clk``): earliest, mean,
+       latest arrival
+     - 301.8, 394.5, 457.6 ps
+     - 189.3, 239.2, 282.3 ps
    * - spread, write clocks counted with their planned lead (budget 120 ps)
-     - 104.5 ps
-     - 69.3 ps
+     - 105.8 ps
+     - 66.1 ps
    * - latest arrival (budget 500 ps)
-     - 461.9 ps
-     - 287.1 ps
+     - 457.6 ps
+     - 282.3 ps
    * - port skew of the 1,560 ``clk`` port registers (sign-off limit 58.8 ps)
-     - 53.0 ps
-     - 46.5 ps
+     - 50.5 ps
+     - 40.1 ps
    * - clock slew, worst register clock pin (sign-off limit 60 ps at TT)
-     - 58.4 ps at TT
+     - 51.0 ps at TT
      -
 
 Resets

@@ -305,3 +305,27 @@ repair.
      - 0
      -
      - 10,473 um2
+   * - ``route-9``
+     - the whole flow in an empty build folder, rounds reading their own clock slew, final swaps near failing setup, GDS
+     - +8.3 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - 0
+     - 10,456 um2
+   * - ``signoff-6``
+     - sign-off run on ``route-9`` before the final swaps, verdict FAIL (setup -2.6 ps on one path)
+     - -2.6 ps
+     - -2.6 ps
+     - +5.9 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,456 um2
+   * - ``signoff-7``
+     - sign-off run on ``route-9``, verdict OPEN (ir, a tool row)
+     - +0.5 ps
+     - 0
+     - +5.9 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,456 um2
