@@ -191,3 +191,20 @@ Result
 
 ``runs/route-9.png`` is the final layout, drawn by ``flow/layout_picture.py``
 from the final DEF.
+
+Sign-off, ECO and views
+-----------------------
+
+The parts of ``make signoff`` after ``make final`` ran as their own commands
+in the same build folder, three chains side by side, to fit the session:
+
+.. code-block:: text
+
+    signoff run signoff/lpcb.toml -j 4 --record; make own-checks
+    make eco-source eco-final FLOW_THREADS=10; signoff run signoff/lpcb_eco.toml -j 4 --record;
+        make own-checks OWN_VERSION=eco; make views VIEWS_VERSION=eco
+    make views VIEWS_VERSION=frozen FLOW_THREADS=2
+
+They are recorded as ``signoff-7``, ``route-eco-6``, ``signoff-eco-6`` and
+``views-4``; ``signoff-6`` is the first chain's run on the unswapped final
+database, before the final stage ran again.

@@ -329,3 +329,27 @@ repair.
      -
      - routing, DRC and LVS pass
      - 10,456 um2
+   * - ``route-eco-6``
+     - the ECO on ``route-9``: edit, repair and whole-die rerouting, two rounds, final swaps, GDS
+     - +9.8 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - 0
+     - 10,460 um2
+   * - ``signoff-eco-6``
+     - sign-off run on ``route-eco-6``, verdict OPEN (ir, a tool row)
+     - +1.7 ps
+     - 0
+     - +5.9 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,460 um2
+   * - ``views-4``
+     - hand-off views of ``route-9`` and ``route-eco-6``, written and read back
+     -
+     -
+     -
+     -
+     -
+     -
