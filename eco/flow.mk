@@ -12,7 +12,7 @@ eco-final: $(ECO_FLOW_DIR)/final/lpcb.gds
 # the whole die from its wires, fill and extraction (flow/reroute.tcl)
 $(ECO_FLOW_DIR)/repair.key: $(ECO_START_DB) $(ECO_EDIT_TCL) FORCE
 	$(call flow_key,$< $(ECO_EDIT_TCL) $(dir $(ECO_EDIT_TCL))registers.txt eco/edit_procs.tcl flow/repair_routed.tcl \
-		flow/routed_procs.tcl flow/clock_slew.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+		flow/routed_procs.tcl flow/tree.tcl flow/clock_slew.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(ECO_FLOW_DIR)/repair/lpcb.odb: $(ECO_FLOW_DIR)/repair.key
 	$(call flow_run,functional ECO on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
@@ -28,7 +28,7 @@ $(ECO_FLOW_DIR)/reroute/lpcb.odb: $(ECO_FLOW_DIR)/reroute.key
 # a second round, the frozen flow's repair (electrical, hold and SLVT) on the
 # routed ECO layout, without named edits, for what the edit's rerouting left
 $(ECO_FLOW_DIR)/repair2.key: $(ECO_FLOW_DIR)/reroute/lpcb.odb FORCE
-	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/clock_slew.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/tree.tcl flow/clock_slew.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(ECO_FLOW_DIR)/repair2/lpcb.odb: $(ECO_FLOW_DIR)/repair2.key
 	$(call flow_run,second ECO repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \

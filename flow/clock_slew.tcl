@@ -12,6 +12,7 @@
 #                  for a buffer's input), instance, pin, net, slew in ps, x and y in um
 source flow/lib.tcl
 source flow/scan.tcl
+source flow/tree.tcl
 source flow/routed_procs.tcl
 set_thread_count $::env(FLOW_THREADS)
 

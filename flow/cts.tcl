@@ -24,53 +24,85 @@ foreach inst [macro_instances] {
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -sink_clustering_enable \
     -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter -repair_clock_nets
 
-# macro clock taps by arrival: each clock pin gets its own buffer, fed from the
-# buffer of the ungated tree that arrives nearest its plan and lies near it
+# leaves far from their feed, and feeds sized for the leaves they took
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc $out_dir/constraints_tree.log
 estimate_parasitics -placement
 set block [ord::get_db_block]
+set leaf_feed_reach 50
+set leaf_feed_window 10
+set feed_ceiling [feed_slew_ceiling]
+set taken [move_far_leaves $leaf_feed_reach $leaf_feed_window]
+estimate_parasitics -placement
+size_feeds $taken $feed_ceiling
+estimate_parasitics -placement
+
+# Macro clock taps. Each register file clock pin gets a chain of BUFx12 from the
+# buffer of the ungated tree that arrives nearest the pin's plan: one at the pin,
+# sized for its 25 fF, and beyond macro_tap_reach one at the feed and one more
+# every macro_tap_span, so that the shared tree net carries no long wire. A single
+# tap standing at its feed left 59 to 157 ps at the pins at the typical corner, and
+# a single tap at the pin loaded a shared tree net with 54 fF, which made its
+# registers 130 ps late.
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set tap_master [[ord::get_db] findMaster $clock_buffer]
+set macro_tap_reach 20
+set macro_tap_span 50
+# each further buffer and the chain's wire, fast corner, early
+set macro_chain_stage 8.5
+set macro_chain_wire 0.25
 set taps [ungated_taps $macro_clocks]
-# the tap's own wire to the macro pin, in ps per um, which the estimate leaves out
-set macro_tap_wire_delay 0.5
 set index 0
+set chains {}
 foreach entry $macro_clocks {
     lassign $entry inst clock terms
     foreach term $macro_clock_terms iterm $terms {
         set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         set target [dict get $taps $clock target $term]
         set best ""
         foreach candidate [dict get $taps $clock candidates] {
             lassign $candidate net arrival feed_x feed_y
-            set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
-            set miss [expr {abs($arrival + $macro_tap_wire_delay * $distance / $dbu - $target)}]
+            set distance [expr {abs($feed_x / $dbu - $pin_x) + abs($feed_y / $dbu - $pin_y)}]
+            set stages [expr {$distance <= $macro_tap_reach ? 1 : 1 + int(ceil($distance / $macro_tap_span))}]
+            set planned [expr {$arrival + ($stages - 1) * $macro_chain_stage + $macro_chain_wire * $distance}]
             # a picosecond of arrival weighs as much as 4 um of wire
-            set score [expr {$miss + $distance / (4.0 * $dbu)}]
-            if {$best eq "" || $score < [lindex $best 1]} { set best [list $net $score $arrival $distance $feed_x $feed_y] }
+            set score [expr {abs($planned - $target) + $distance / 4.0}]
+            if {$best eq "" || $score < [lindex $best 1]} {
+                set best [list $net $score $arrival $distance $stages [expr {$feed_x / $dbu}] [expr {$feed_y / $dbu}] $planned]
+            }
         }
         if {$best eq ""} { stage_fail "no tap of the $clock tree for [$inst getName]/$term" }
-        lassign $best feed score arrival distance feed_x feed_y
-        set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
-        set net [odb::dbNet_create $block clknet_macro_$index]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $net
-        $iterm connect $net
-        # the tap stands by its feed, so the wire to the macro hangs on the tap's own net.
-        # Placed at the pin, it loaded a shared tree net with 54 fF, and the registers on
-        # that net arrived 130 ps late after global routing.
-        $buffer setLocation $feed_x $feed_y
-        $buffer setPlacementStatus PLACED
-        puts [format "macro clock: %-44s %-5s from %-32s at %6.1f ps for %6.1f, %6.1f um" [$inst getName] $term \
-            [$feed getName] $arrival $target [expr {$distance / double($dbu)}]]
+        lassign $best feed score arrival distance stages feed_x feed_y planned
+        set source $feed
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set fraction [expr {$stages == 1 ? 1.0 : double($stage) / ($stages - 1)}]
+            set buffer [odb::dbInst_create $block $tap_master clkbuf_macro_${index}_$stage]
+            set net [odb::dbNet_create $block clknet_macro_${index}_$stage]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation [expr {round(($feed_x + $fraction * ($pin_x - $feed_x)) * $dbu)}] \
+                [expr {round(($feed_y + $fraction * ($pin_y - $feed_y)) * $dbu)}]
+            $buffer setPlacementStatus PLACED
+            set source $net
+        }
+        $iterm connect $source
+        lappend chains [list [$inst getName] $term $iterm [dict get $taps $clock plan $term] $feed $stages]
+        puts [format "macro clock: %-44s %-5s from %-32s at %6.1f ps, %d buffers over %5.1f um, planned %6.1f for %6.1f" \
+            [$inst getName] $term [$feed getName] $arrival $stages $distance $planned $target]
         incr index
     }
 }
 detailed_placement
+estimate_parasitics -placement
+foreach chain $chains {
+    lassign $chain name term iterm plan feed stages
+    set pin [timing_pin $iterm]
+    puts [format "macro clock: %-44s %-5s arrives at %6.1f ps for %6.1f, edge %5.1f ps at the slow corner" \
+        $name $term [get_property $pin arrival_min_rise] $plan [get_property $pin slew_max]]
+}
 
 # port budgets follow the tree, so the constraints were read again once it was built
 estimate_parasitics -placement

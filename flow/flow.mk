@@ -1,5 +1,5 @@
 FLOW_DIR := build/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 12
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/platform.tcl flow/settings.tcl flow/lib.tcl
 FLOW_SDC := constraints/flow.sdc constraints/func.sdc
@@ -109,12 +109,12 @@ $(FLOW_DIR)/droute/lpcb.odb: $(FLOW_DIR)/droute.key
 # Repair that adds cells on the routed database (clock edits, electrical, hold
 # and SLVT repair), and detailed routing of the whole die from its wires
 $(FLOW_DIR)/repair.key: $(FLOW_DIR)/droute/lpcb.odb FORCE
-	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/clock_slew.tcl flow/repair_edits_1.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/tree.tcl flow/clock_slew.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/repair/lpcb.odb: $(FLOW_DIR)/repair.key
 	$(call flow_run,repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
 		DETAIL_ROUTE_DB=$(FLOW_DIR)/droute/lpcb.odb DETAIL_ROUTE_LOG=$(FLOW_DIR)/droute/detailed_route.log \
-		ROUND_EDITS=flow/repair_edits_1.tcl openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
+		openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
 
 $(FLOW_DIR)/reroute.key: $(FLOW_DIR)/repair/lpcb.odb FORCE
 	$(call flow_key,$< flow/reroute.tcl flow/routed_procs.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
@@ -124,14 +124,14 @@ $(FLOW_DIR)/reroute.key: $(FLOW_DIR)/repair/lpcb.odb FORCE
 $(FLOW_DIR)/reroute/lpcb.odb: $(FLOW_DIR)/reroute.key
 	$(call reroute_run,$(FLOW_DIR)/repair/lpcb.odb,$@,)
 
-# a second round on the routed layout of the first, with its own clock edits
+# a second round on the routed layout of the first
 $(FLOW_DIR)/repair2.key: $(FLOW_DIR)/reroute/lpcb.odb FORCE
-	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/clock_slew.tcl flow/repair_edits_2.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/tree.tcl flow/clock_slew.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/repair2/lpcb.odb: $(FLOW_DIR)/repair2.key
 	$(call flow_run,second repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
 		DETAIL_ROUTE_DB=$(FLOW_DIR)/reroute/lpcb.odb DETAIL_ROUTE_LOG=$(FLOW_DIR)/reroute/detailed_route.log \
-		ROUND_EDITS=flow/repair_edits_2.tcl openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
+		openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
 
 $(FLOW_DIR)/reroute2.key: $(FLOW_DIR)/repair2/lpcb.odb FORCE
 	$(call flow_key,$< flow/reroute.tcl flow/routed_procs.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
@@ -141,12 +141,12 @@ $(FLOW_DIR)/reroute2/lpcb.odb: $(FLOW_DIR)/reroute2.key
 
 # a third round on the routed layout of the second
 $(FLOW_DIR)/repair3.key: $(FLOW_DIR)/reroute2/lpcb.odb FORCE
-	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/clock_slew.tcl flow/repair_edits_3.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/tree.tcl flow/clock_slew.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/repair3/lpcb.odb: $(FLOW_DIR)/repair3.key
 	$(call flow_run,third repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
 		DETAIL_ROUTE_DB=$(FLOW_DIR)/reroute2/lpcb.odb DETAIL_ROUTE_LOG=$(FLOW_DIR)/reroute2/detailed_route.log \
-		ROUND_EDITS=flow/repair_edits_3.tcl openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
+		openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
 
 $(FLOW_DIR)/reroute3.key: $(FLOW_DIR)/repair3/lpcb.odb FORCE
 	$(call flow_key,$< flow/reroute.tcl flow/routed_procs.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
@@ -156,12 +156,12 @@ $(FLOW_DIR)/reroute3/lpcb.odb: $(FLOW_DIR)/reroute3.key
 
 # a fourth round on the routed layout of the third
 $(FLOW_DIR)/repair4.key: $(FLOW_DIR)/reroute3/lpcb.odb FORCE
-	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/clock_slew.tcl flow/repair_edits_4.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/repair_routed.tcl flow/routed_procs.tcl flow/tree.tcl flow/clock_slew.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/repair4/lpcb.odb: $(FLOW_DIR)/repair4.key
 	$(call flow_run,fourth repair on the routed database,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) \
 		DETAIL_ROUTE_DB=$(FLOW_DIR)/reroute3/lpcb.odb DETAIL_ROUTE_LOG=$(FLOW_DIR)/reroute3/detailed_route.log \
-		ROUND_EDITS=flow/repair_edits_4.tcl openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
+		openroad -no_init -threads $(FLOW_THREADS) -exit flow/repair_routed.tcl)
 
 $(FLOW_DIR)/reroute4.key: $(FLOW_DIR)/repair4/lpcb.odb FORCE
 	$(call flow_key,$< flow/reroute.tcl flow/routed_procs.tcl flow/extract.tcl $(FLOW_SDC) $(FLOW_COMMON))

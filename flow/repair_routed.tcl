@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_constraints constraints/flow.sdc $out_dir/constraints.log
 set_parasitic_model
 set_flow_dont_use
+source flow/tree.tcl
 source flow/routed_procs.tcl
 
 # Driver-side buffers for the edit's loads on a slow net of a frozen driver, on
@@ -20,13 +21,18 @@ source flow/routed_procs.tcl
 # after the frozen layout was closed. The limit is in ps at an edit cell's input.
 set edit_slew_limit 150
 
-# Sign-off's clock slew limit is 60 ps at the typical corner. Each round buffers the
-# register and clock gate clock pins over 57 ps there, in clusters at most
-# 15 um across, so that rerouting leaves margin; the rounds' named clock edits were
-# read from one layout's tree, and this reading follows the layout being repaired.
+# Sign-off's clock slew limit is 60 ps at the typical corner, and the register
+# files' clock pins are held to it too. Each round buffers the register and clock
+# gate clock pins over 57 ps there, in clusters at most 15 um across, so that
+# rerouting leaves margin.
 set clock_slew_target_ps 57
 set clock_slew_span 15
 set clock_slew_buffer BUFx4_ASAP7_75t_L
+
+# repair_design buffers a slow net but never sizes its flop, so a flop whose loads
+# still see an edge near the libraries' 320 ps input limit at the slow corner takes
+# the next drive strength
+set flop_slew_ceiling 300
 
 proc buffer_edit_loads {registers cells margin slew_limit prefix} {
     set block [ord::get_db_block]
@@ -167,17 +173,14 @@ if {$functional} {
         [lsearch -all -inline -regexp $new_nets {^(eco_|hold_eco)}]]
     report_registers "after repair" $registers
 } else {
-    # each round's named edits (flow/repair_edits_N.tcl), read from the layout it starts from
-    if {[info exists ::env(ROUND_EDITS)] && $::env(ROUND_EDITS) ne ""} { source $::env(ROUND_EDITS) }
-
-    # then the clock pins that this layout itself shows over the slew target at the
-    # typical corner, read from the database that the round starts from
+    # clock pins that this layout shows over the slew target at the typical corner
     clock_slew_list $::env(DETAIL_ROUTE_DB) $out_dir/before.spef $clock_slew_target_ps $out_dir/clock_slew.txt
     repair_clock_slew $out_dir/clock_slew.txt $clock_slew_buffer $clock_slew_span clkslew_[file tail $out_dir]
 
     # Electrical repair runs ahead of hold repair, because it resized the new delay
     # cells and gave back 33 ps of hold when it ran after them.
     repair_design -max_utilization $max_utilization
+    size_slow_flops $flop_slew_ceiling
     incr delay_cells [repair_hold_extracted 3 $hold_margin 60 $hold_group_loads 10 hold_eco_1]
     set swapped [expr {[failing_endpoints max slow] ? [swap_to_slvt 4 $hold_margin] : 0}]
     puts "eco: $swapped cells swapped to SLVT"

@@ -347,39 +347,15 @@ proc destroy_wires {nets} {
     return $count
 }
 
-# the timing pin of a database pin; the timing names read brackets unescaped
-proc timing_pin {iterm} {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    foreach form [list $name [string map {\\ ""} $name]] {
-        set pin [sta::find_pin $form]
-        if {$pin ne "" && $pin ne "NULL"} { return $pin }
-    }
-    stage_fail "no timing pin for $name"
-}
-
-# the timing instance of a database cell
-proc timing_instance {inst} {
-    set name [$inst getName]
-    foreach form [list $name [string map {\\ ""} $name]] {
-        set found [sta::find_instance $form]
-        if {$found ne "" && $found ne "NULL"} { return $found }
-    }
-    stage_fail "no timing instance for $name"
-}
-
-# Clock pins over the slew limit at the typical corner, where sign-off judges the
-# clock slew, listed by flow/clock_slew.tcl on the database that the round starts
-# from. The listed register and clock gate pins of each net are gathered in
-# clusters at most $span um across, and each cluster gets one buffer beside it on
-# its net, so that its edge comes over a short wire from a near driver. A pin that
-# an earlier edit of the round moved to another net is left to the next round's
-# reading, and so are buffer inputs, which the rounds' named edits may move. The
-# register files' clock pins are listed and left: on the first routed reading
-# (route-9) they read 59 to 157 ps at the typical corner behind their tap
-# buffers, and the sign-off run of route-8, whose taps were built the same way,
-# read a clock slew of 58.4 ps, so they are not among the pins that figure
-# covers, and a stronger or extra tap would only move the planned macro clock
-# arrivals.
+# Clock pins over the slew limit at the typical corner, listed by
+# flow/clock_slew.tcl on the database that the round starts from. The listed
+# register and clock gate pins of each net are gathered in clusters at most $span
+# um across, and each cluster gets one buffer beside it on its net, so that its
+# edge comes over a short wire from a near driver. A net whose every load is
+# listed, such as a register file clock pin behind its own tap, takes a stronger
+# driver instead. Buffer inputs are listed and left, because a buffer ahead of a
+# tree buffer would delay its whole branch; so is a pin that an earlier edit of
+# the round moved to another net.
 proc repair_clock_slew {list cell span prefix} {
     set block [ord::get_db_block]
     set scale [$block getDbUnitsPerMicron]
@@ -393,7 +369,7 @@ proc repair_clock_slew {list cell span prefix} {
         set fields [split $line \t]
         if {[llength $fields] != 7} { stage_fail "$list: cannot read '$line'" }
         lassign $fields kind inst_name pin_name net_name slew x y
-        if {$kind ne "sink"} { incr skipped; continue }
+        if {$kind eq "tree"} { incr skipped; continue }
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} { stage_fail "$list: no cell $inst_name" }
         set iterm [$inst findITerm $pin_name]
@@ -457,18 +433,6 @@ proc repair_clock_slew {list cell span prefix} {
     return [expr {$count + $resized}]
 }
 
-# the next clock buffer of about twice the drive, or "" past the largest
-proc stronger_clock_buffer {master} {
-    set sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
-    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(S?L)$} $master -> size flavour]} { return "" }
-    set drives [lmap name $sizes { regsub -all {[^0-9]} $name "" }]
-    set drive [regsub -all {[^0-9]} $size ""]
-    foreach name $sizes value $drives {
-        if {$value > $drive} { return ${name}_ASAP7_75t_$flavour }
-    }
-    return ""
-}
-
 # clock pins over a slew limit at the typical corner, read in a session of its own
 proc clock_slew_list {db spef limit_ps file} {
     set ::env(SLEW_DB) $db
@@ -480,4 +444,40 @@ proc clock_slew_list {db spef limit_ps file} {
     }
     if {![file exists $file]} { stage_fail "clock slew reading wrote no list, see $file.log" }
     puts [exec tail -1 $file.log]
+}
+
+# flops whose loads see an edge over the ceiling at the slow corner, in ps
+proc size_slow_flops {ceiling} {
+    set block [ord::get_db_block]
+    set slow {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDFH|SDFL|DFFH|DFFL)} [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set slew [get_property [timing_pin $load] slew_max]
+                if {$slew > $ceiling} {
+                    dict set slow [$inst getName] [list $inst $slew [[$load getInst] getName]]
+                    break
+                }
+            }
+        }
+    }
+    set resized 0
+    dict for {name entry} $slow {
+        lassign $entry inst slew load
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(SDF[HL]|DFF[HL])x([0-9])_(.*)$} $master -> family drive rest]} continue
+        set name_stronger ${family}x[expr {$drive + 1}]_$rest
+        set stronger [lindex [get_lib_cells -quiet */$name_stronger] 0]
+        if {$stronger eq ""} {
+            puts [format "slow flops: %s (%s) drives %s at %.1f ps, no stronger twin" $name $master $load $slew]
+            continue
+        }
+        replace_cell [timing_instance $inst] $stronger
+        puts [format "slow flops: %s from %s to %s, %s saw %.1f ps" $name $master $name_stronger $load $slew]
+        incr resized
+    }
+    puts "slow flops: [dict size $slow] flops over $ceiling ps at the slow corner, $resized resized"
 }

@@ -58,7 +58,9 @@ set leaf_diameter 30
 # is planned ahead of the registers at the fast corner. The lead costs about 1.45
 # times as much setup at the slow corner, and the write data had 90 ps to spare.
 set macro_write_clock_lead 40
-set macro_tap_delay 20
+# a register file clock pin loads its tap like 40 flops (25 fF), and the BUFx12 at
+# the pin takes about 25 ps at the fast corner
+set macro_tap_delay 25
 # shift paths within one arrival step of the leaves may still need a delay cell
 set scan_order_step 6
 
