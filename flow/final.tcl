@@ -6,9 +6,15 @@ read_physical
 read_timing
 read_db $::env(DETAIL_ROUTE_DB)
 set ::clock_tree_built 1
+source flow/routed_procs.tcl
+
+# The port budgets take their reference register from the clock arrivals at the
+# time the constraints are read, so the extracted parasitics are read first. On the
+# unannotated tree the register picked on route-9's final database arrived 9 ps
+# early at the slow corner, and input paths read that much better than in sign-off.
+extract_corners $::env(DETAIL_ROUTE_DB) $out_dir/routed.spef
 read_constraints constraints/flow.sdc $out_dir/constraints.log
 set_flow_dont_use
-source flow/routed_procs.tcl
 
 # SLVT twins for the LVT cells on paths within $margin ps of failing setup at the
 # slow corner; a cell short of hold slack keeps its master. The rounds' own
@@ -47,13 +53,10 @@ proc swap_near_failing {margin hold_floor} {
     return $swapped
 }
 
-# Sign-off reads setup a few ps below the flow: route-9 ended at +0.7 ps at SS in
-# the flow's extraction and at -2.6 ps in sign-off, on an input-port path whose
-# port budget sign-off takes from its own reference register. Cells on paths
-# within the margin of failing take their SLVT twin, whose layout and pins are the
-# LVT cell's, so no wire changes; a cell short of hold slack keeps its master.
+# Cells on paths within the margin of failing take their SLVT twin, whose layout
+# and pins are the LVT cell's, so no wire changes; a cell short of hold slack keeps
+# its master.
 set final_setup_margin 8
-extract_corners $::env(DETAIL_ROUTE_DB) $out_dir/routed.spef
 set swapped [swap_near_failing $final_setup_margin $hold_margin]
 puts "final: $swapped cells swapped to SLVT on paths within $final_setup_margin ps of setup at the slow corner"
 

@@ -10,11 +10,15 @@ read_physical
 read_timing
 read_db $::env(DETAIL_ROUTE_DB)
 set ::clock_tree_built 1
+source flow/tree.tcl
+source flow/routed_procs.tcl
+
+# The port budgets take their reference register from the clock arrivals at the
+# time the constraints are read, so the extracted parasitics are read first.
+extract_corners $::env(DETAIL_ROUTE_DB) $out_dir/before.spef
 read_constraints constraints/flow.sdc $out_dir/constraints.log
 set_parasitic_model
 set_flow_dont_use
-source flow/tree.tcl
-source flow/routed_procs.tcl
 
 # Driver-side buffers for the edit's loads on a slow net of a frozen driver, on
 # paths into the changed registers. The edit's long branches loaded such nets
@@ -138,7 +142,6 @@ proc prepare_reroute {} {
 }
 
 # extracted timing of the routed database
-extract_corners $::env(DETAIL_ROUTE_DB) $out_dir/before.spef
 report_corners $out_dir/before.rpt
 summary before $out_dir/before_electrical.rpt
 puts "eco before: [drc_markers $::env(DETAIL_ROUTE_LOG)] violations left by detailed routing"

@@ -15,7 +15,6 @@ read_physical
 read_timing
 read_db $::env(REPAIR_DB)
 set ::clock_tree_built 1
-read_constraints constraints/flow.sdc $out_dir/constraints.log
 set_parasitic_model
 set_flow_dont_use
 source flow/routed_procs.tcl
@@ -60,6 +59,7 @@ if {$markers} { stage_fail "detailed routing left $markers violations, see $out_
 # extraction drops the router's patches, so the routed database is written first
 write_db $out_dir/routed.odb
 extract_corners $out_dir/routed.odb $out_dir/after.spef
+read_constraints constraints/flow.sdc $out_dir/constraints.log
 report_corners $out_dir/after.rpt
 summary "after routing" $out_dir/after_electrical.rpt
 if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
