@@ -14,8 +14,12 @@ proc fail {message} {
     exit 1
 }
 
-# IR_MACRO_MW replaces the macro figures, for example with the higher power that sign-off takes
-if {[info exists ::env(IR_MACRO_MW)]} {
+# IR_MACRO_MW replaces the macro figures, for example with the higher power that sign-off takes;
+# "liberty" keeps each register file at the workload's power from its own Liberty view
+if {[info exists ::env(IR_MACRO_MW)] && $::env(IR_MACRO_MW) eq "liberty"} {
+    set macro_mw {}
+    puts "check_ir: macro power from the workload and the macros' Liberty views"
+} elseif {[info exists ::env(IR_MACRO_MW)]} {
     set macro_mw $::env(IR_MACRO_MW)
     if {[catch {dict size $macro_mw}] || [dict size $macro_mw] != 2
             || [lsort [dict keys $macro_mw]] ne {fakeregfile_128x64 fakeregfile_64x64}
@@ -70,6 +74,9 @@ while {[gets $handle line] >= 0} {
     set master [[$inst getMaster] getName]
     if {[dict exists $macro_mw $master]} {
         set watts [expr {[dict get $macro_mw $master] * 1e-3}]
+        set macro_w [expr {$macro_w + $watts}]
+    } elseif {$master in $macro_masters} {
+        set watts [lindex $fields end]
         set macro_w [expr {$macro_w + $watts}]
     } else {
         set watts [lindex $fields end]
@@ -126,7 +133,7 @@ foreach {net_name start} $site_start {
         if {[$other getSigType] eq "POWER"} { set_pdnsim_net_voltage -net [$other getName] -voltage $supply }
         if {[$other getSigType] eq "GROUND"} { set_pdnsim_net_voltage -net [$other getName] -voltage 0 }
     }
-    set voltages $::env(CHECKS_DIR)/ir_$net_name.csv
+    set voltages $::env(CHECKS_DIR)/ir_[expr {$macro_mw eq "" ? "liberty_" : ""}]$net_name.csv
     analyze_power_grid -net $net_name -voltage_file $voltages
 
     # worst pin voltage against the rail

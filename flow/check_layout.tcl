@@ -35,9 +35,9 @@ set corner [setting CHECK_CORNER ""]
 set database [setting CHECK_DB build/flow/final/lpcb.odb]
 set spef [setting CHECK_SPEF build/flow/final/lpcb.spef]
 set report_dir [setting CHECKS_DIR build/checks]
-set kit_corners {slow SS fast FF}
+set kit_corners {slow SS fast FF typical TT}
 set problems {}
-if {![dict exists $kit_corners $corner]} { lappend problems "CHECK_CORNER is '$corner', not slow or fast" }
+if {![dict exists $kit_corners $corner]} { lappend problems "CHECK_CORNER is '$corner', not slow, fast or typical" }
 if {![file exists $database]} { lappend problems "no database $database (CHECK_DB)" }
 if {$spef ne "" && ![file exists $spef]} { lappend problems "no parasitics $spef (CHECK_SPEF, empty for placement estimates)" }
 verdict "inputs" $problems ": $database at the $corner corner"
@@ -52,8 +52,13 @@ if {[llength $problems]} { finish }
 set write_clock_term wclk
 set write_clock_lead [dict create fast $macro_write_clock_lead slow [expr {1.65 * $macro_write_clock_lead}]]
 
+# sign-off's clock slew limit at the typical corner, to which the register files'
+# clock pins are held too
+set macro_clock_slew_limit 60
+
 # test overrides, to see each check fail: CHECK_SLVT_CEILING (share), CHECK_SPREAD_LIMIT_PS
-# (every clock) and CHECK_WRITE_LEAD_PS (the planned write-clock lead at this corner)
+# (every clock), CHECK_WRITE_LEAD_PS (the planned write-clock lead at this corner) and
+# CHECK_MACRO_SLEW_LIMIT_PS (register-file clock pins at the typical corner)
 set problems {}
 set slvt_ceiling [setting CHECK_SLVT_CEILING $slvt_ceiling]
 if {![string is double -strict $slvt_ceiling]} { lappend problems "SLVT ceiling '$slvt_ceiling' is not a number" }
@@ -68,6 +73,9 @@ if {[info exists ::env(CHECK_WRITE_LEAD_PS)]} {
     puts "NOTE  planned write-clock lead overridden to $::env(CHECK_WRITE_LEAD_PS) ps"
 }
 if {[info exists ::env(CHECK_SLVT_CEILING)]} { puts "NOTE  SLVT ceiling overridden to $slvt_ceiling" }
+set macro_clock_slew_limit [setting CHECK_MACRO_SLEW_LIMIT_PS $macro_clock_slew_limit]
+if {![string is double -strict $macro_clock_slew_limit]} { lappend problems "register-file clock slew limit '$macro_clock_slew_limit' is not a number" }
+if {[info exists ::env(CHECK_MACRO_SLEW_LIMIT_PS)]} { puts "NOTE  register-file clock slew limit overridden to $macro_clock_slew_limit ps" }
 if {[llength $problems]} {
     verdict "overrides" $problems
     finish
@@ -249,7 +257,12 @@ foreach master $macro_masters {
         dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] { dict set arrivals $clock $pin $corners }
     }
 }
-foreach clock {clk hclk} {
+set spread_clocks {clk hclk}
+if {![dict exists $write_clock_lead $corner]} {
+    puts "NOTE  clock spread and insertion are not judged at the $corner corner, because their limits and the planned write-clock lead are set for the slow and fast corners"
+    set spread_clocks {}
+}
+foreach clock $spread_clocks {
     set problems {}
     set item "clock $clock at $corner"
     if {![llength [get_clocks -quiet $clock]]} {
@@ -333,5 +346,179 @@ foreach pin $sinks {
 }
 if {![llength $sinks]} { lappend problems "no register clock pins" }
 verdict "every register and macro clock pin clocked" $problems ": [llength $sinks] pins"
+
+# lowest and highest transition index of a Liberty file's timing tables, per cell
+# and pin in ps, narrowed over every table indexed by that pin
+proc transition_ranges {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    regsub -all {/\*.*?\*/} $text {} text
+    regsub -all {\\\n} $text { } text
+
+    set scale ""
+    set templates {}
+    set found {}
+    set stack {}
+    foreach {token group argument close key value complex values} [regexp -all -inline \
+            {(\w+)\s*\(([^)]*)\)\s*\{|(\})|(\w+)\s*:\s*([^;]*);|(\w+)\s*\(([^)]*)\)\s*;} $text] {
+        if {$group ne ""} {
+            lappend stack [dict create group $group name [string trim $argument "\" "] attributes {} tables {}]
+            continue
+        }
+        if {![llength $stack]} { error "$file: unbalanced group" }
+        set frame [lindex $stack end]
+        if {$close eq ""} {
+            if {$key ne ""} {
+                dict set frame attributes $key [string trim $value "\" \t\n"]
+            } else {
+                dict set frame attributes $complex [string trim $values "\" \t\n"]
+            }
+            lset stack end $frame
+            continue
+        }
+        set stack [lrange $stack 0 end-1]
+        set attributes [dict get $frame attributes]
+        switch [dict get $frame group] {
+            library {
+                if {![dict exists $attributes time_unit] || ![regexp {^(\d+)(ns|ps)$} [dict get $attributes time_unit] -> count unit]} {
+                    error "$file: no time_unit in ns or ps"
+                }
+                set scale [expr {$count * ($unit eq "ns" ? 1000.0 : 1.0)}]
+            }
+            lu_table_template {
+                dict set templates [dict get $frame name] $attributes
+            }
+            timing {
+                # the cell and the pin that own this timing group
+                set cell ""
+                set owner ""
+                foreach outer [lreverse $stack] {
+                    if {$owner eq "" && [dict get $outer group] in {pin bus}} { set owner [dict get $outer name] }
+                    if {[dict get $outer group] eq "cell"} { set cell [dict get $outer name]; break }
+                }
+                set related [expr {[dict exists $attributes related_pin] ? [dict get $attributes related_pin] : ""}]
+                foreach table [dict get $frame tables] {
+                    lassign $table kind template table_attributes
+                    if {![dict exists $templates $template]} continue
+                    set axes [dict merge [dict get $templates $template] $table_attributes]
+                    foreach axis {1 2 3} {
+                        if {![dict exists $axes variable_$axis]} continue
+                        switch [dict get $axes variable_$axis] {
+                            input_net_transition - related_pin_transition { set pins $related }
+                            constrained_pin_transition { set pins $owner }
+                            default { continue }
+                        }
+                        if {![dict exists $axes index_$axis]} { error "$file: $cell/$owner $kind has no index_$axis" }
+                        set index [lsort -real [regexp -all -inline {[-+0-9.eE]+} [dict get $axes index_$axis]]]
+                        foreach pin $pins {
+                            lappend found [list $cell $pin [lindex $index 0] [lindex $index end]]
+                        }
+                    }
+                }
+            }
+            default {
+                if {[llength $stack] && [dict get [lindex $stack end] group] eq "timing"} {
+                    set parent [lindex $stack end]
+                    dict lappend parent tables [list [dict get $frame group] [dict get $frame name] $attributes]
+                    lset stack end $parent
+                }
+            }
+        }
+    }
+    if {[llength $stack] || $scale eq ""} { error "$file: unbalanced groups or no library group" }
+
+    # narrowest range over the tables, in ps
+    set ranges {}
+    foreach entry $found {
+        lassign $entry cell pin low high
+        set low [expr {$low * $scale}]
+        set high [expr {$high * $scale}]
+        if {[dict exists $ranges $cell $pin]} {
+            lassign [dict get $ranges $cell $pin] old_low old_high tables
+            dict set ranges $cell $pin [list [expr {max($low, $old_low)}] [expr {min($high, $old_high)}] [incr tables]]
+        } else {
+            dict set ranges $cell $pin [list $low $high 1]
+        }
+    }
+    return $ranges
+}
+
+# register-file clock pins within the transition range of their Liberty tables, and
+# within the sign-off slew limit at the typical corner
+set problems {}
+set ranges {}
+foreach library $macro_libraries {
+    if {[catch { transition_ranges $library } found]} {
+        lappend problems "cannot read the clock transition range: $found"
+        continue
+    }
+    dict for {master terms} $found {
+        dict for {term range} $terms {
+            if {$master in $macro_masters && $term in $macro_clock_terms} { dict set ranges $master $term [concat $range [list $library]] }
+        }
+    }
+}
+set to_ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
+set slews {}
+foreach master $macro_masters {
+    set cells [get_cells -quiet -filter "ref_name == $master" *]
+    if {![llength $cells]} { lappend problems "no $master in the database" }
+    foreach term $macro_clock_terms {
+        set low ""
+        set high ""
+        if {[dict exists $ranges $master $term]} {
+            lassign [dict get $ranges $master $term] low high
+        } else {
+            lappend problems "no timing table of $master is indexed by the $term transition"
+        }
+        set count 0
+        foreach pin [get_pins -quiet -of_objects $cells] {
+            if {[get_name $pin] ne $term} continue
+            incr count
+            set rise [expr {[get_property $pin slew_max_rise] * $to_ps}]
+            set fall [expr {[get_property $pin slew_max_fall] * $to_ps}]
+            lappend slews [list [expr {max($rise, $fall)}] $rise $fall [get_full_name $pin] $master $low $high]
+        }
+        if {$count != [llength $cells]} { lappend problems "$count $term pins on [llength $cells] $master macros" }
+    }
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+foreach entry $slews {
+    lassign $entry slew rise fall pin master low high
+    if {$high ne "" && ($slew > $high || $slew < $low)} {
+        lappend problems [format "%s: %.1f ps, outside the %.0f to %.0f ps characterized for %s" $pin $slew $low $high $master]
+    } elseif {$corner eq "typical" && $slew > $macro_clock_slew_limit} {
+        lappend problems [format "%s: %.1f ps, over the limit of %s ps" $pin $slew $macro_clock_slew_limit]
+    }
+}
+set item "register-file clock pin slew at $corner"
+if {[llength $slews]} {
+    append item [format ": %d pins, %.1f to %.1f ps" [llength $slews] [lindex $slews end 0] [lindex $slews 0 0]]
+}
+set characterized {}
+dict for {master terms} $ranges {
+    dict for {term range} $terms { lappend characterized [format "%.0f to %.0f ps" {*}[lrange $range 0 1]] }
+}
+set note " (characterized [join [lsort -unique $characterized] {, }]"
+if {![llength $characterized]} { set note " (characterized range not read" }
+if {$corner eq "typical"} {
+    append note ", limit $macro_clock_slew_limit ps)"
+} else {
+    append note ", the $macro_clock_slew_limit ps limit applies at the typical corner)"
+}
+if {![llength $slews]} { lappend problems "no register-file clock pin found" }
+verdict $item $problems $note
+dict for {master terms} $ranges {
+    dict for {term range} $terms {
+        lassign $range low high tables library
+        puts [format "  %s %s characterized %.1f to %.1f ps in %d timing tables of %s" $master $term $low $high $tables $library]
+    }
+}
+puts "  slew ps (rise, fall), pin, master, worst first"
+foreach entry $slews {
+    lassign $entry slew rise fall pin master
+    puts [format "  %6.1f (%.1f, %.1f) %s %s" $slew $rise $fall $pin $master]
+}
 
 finish

@@ -60,8 +60,8 @@ LAYOUT_TIMEOUT ?= 900
 .PHONY: check-layout
 
 # The database is not a prerequisite, because make would otherwise start the
-# flow to build it, and a missing database fails the check. All three runs go
-# ahead, and the target fails if any of them fails.
+# flow to build it, and a missing database fails the check. The floorplan run and
+# the three corner runs all go ahead, and the target fails if any of them fails.
 check-layout:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
@@ -69,7 +69,7 @@ check-layout:
 	  > $(CHECKS_DIR)/layout_floorplan.log 2>&1; \
 	grep -E '^(PASS|FAIL|N/A|NOTE|check_floorplan:)|^      ' $(CHECKS_DIR)/layout_floorplan.log; \
 	grep -qx 'check_floorplan: all items passed' $(CHECKS_DIR)/layout_floorplan.log || status=1; \
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  CHECK_CORNER=$$corner CHECK_DB=$(LAYOUT_DB) CHECK_SPEF='$(CHECK_SPEF)' CHECKS_DIR=$(CHECKS_DIR) \
 	    timeout $(LAYOUT_TIMEOUT) openroad -threads 4 -no_init -exit flow/check_layout.tcl > $(CHECKS_DIR)/layout_$$corner.log 2>&1; \
 	  grep -E '^(PASS|FAIL|NOTE|check_layout:)|^      ' $(CHECKS_DIR)/layout_$$corner.log; \
@@ -85,9 +85,34 @@ IR_TIMEOUT ?= 1200
 
 .PHONY: check-ir
 
+# the drop is read twice: with the register files at the requirements' figures, and
+# at their own Liberty power on the workload, which sign-off's power figure takes
 check-ir:
 	@mkdir -p $(CHECKS_DIR)
-	@CHECK_DB=$(IR_DB) POWER_TSV=$(IR_POWER) CHECKS_DIR=$(CHECKS_DIR) timeout $(IR_TIMEOUT) \
-	  openroad -threads 2 -no_init -exit flow/check_ir.tcl > $(CHECKS_DIR)/ir.log 2>&1; \
-	grep '^check_ir:' $(CHECKS_DIR)/ir.log; \
-	grep -qx 'check_ir: PASS' $(CHECKS_DIR)/ir.log
+	@status=0; \
+	for reading in required liberty; do \
+	  if [ $$reading = liberty ]; then export IR_MACRO_MW=liberty; fi; \
+	  CHECK_DB=$(IR_DB) POWER_TSV=$(IR_POWER) CHECKS_DIR=$(CHECKS_DIR) timeout $(IR_TIMEOUT) \
+	    openroad -threads 2 -no_init -exit flow/check_ir.tcl > $(CHECKS_DIR)/ir_$$reading.log 2>&1; \
+	  grep '^check_ir:' $(CHECKS_DIR)/ir_$$reading.log; \
+	  grep -qx 'check_ir: PASS' $(CHECKS_DIR)/ir_$$reading.log || status=1; \
+	done; \
+	exit $$status
+
+# the flow's final timing against sign-off's on the database sign-off timed, worst
+# slack per path group at SS and FF; run after sign-off
+CORRELATE_DB ?= $(LAYOUT_DB)
+CORRELATE_SPEF ?= $(CHECK_SPEF)
+CORRELATE_SIGNOFF ?= build/signoff/lpcb/timing/func
+CORRELATE_TIMEOUT ?= 900
+
+.PHONY: correlate
+
+correlate:
+	@mkdir -p $(CHECKS_DIR)
+	@CORRELATE_DB=$(CORRELATE_DB) CORRELATE_SPEF=$(CORRELATE_SPEF) CORRELATE_SIGNOFF=$(CORRELATE_SIGNOFF) \
+	  CORRELATE_REPORT=$(CHECKS_DIR)/correlation.rpt FLOW_THREADS=4 timeout $(CORRELATE_TIMEOUT) \
+	  openroad -threads 4 -no_init -exit flow/correlate.tcl > $(CHECKS_DIR)/correlation.log 2>&1; \
+	status=$$?; \
+	grep -E '^(CORRELATION|correlation:|FLOW ERROR)' $(CHECKS_DIR)/correlation.log; \
+	grep -q '^CORRELATION PASS' $(CHECKS_DIR)/correlation.log && [ $$status -eq 0 ]
