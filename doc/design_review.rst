@@ -105,8 +105,9 @@ scan-shift`` on the same layout, and from the flow runs named in each row.
      - Macros stand in R0 or MY only. The response buffer is two columns of
        two facing one channel, and the line buffer has two channels.
      - floorplan check in CI (orientation, overlap, channel width)
-     - passed: ``flow/check_floorplan.tcl`` on the placed database of run
-       ``placement-4``
+     - passed: ``flow/check_floorplan.tcl`` passes every item on the final
+       databases of ``route-9`` and ``route-eco-6`` (``make check-layout`` in
+       the own checks of ``signoff-7`` and ``signoff-eco-6``)
    * - R9
      - A registered AXI ready takes each W beat twice, or halves the rate to
        13.6 GB/s.
@@ -115,8 +116,10 @@ scan-shift`` on the same layout, and from the flow runs named in each row.
        select of the pin and skid registers.
      - random runs (each ready held high 30 to 100% of cycles at random), flow
        run at placement (ready input paths)
-     - passed: random runs, and ready input paths at +331 ps in run
-       ``placement-3``
+     - passed: random runs, ready input paths at +331 ps at placement in
+       run ``placement-3``, and every AXI4 and AXI4-Lite port path at
+       +38.96 ps or more of setup at SS in ``signoff-7`` (run
+       ``correlation-1``)
    * - R10
      - Counted from the input register, an AW loaded in cycle 7 reaches the
        pins 8 cycles after the command, with no stage to spare.
@@ -246,9 +249,10 @@ two clauses of the definition of a partial write.
 
 The ECO rows rest on ``make model-eco`` (no error, 9,856,520 states) and on
 the ECO testbench: ``make eco-bench`` passes 12 of 12 runs, whose run
-``test=credits`` holds a case for each row (runs/eco-bench-2.rst). A directed
-simulation of the ECO RTL outside the testbench was used to decide the
-findings and is not counted as coverage.
+``test=credits`` holds a case for each row but E9 (run ``eco-bench-2``). Row E9
+rests on the ECO layout ``route-eco-6``, built on ``route-9``, and its sign-off
+run ``signoff-eco-6``. A directed simulation of the ECO RTL outside the
+testbench was used to decide the findings and is not counted as coverage.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +384,13 @@ findings and is not counted as coverage.
        ``cmd_pop`` the select of one multiplexer at each register.
      - ECO timing on both paths, equivalence of the ECO netlist with the
        patched RTL
-     - open: no ECO database yet, and no bench case applies
+     - passed: in ``route-eco-6`` the changed registers, the credit register
+       and the count among them, read +34.6 ps of setup (at
+       ``u_credit.cmd_initial[3]``) and +35.4 ps of hold at SS after the
+       first round's routing. ``signoff-eco-6`` passes every setup and hold
+       item (worst +1.7 ps at SS and +5.9 ps at FF) and its rtl check, which
+       compares the ECO netlist with the patched RTL (6 of 6 items). No bench
+       case applies.
    * - E10
      - "Within 3 cycles of its pulse" reads as cycle p + 2 or p + 3, and one
        ``pr_wr_mem`` per cycle is more than the x8 link's 30.1 bytes a cycle,

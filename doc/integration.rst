@@ -207,11 +207,11 @@ Power
 
 The block's grid reaches from the M1 and M2 rails to M8 and M9 straps, and its
 supply pins, VDD and VSS, are on M9. The M8 straps run east to west and the M9
-straps north to south, 2 um wide, the layers' greatest width. Each rail has a
-strap every 10 um in each direction, VDD centred at 4.8 + 10k um and VSS at
-9.8 + 10k um from the origin (the grid's placement step), so every bump site of
-either rail lies on a crossing of its own rail's straps. The chip ties its own
-M8 and M9 power to these straps.
+straps north to south. Each rail has a pair of 1.5 um straps, 1 um apart, in
+every 10 um in each direction. From the origin, VDD straps span 4.3 to 5.8 um
+and 6.8 to 8.3 um, and VSS straps 9.3 to 10.8 um and 11.8 to 13.3 um, repeated
+every 10 um, so every bump site of either rail lies on a crossing of its own
+rail's straps. The chip ties its own M8 and M9 power to these straps.
 
 The IR analysis feeds each rail only at the chip's bump sites over the block.
 Each rail's bumps lie on a 50 um grid, and the VSS grid is offset from the VDD
@@ -238,9 +238,38 @@ these are the sites. VSS has fewer, because its lattice column and row at
 
 The block's limit is a static drop of 3% per rail, from the bump sites to every
 cell and macro pin inside it. Drop ahead of the sites, in the bumps and the
-package, is the chip's share and comes on top. The analysis takes each 64x64
-macro at 1.5 mW and each 128x64 macro at 2.5 mW, and the logic at the power of
-the sign-off workload run.
+package, is the chip's share and comes on top. The logic is taken at the power
+of the sign-off workload run (23.5 mW on ``route-9``). The register files are
+taken at two powers, which give two readings:
+
+.. list-table:: Static drop of the block (``make check-ir`` on ``route-9``, run ``power-lock-1``)
+   :header-rows: 1
+
+   * - register-file power
+     - VDD
+     - VSS
+   * - as required, 1.5 mW for each 64x64 and 2.5 mW for each 128x64, 29.5 mW
+       in all
+     - 1.39%
+     - 1.63%
+   * - from their typical Liberty views on the workload, 4.70 to 4.76 mW each,
+       80.5 mW in all
+     - 1.90%
+     - 2.94%
+
+The ECO version reads the same figures. The block's own drop at the register
+files' Liberty power is the figure to add to the chip's share: VDD 1.90% and
+VSS 2.94%. VSS then has 0.06 points of margin against the block's 3%. Its
+worst point is the north-west line-buffer register file
+(``u_line_buffer.g_data[0]``, at 18.22, 166.27 um), 36 um north of the
+nearest VSS site at (30, 130), and no VSS bump site lies north of it. At the
+required power the block leaves 1.37 points on VSS.
+
+Sign-off's own power and IR checks give no figure for either version, because
+the installed sign-off stops its power check on the zero macro power that the
+locked limits add to each register file's Liberty power. The figures above
+come from the project's own check, which solves the same grid from the same
+sites.
 
 Views
 -----
@@ -296,13 +325,15 @@ Constraints
 ~~~~~~~~~~~
 
 ``func.sdc`` and ``shift.sdc`` are the block's sign-off constraints with the
-port budgets written out. In the block's own flow each budget counts from the
-mean clock arrival at the registers, which is measured on the layout. The
-hand-off files name instead, with ``-reference_pin``, the register clock pin
-that lies nearest that mean at both corners, and give the mean arrivals in a
-comment. They must therefore be read with the netlist of the same database and
-its SPEF, and they set every clock propagated. ``func`` holds ``scan_en`` and
-``test_mode`` at 0, and ``shift`` holds both at 1.
+port budgets written out. Each budget counts from the clock arrival of one
+register, the one nearest the mean arrival of its clock's registers on the
+extracted layout. In the block's own flow and in sign-off that register is
+picked when the constraints are read. The hand-off files name instead, with
+``-reference_pin``, the register clock pin that lies nearest that mean at both
+corners, and give the mean arrivals in a comment. They must therefore be read
+with the netlist of the same database and its SPEF, and they set every clock
+propagated. ``func`` holds ``scan_en`` and ``test_mode`` at 0, and ``shift``
+holds both at 1.
 
 Abstract
 ~~~~~~~~
@@ -310,7 +341,7 @@ Abstract
 The ``SIZE`` of ``lpcb.lef`` is the bounding box, 181.44 um by 181.44 um, with
 the origin at its southwest corner. Every pin keeps the layer and the shapes of
 the final layout, in the order of the DEF. ``VDD`` and ``VSS`` are on M9, one
-shape for each of their 18 straps. Obstructions on M1 to M9 and on the
+shape for each of their straps. Obstructions on M1 to M9 and on the
 threshold-voltage implant layers (LVTN, LVTP, SLVTN, SLVTP) cover the two arms
 of the L with one rectangle an arm and a layer, and none enters the notch, the
 90.72 um square at the northeast corner. M8 and M9 are obstructed too, because
@@ -354,10 +385,11 @@ Estimates
 
 The macros have a typical Liberty view only. Their timing is derated by 10% at
 every corner, so every slack and every Liberty arc that passes through a macro
-is an estimate. The macro powers are given figures, not analysed ones. Until
-the outline is frozen, the box size, the feed points and the chain lengths are
-estimates as well. The figures measured on each delivered version are listed
-in the README and in the run records.
+is an estimate. The register files' power is taken at the figures that the
+requirements give or from their typical Liberty views, so the IR figures are
+estimates too. Until the outline is frozen, the box size, the feed points and
+the chain lengths are estimates as well. The figures measured on each
+delivered version are listed in the README and in the run records.
 
 ECO version
 -----------

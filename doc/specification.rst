@@ -790,51 +790,139 @@ have settled by then.
 Clock tree
 ~~~~~~~~~~
 
-The layout's ``clk`` tree has three parts:
+The layout's ``clk`` tree is built in four steps. Each step finds its cells and
+nets by query on the layout at hand, so no flow file names a cell or net of a
+built tree.
 
 * **Register tree.** The tree builder builds it over every register clock
   pin and clock gate. Its leaves are clustered to at most 16 sinks and 30 um,
   with BUFx12 buffers under a BUFx24 root. Clock wires are estimated on M5
   while the tree is built, and routed on M4 to M7. The 300 clock gates of the
   RTL sit in the tree with their registers behind them.
+* **Far leaves.** The builder can hang a leaf buffer far off the net of its
+  feed while a net of the same tree (the ungated tree, or the tree behind one
+  clock gate) passes much nearer. A leaf more than 50 um from the driver and
+  every other load of its feed's net moves to the nearest net of the same
+  tree whose feed arrives within 10 ps of its own, provided that net passes
+  at no more than half the distance. A feed that took leaves is then sized
+  up, one drive step at a time and at most three steps, until its output edge
+  at SS is no slower than the slowest edge among the leaf feeds before the
+  moves.
 * **Macro clock taps.** The register files' clock pins leave the clock net
-  before the tree is built. Once it is built, each pin gets its own tap
-  buffer, fed from the buffer of the ungated tree that arrives nearest the
-  pin's planned time:
+  before the tree is built, because the builder would give them a tree of
+  their own and clock them well ahead of their registers. Once the tree is
+  built, each of the 34 pins gets a chain of BUFx12 buffers from one buffer
+  of the ungated tree, its feed, as described below.
+* **Repair rounds.** Each of the four repair rounds on the routed database
+  reads the clock edges of the layout that it starts from and repairs them,
+  as described below.
 
-  * the read clock is planned at the registers' mean arrival less 20 ps for
-    the tap;
-  * the write clock is planned 40 ps ahead of the read clock at the fast
-    corner, because the register files ask 50 ps of hold on their write
-    inputs. The same buffers and wires give 66 ps at the slow corner (1.65
-    times as much, the ratio of the register tree's mean insertion delay
-    between the corners), and setup into the macros pays that lead.
+In the tree stage of ``route-10`` one leaf moved. The leaf of the AXI4 port
+registers stood 71.2 um off its level-4 net and moved to the west level-4
+net, 26.0 um off. With that leaf the net's buffer read an edge of 55.3 ps at
+SS, against 51.8 ps for the slowest feed before the move, and it became a
+BUFx16f. No other leaf more than 50 um off had a net of its tree within 10 ps
+that passed at half the distance.
 
-* **Edits on the routed layout.** Each of the four repair rounds on the
-  routed database reads its own layout's clock pins at the typical corner,
-  where sign-off judges the clock slew (limit 60 ps). Every register and
-  clock gate clock pin over 57 ps there gets a local BUFx4 on its net, one
-  for each group of such pins within 15 um, so that its edge comes over a
-  short wire (``flow/clock_slew.tcl`` and ``repair_clock_slew``); a net
-  whose every load is over takes a stronger driver instead. The register
-  files' clock pins are read and left as built, since their taps are
-  planned arrivals and sign-off's clock slew figure does not cover them. The
-  rounds also carry named edits (``flow/repair_edits_1.tcl`` to ``_4.tcl``),
-  read from the extracted tree of an earlier build:
+Register-file clock chains
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-  * the leaf of 14 AXI4 port registers, hung 64 um off its level-4 net, moves
-    to the west level-4 net;
-  * that net's buffer becomes a BUFx24;
-  * both taps of ``u_line_buffer.g_data[3]``, which were the earliest macro
-    clock pins, take their input from the next buffer down their branch,
-    about 30 ps later at the slow corner.
+A register-file clock pin loads 25 fF, as much as about 40 flops. One BUFx12
+therefore stands at the pin. When the feed lies more than 20 um from the pin,
+the chain also has a BUFx12 at the feed and more between, evenly spaced and at
+most 50 um apart, so that no shared tree net carries the long wire. A single
+tap standing at its feed drives the wire to the pin on its own net and leaves
+a slow edge at the pin, and a single tap at the pin puts that wire on a shared
+tree net and delays every register behind it.
+
+Each pin has a planned arrival, taken at the fast corner on the early path:
+
+* the read clock at the mean arrival of its clock's registers;
+* the write clock 40 ps ahead of the read clock, because the register files
+  ask 50 ps of hold on their write inputs. The same buffers and wires give
+  66 ps at the slow corner (1.65 times as much, the ratio of the register
+  tree's mean insertion delay between the corners), and setup into the macros
+  pays that lead.
+
+The feed is the buffer of the ungated tree whose arrival, with the chain's
+delay added, lands nearest the plan. A picosecond of miss weighs as much as
+4 um of chain. The chain's delay is counted as follows, at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the chain
+     - delay counted
+   * - BUFx12 at the pin, driving the pin's 25 fF (``macro_tap_delay``)
+     - 25 ps
+   * - each further BUFx12
+     - 8.5 ps
+   * - wire from the feed to the pin
+     - 0.25 ps per um
+
+These figures come from a trial tree stage on the placement of ``route-9``.
+In that trial a BUFx4 at the pin read 63 to 65 ps of edge at SS and about
+35 ps of delay, because of the pin's 25 fF, which is why the buffer at the pin
+is a BUFx12.
+
+.. list-table:: Register-file clock pins after the tree stage of ``route-10`` (placement estimates)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - read clocks, arrival at the fast corner, early
+     - 215.7 to 233.9 ps, planned 224.0 ps
+   * - write clocks, arrival at the fast corner, early
+     - 173.0 to 196.4 ps, planned 184.0 ps
+   * - edge at the pins, slow corner
+     - 26.9 to 28.7 ps
+
+Repair rounds
+^^^^^^^^^^^^^
+
+Each round reads every clock pin of the layout that it starts from at the
+typical corner, with its extracted parasitics, because sign-off judges the
+clock slew there (limit 60 ps). Every pin over 57 ps is listed, which leaves
+margin for the rerouting, and the round treats the list as follows:
+
+* Register and clock gate clock pins of one net that lie within 15 um of each
+  other get one BUFx4 beside them on that net, so that their edge comes over
+  a short wire.
+* A net whose every load is listed takes the next stronger driver instead.
+  A register-file clock pin behind its chain is such a net, so a pin over the
+  target has its BUFx12 replaced by a BUFx16f, and by a BUFx24 in a later
+  round if it is still over.
+* The inputs of tree buffers are listed and left, because a buffer ahead of a
+  tree buffer would delay its whole branch.
+
+Electrical repair follows. It buffers a slow net but never sizes the flop
+that drives it, so a flop whose loads still see an edge over 300 ps at SS then
+takes the next drive strength of its own family. The libraries limit an input
+edge to 320 ps. Hold repair with delay cells, and SLVT swaps while setup
+fails at SS, close the round.
+
+The register-file clock pins are held to the same 60 ps at the typical corner
+as every register clock pin, although sign-off's clock slew figure counts only
+the registers' clock pins. ``make check-layout`` reads every register-file
+clock pin at TT, SS and FF. It fails a pin over 60 ps at TT, or a pin outside
+the 9 to 227 ps over which the macros' Liberty tables are characterized at any
+corner. On the final database of ``route-9``, whose pins each had one tap
+buffer at its feed, 14 of the 34 pins fail at TT, the worst at 157.8 ps.
+
+Spread and arrivals
+^^^^^^^^^^^^^^^^^^^
 
 The spread budget (section Budgets) counts every register and macro clock
 pin, each write clock at its arrival plus its planned lead, so that it
 measures how far the tree departs from its plan. ``make check-layout``
 reports it with the arrivals themselves.
 
-.. list-table:: ``clk`` arrivals of the layout (run ``route-9``, ``make check-layout`` and sign-off run ``signoff-7``)
+The figures below are those of ``route-9``. Its tree had one tap buffer for
+each register-file clock pin, standing at its feed, and its repair rounds
+carried named edits read from the tree of an earlier build, so the figures
+describe the tree before the rules above.
+
+.. list-table:: ``clk`` arrivals of ``route-9`` (``make check-layout`` on its final database, port skew and clock slew from ``signoff-7``)
    :header-rows: 1
 
    * - figure
@@ -1301,18 +1389,53 @@ notes, section Power.
 
 The drop is made in carrying the line-buffer current north and south to the
 bump rows on M7 and M9, not in the via stacks or the macros' pin connections
-(runs/grid-1.rst). M7 therefore stands at a quarter of the kit-style 10.8 um
+(run ``grid-1``). M7 therefore stands at a quarter of the kit-style 10.8 um
 pitch, and M8 and M9 carry two straps per rail, because a single strap is held
 to 2 um by the layers' maximum width. Signals lose about a third of their M7
 capacity, and global routing stays free of overflow.
 
 Static IR drop is judged at most 3% per rail, fed from the bump sites only,
-not from whole straps. The macros are taken at 1.5 mW for each 64x64 and
-2.5 mW for each 128x64, 29.5 mW in all. The line-buffer stacks carry 13.5 mW in
-2,107 um\ :sup:`2` (6.4 W/mm\ :sup:`2`) and the response buffer 10 mW in
-1,124 um\ :sup:`2` (8.9 W/mm\ :sup:`2`), so the M5 and M7 straps are denser
-over them. The logic's power comes from the sign-off power analysis of
-the workload run.
+not from whole straps. The requirements take the register files at 1.5 mW for
+each 64x64 and 2.5 mW for each 128x64, 29.5 mW in all. The line-buffer stacks
+then carry 13.5 mW in 2,107 um\ :sup:`2` (6.4 W/mm\ :sup:`2`) and the
+response buffer 10 mW in 1,124 um\ :sup:`2` (8.9 W/mm\ :sup:`2`), so the M5
+and M7 straps are denser over them. The logic's power comes from sign-off's
+power analysis of the workload run, 23.5 mW on ``route-9``.
+
+The register files' typical Liberty views draw more on the same workload,
+4.70 to 4.76 mW each and 80.5 mW in all, so the drop is read at both powers.
+The grid was not changed for the higher one, because both readings pass:
+
+.. list-table:: Static drop of ``route-9`` (``make check-ir``, run ``power-lock-1``)
+   :header-rows: 1
+
+   * - register-file power
+     - VDD
+     - VSS
+     - worst VSS point
+   * - required, 29.5 mW
+     - 1.39%
+     - 1.63%
+     - a register-file tap buffer at (66.69, 112.86)
+   * - Liberty on the workload, 80.5 mW
+     - 1.90%
+     - 2.94%
+     - ``u_line_buffer.g_data[0]`` at (18.22, 166.27)
+
+At Liberty power VSS keeps 0.06 points of margin. Its worst point is the
+north-west line-buffer register file, 36 um north of the nearest VSS bump
+site. No VSS site lies north of y = 130 um, because the row at 180 um falls
+within the 4 um edge clearance. The ECO database reads the same figures.
+
+Sign-off takes each register file at its own Liberty power, since the locked
+limits add 0.0 mW to it. The installed sign-off (1.6d) refuses those zero
+entries and stops its power check once the power analysis has written its
+instance power, so neither the power check nor the IR check, which takes its
+power from it, gives a figure for either version (run ``power-lock-1``). Both
+stand as tool faults, and ``make check-ir`` stands in for the drop. It reads
+the instance power that the stopped check wrote and solves the grid from the
+same bump sites. On the final database of ``route-4`` it read nearly the
+same figures and the same worst points as sign-off (run ``grid-1``).
 
 Budgets
 -------
@@ -1389,6 +1512,20 @@ skid registers. On W those are 289 bits each (data, strobes, last), so
 ``axi_wready`` reaches 578 selects. Five buffer levels with a fan-out of four
 reach 1,024 loads, which fits in the 470 ps with the registers placed along
 the W pins.
+
+Each budget counts from the clock arrival of one register, the one nearest the
+mean arrival of its clock's registers, which is picked when the constraints are
+read. Sign-off picks it on the extracted layout, so every routed stage of the
+flow reads the extracted parasitics before the constraints. Picked on the
+unannotated tree, the register of ``route-9``'s final database arrived 9.06 ps
+earlier at SS than sign-off's pick, and input paths read that much better in
+the flow than in sign-off (run ``correlation-1``). The flow picks one register
+for both corners, which now stands 0.10 ps from sign-off's pick at SS and
+0.77 ps at FF. The tree stage still picks it on placement estimates.
+``make correlate`` compares the worst slack of every path group in the flow's
+final reading, setup at SS and hold at FF, with sign-off's on the same database
+and fails at a difference over 2 ps. On ``route-9`` against ``signoff-7`` every
+group agrees within 0.77 ps.
 
 Merge cone
 ~~~~~~~~~~
