@@ -194,6 +194,13 @@ legalize_changed $before
 check_placement -verbose
 set touched [touched_nets $before]
 puts "eco: [llength $touched] nets touched, [destroy_wires $touched] wires destroyed"
+
+# the rerouting stage skips the router when no net was touched, and then keeps
+# the log of the routing that made these wires
+set handle [open $out_dir/touched.txt w]
+foreach net $touched { puts $handle [$net getName] }
+close $handle
+file copy -force $::env(DETAIL_ROUTE_LOG) $out_dir/input_route.log
 prepare_reroute
 
 write_db $out_dir/lpcb.odb

@@ -35,8 +35,18 @@ foreach name $released {
 }
 puts "reroute: [llength $released] nets released by earlier attempts, [destroy_wires $nets] wires destroyed"
 
+# A repair that touched no net (a round with nothing left to repair, or with SLVT
+# swaps alone) leaves every wire as its input's clean routing left it, so the
+# router is not run again and that routing's log stands for this stage.
+set repair_dir [file dirname $::env(REPAIR_DB)]
+foreach name {touched.txt input_route.log} {
+    if {![file exists $repair_dir/$name]} { stage_fail "no $repair_dir/$name from the repair stage" }
+}
 set log $out_dir/detailed_route.log
-if {[catch {tee -file $log [list detailed_route -output_drc $out_dir/drc.rpt -save_guide_updates -verbose 1]} message]} {
+if {[file size $repair_dir/touched.txt] == 0 && ![llength $released]} {
+    puts "reroute: the repair touched no net, so the wires stay as routed and the router is not run"
+    file copy -force $repair_dir/input_route.log $log
+} elseif {[catch {tee -file $log [list detailed_route -output_drc $out_dir/drc.rpt -save_guide_updates -verbose 1]} message]} {
     set handle [open $log]
     set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not} [read $handle]] { set pin }]
     close $handle

@@ -138,21 +138,17 @@ supplies), `flow/check_floorplan.tcl` on the placed database and `signoff run
 
     make signoff
 
-builds everything from the sources to the GDS (`make final`), runs `signoff
-run signoff/lpcb.toml` (every check, both modes, both corners) and the
-project's own checks (`make own-checks`), then builds the ECO version on the
-frozen database (`make eco-final`), runs `signoff run signoff/lpcb_eco.toml`
-and the own checks on it (`make own-checks OWN_VERSION=eco`), and writes the
-hand-off views of both (`make views VIEWS_VERSION=frozen` and `eco`). Every
-part runs, and the target fails if any part failed. On 12 threads
-(`FLOW_THREADS=12`; make's default is 8), `route-9` took 24 minutes to the
-tree, 16 minutes of global routing and 84 of detailed routing, then 18 to 24
-minutes for each of the four repair rounds and 4 for the final stage (peak
-memory 28.7 GB, in detailed routing), and its sign-off run 25 minutes on 4
-jobs (`signoff-7`). The ECO's
-build took 49 minutes on 10 threads (`route-eco-6`) and its sign-off run 32
-minutes on 4 jobs (`signoff-eco-6`).
-`make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
+builds everything from the sources to the GDS (`make final`), then runs two
+branches side by side. One runs `signoff run signoff/lpcb.toml` (every check,
+both modes, every corner), the project's own checks (`make own-checks`) and
+the frozen version's hand-off views (`make views`). The other builds the ECO
+version on the frozen database (`make eco-source eco-final`, on
+`ECO_FLOW_THREADS=8`), runs `signoff run signoff/lpcb_eco.toml`, the own checks
+on it (`make own-checks OWN_VERSION=eco`) and its views. Each branch logs to
+build/logs, every part runs, and the target fails if any part failed. The
+flow runs on `FLOW_THREADS=12` and sign-off on `SIGNOFF_JOBS=4` unless given
+otherwise; runs repeat only at the same thread counts. `make signoff
+SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
 
 The project's own checks cover what `signoff` does not measure:
 
@@ -160,34 +156,41 @@ The project's own checks cover what `signoff` does not measure:
 |---|---|
 | `make four-state` | Icarus run from reset in which no control output is unknown |
 | `make scan-shift` | shifts every chain at its exact length on the scan-inserted netlist (`SCAN_DB`) |
-| `make check-layout` | `flow/check_floorplan.tcl` (outline, utilization of the L, keep-outs, macro orientation, pin sides and order, routing layers, chains) and `flow/check_layout.tcl` (SLVT share, clock spread and insertion delay for each clock at each corner) on the final database |
-| `make check-ir` | `flow/check_ir.tcl`: static drop on VDD and VSS fed at the bump sites, with each 64x64 macro at 1.5 mW, each 128x64 macro at 2.5 mW and the logic at the sign-off workload's power (read from the sign-off run's `power/instances.tsv`) |
+| `make check-layout` | `flow/check_floorplan.tcl` (outline, utilization of the L, keep-outs, macro orientation, pin sides and order, routing layers, chains) and `flow/check_layout.tcl` at SS, FF and TT (SLVT share, clock spread and insertion delay for each clock at SS and FF, and the edge at every register-file clock pin: at most 60 ps at TT and inside the macros' characterized 9 to 227 ps at every corner) on the final database |
+| `make check-ir` | `flow/check_ir.tcl`: static drop on VDD and VSS fed at the bump sites, with the logic at the sign-off workload's power (read from the sign-off run's `power/instances.tsv`), read twice: each 64x64 macro at 1.5 mW and each 128x64 macro at 2.5 mW as the requirements state, and each at its own Liberty power on the workload as the locked limits take it |
+| `make correlate` | `flow/correlate.tcl`: the flow's final timing of the database that sign-off timed, against sign-off's, worst slack per path group (TL, AXI4, AHB, register to register on each clock, register files, clock gates, scan) at SS and FF; fails where a group differs by more than 2 ps |
 
 Their misses stand in signoff/pending under keys without a colon. Other
 targets: `make bench` (the eleven testbench runs), `make model` (the two Murphi
 models and the ECO message model, outside CI; needs rumur), the flow stages
 `make synth`, `floorplan`, `gplace`, `place`, `cts`, `groute`, `droute`,
 four rounds of repair on the routed database (`repair`, `reroute` to
-`repair4`, `reroute4`) and `final` (database, DEF,
-netlists, SPEF and GDS), and `make views`. Each repair round
-(`flow/repair_routed.tcl`) reads the extracted routed database, makes the
-round's named edits (`flow/repair_edits_N.tcl`), buffers the register and
-clock-gate clock pins that its own layout shows over 57 ps of slew at the
-typical corner
-(`flow/clock_slew.tcl`, read in a session of its own), runs electrical, hold and
-SLVT repair, legalizes with every unchanged cell locked and writes the
-database before detailed routing; its reroute stage (`flow/reroute.tcl`)
-routes the whole die from those wires, extracts, fills and checks. A router
-stop on a pin without an access point (DRT-1231) releases that pin's net and
-starts the stage again from the written database.
+`repair4`, `reroute4`) and `final` (database, DEF, netlists, SPEF and GDS), and
+`make views`. No flow file names a cell or net of a built tree. The tree stage
+(`flow/cts.tcl`) moves a leaf that hangs far off its feed's net to a nearer net
+of its tree, sizes the feeds that took leaves, and gives each register-file
+clock pin a chain of BUFx12 from the tree buffer that arrives nearest its plan
+(Specification, Clock tree). Each repair round (`flow/repair_routed.tcl`)
+reads the extracted routed database, buffers the register and clock-gate clock
+pins that its own layout shows over 57 ps of slew at the typical corner and
+gives a register-file clock pin over it a stronger tap (`flow/clock_slew.tcl`,
+read in a session of its own), runs electrical repair, sizes a flop whose loads
+still see over 300 ps at SS, runs hold and SLVT repair, legalizes with every
+unchanged cell locked and writes the database before detailed routing; its
+reroute stage (`flow/reroute.tcl`) routes the whole die from those wires,
+extracts, fills and checks. Each routed stage reads the extracted parasitics
+before the constraints, so that the port budgets count from the reference
+register that sign-off picks (run `correlation-1`). A router stop on a pin
+without an access point (DRT-1231) releases that pin's net and starts the
+stage again from the written database.
 
 The ECO version is built from patches. `make eco-source` applies eco/*.patch to
 a copy of rtl/, tests/, model/ and models/ under build/eco/src, `make
 eco-bench` and `make eco-function` test it, `make eco-synth` and `make
 eco-edit` resynthesize it and generate the netlist edit, and `make eco-final`
 applies that edit to the frozen routed database with the same two stages
-(`flow/repair_routed.tcl` with the edit in place of the named edits, and a
-repair kept to the edit's cells and nets, then `flow/reroute.tcl`).
+(`flow/repair_routed.tcl` with the edit and a repair kept to the edit's cells
+and nets, then `flow/reroute.tcl`).
 
 ## Tools
 
