@@ -259,7 +259,10 @@ taken at two powers, which give two readings:
 
 The ECO version reads the same figures. The block's own drop at the register
 files' Liberty power is the figure to add to the chip's share: VDD 1.90% and
-VSS 2.94%. VSS then has 0.06 points of margin against the block's 3%. Its
+VSS 2.94% on ``route-9``, 0.06 points inside the block's 3%. The later layout
+``route-10`` reads VDD 1.92% and VSS 3.39% there (run ``signoff-8``), at two
+register-file tap buffers in the top row of a line-buffer channel, and at the
+required power VDD 1.40% and VSS 1.97%; it is not yet within the limit. Its
 worst point is the north-west line-buffer register file
 (``u_line_buffer.g_data[0]``, at 18.22, 166.27 um), 36 um north of the
 nearest VSS site at (30, 130), and no VSS bump site lies north of it. At the

@@ -907,7 +907,8 @@ the registers' clock pins. ``make check-layout`` reads every register-file
 clock pin at TT, SS and FF. It fails a pin over 60 ps at TT, or a pin outside
 the 9 to 227 ps over which the macros' Liberty tables are characterized at any
 corner. On the final database of ``route-9``, whose pins each had one tap
-buffer at its feed, 14 of the 34 pins fail at TT, the worst at 157.8 ps.
+buffer at its feed, 14 of the 34 pins fail at TT, the worst at 157.8 ps. On
+``route-10``, with the chains, every pin reads 19.0 to 20.1 ps at TT.
 
 Spread and arrivals
 ^^^^^^^^^^^^^^^^^^^
@@ -917,12 +918,10 @@ pin, each write clock at its arrival plus its planned lead, so that it
 measures how far the tree departs from its plan. ``make check-layout``
 reports it with the arrivals themselves.
 
-The figures below are those of ``route-9``. Its tree had one tap buffer for
-each register-file clock pin, standing at its feed, and its repair rounds
-carried named edits read from the tree of an earlier build, so the figures
-describe the tree before the rules above.
+The figures below are those of ``route-10``, the first layout built with
+the rules above.
 
-.. list-table:: ``clk`` arrivals of ``route-9`` (``make check-layout`` on its final database, port skew and clock slew from ``signoff-7``)
+.. list-table:: ``clk`` arrivals of ``route-10`` (``make check-layout`` on its final database, port skew and clock slew from ``signoff-8``)
    :header-rows: 1
 
    * - figure
@@ -930,20 +929,26 @@ describe the tree before the rules above.
      - fast corner
    * - register and macro clock pins (13,277 of ``clk``): earliest, mean,
        latest arrival
-     - 301.8, 394.5, 457.6 ps
-     - 189.3, 239.2, 282.3 ps
+     - 306.0, 397.7, 443.8 ps
+     - 183.8, 240.7, 276.2 ps
    * - spread, write clocks counted with their planned lead (budget 120 ps)
-     - 105.8 ps
-     - 66.1 ps
+     - 85.8 ps
+     - 58.4 ps
    * - latest arrival (budget 500 ps)
-     - 457.6 ps
-     - 282.3 ps
+     - 443.8 ps
+     - 276.2 ps
    * - port skew of the 1,560 ``clk`` port registers (sign-off limit 58.8 ps)
-     - 50.5 ps
-     - 40.1 ps
+     - 46.0 ps
+     - 35.4 ps
    * - clock slew, worst register clock pin (sign-off limit 60 ps at TT)
-     - 51.0 ps at TT
+     - 54.9 ps at TT
      -
+   * - register-file clock pins (own limit 60 ps at TT)
+     - 26.9 to 28.2 ps; 19.0 to 20.1 ps at TT
+     - 14.9 to 16.0 ps
+
+On ``route-9``, with one tap buffer at each feed and named edits, the spread
+was 105.8 ps at SS and 66.1 ps at FF, and the port skew 50.5 ps.
 
 Resets
 ~~~~~~
@@ -1422,9 +1427,13 @@ The grid was not changed for the higher one, because both readings pass:
      - 2.94%
      - ``u_line_buffer.g_data[0]`` at (18.22, 166.27)
 
-At Liberty power VSS keeps 0.06 points of margin. Its worst point is the
-north-west line-buffer register file, 36 um north of the nearest VSS bump
-site. No VSS site lies north of y = 130 um, because the row at 180 um falls
+At Liberty power VSS keeps 0.06 points of margin on ``route-9``. Its worst
+point is the north-west line-buffer register file, 36 um north of the nearest
+VSS bump site. On ``route-10`` (run ``signoff-8``) the same readings are VDD
+1.40% and VSS 1.97% at the required power, and VDD 1.92% and VSS 3.39% at
+Liberty power, which misses the limit. The worst point there is the pair of
+pin-end tap buffers of ``u_line_buffer.g_data[3]`` at (45.36, 178.2), in the
+top row of that macro's channel, 48 um north of the nearest VSS site. No VSS site lies north of y = 130 um, because the row at 180 um falls
 within the 4 um edge clearance. The ECO database reads the same figures.
 
 Sign-off takes each register file at its own Liberty power, since the locked

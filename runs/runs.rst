@@ -353,3 +353,35 @@ repair.
      -
      -
      -
+   * - ``power-lock-1``
+     - sign-off's power and ir on ``route-9`` and ``route-eco-6`` under the new lock: stopped by the command (tool rows); own drop at Liberty macro power VSS 2.94%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``correlation-1``
+     - the flow's final timing against ``signoff-7`` per path group: 9.06 ps apart, within 0.77 ps once the parasitics are read first
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``route-10``
+     - the whole flow from the floorplan with the tree and round rules found by query, GDS
+     - +8.3 ps
+     - 0
+     - +1.1 ps
+     - 0
+     - 0
+     - 10,447 um2
+   * - ``signoff-8``
+     - sign-off run on ``route-10``, verdict OPEN (power and ir, tool rows); own checks check-ir and correlate fail
+     - +8.3 ps
+     - 0
+     - +1.1 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,447 um2

@@ -3,19 +3,18 @@ lpcb,bench_command_latency_cycles,6
 lpcb,bench_read_cycles_per_line,2
 lpcb,bench_tag_bound_read_cycles_per_line,2.753
 lpcb,bench_write_cycles_per_line,2
-lpcb,cell_area_um2,10455.9
+lpcb,cell_area_um2,10446.9
 lpcb,core_area_um2,32141.3
 lpcb,die_area_um2,32920.5
 lpcb,excepted_endpoints,3484
 lpcb,exceptions,16
-lpcb,hold_slack_ns,0.005946
+lpcb,hold_slack_ns,0.001137
 lpcb,max_delays_ns,1.176
 lpcb,period_ns,1.176
-lpcb,power_mw,133.509
-lpcb,setup_slack_ns,0.000455
+lpcb,setup_slack_ns,0.008295
 lpcb,synth_cells,53877
 lpcb,timed_endpoints,59148
-lpcb,wire_length_um,640539
+lpcb,wire_length_um,634993
 lpcb_eco,bench_command_latency_cycles,6
 lpcb_eco,bench_read_cycles_per_line,2
 lpcb_eco,bench_tag_bound_read_cycles_per_line,2.753

@@ -8,96 +8,83 @@ AXI4-Lite; the bridge's registers are reached over AHB-Lite on the fabric clock.
 It is one flat ASAP7 block at 850 MHz with 17 register-file macros in an
 L-shaped outline, and the chip has one at each of its two host ports.
 
-![routed lpcb](runs/route-9.png)
+![routed lpcb](runs/route-10.png)
 
-The picture is the final layout of run `route-9` (macros red, standard cells
+The picture is the final layout of run `route-10` (macros red, standard cells
 blue, clock gates green, fill and taps grey), drawn by `flow/layout_picture.py`
 from the final DEF. The transaction layer's link controller sits in the notch
 at the northeast corner.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its frozen layout is run
-`route-9`: every stage of `make final` on 12 threads (`FLOW_THREADS=12`) in
-an empty build folder, from synthesis through four rounds of repair on the
-routed database, each routed again over the whole die, to the final stage.
-It is judged by `signoff-7`.
+**Release 1.0 has not been made, and the block is not signed off.** The
+latest frozen layout is run `route-10`: `make final` on 12 threads from the
+floorplan on, in a build folder that held only the unchanged synthesized
+netlist, with the tree and repair rules that find their cells by query. It is
+judged by `signoff-8`, the frozen branch of one `make signoff` in that folder.
+It was not a fresh clone, so it is not the clean run that a release needs.
 
-**The release is not signed off.** `signoff run signoff/lpcb.toml` ends
-SIGNOFF OPEN: 27 checks pass, among them slack, electrical, clocks, routing,
-DRC and LVS, and only ir stands in signoff/pending. That is a tool row:
-sign-off adds the required macro power to each register file's own Liberty
-power and reads a VSS drop of 3.61% against 3%; `make check-ir` at the
-required macro power passes (explained below). The project's own checks all
-pass.
+`signoff run signoff/lpcb.toml` ends SIGNOFF OPEN on `route-10`: 25 checks
+pass, among them slack (setup +8.3 ps at SS, hold +1.1 ps at FF), electrical,
+clocks, routing, DRC, LVS and equivalence, and only power and ir are open.
+They are tool rows: signoff 1.6d stops its power check on the locked
+register-file power of 0.0 mW (run `power-lock-1`), so neither power nor the
+drop is measured by sign-off, and `make check-ir` stands in. Two of the
+project's own checks fail on `route-10` and stand in signoff/pending:
+
+- `check-ir` with the register files at their own Liberty power reads VSS
+  3.39% against 3%, at the two tap buffers of one line-buffer register file in
+  the top row of its channel. At the required macro power it reads 1.97%.
+- `correlate`: the flow's final reading of the TL and AXI4 input paths at SS
+  is 3.74 ps below sign-off's, against a 2 ps limit, because the flow's port
+  budgets count from another reference register than sign-off's at SS.
+
 The ECO version (the late credit change) is specified, reviewed,
-model-checked and verified in simulation, and `make eco-final` builds it on
-the frozen routed database of `route-9` with the same routed-database
-stages (49 spares reused, 46 cells added, 17 removed, run `route-eco-6`).
-`signoff run signoff/lpcb_eco.toml` ends SIGNOFF OPEN as well
-(`signoff-eco-6`): 28 checks pass, the frozen layout's pins, pin order,
-outline and placement among them, and only the same IR tool row is open.
-Its own checks all pass.
-`signoff run --release` was not run, because neither configuration ends
-SIGNOFF PASS.
-
-The recorded runs come from one build folder that started empty, with the
-parts of `make signoff` after `make final` run as their own commands side by
-side (runs/route-9.rst). Two stages ran twice in it: the
-first round's repair (once more by mistake, on unchanged inputs, with the
-same counts, its routing kept), and the final stage (again after its setup margin was added,
-`signoff-6` having failed one path by 2.6 ps). Another build from a clean
-checkout gives another layout of the same flow, not these bytes: OpenROAD's
-databases differ from run to run from detailed placement on, and the
-detailed placer's mirroring depends on the thread count and on the database
-it reads (run `clean-1`, whose layout parted from the recorded one at global
-routing). Each repair round therefore reads its own layout's clock slew at
-the typical corner and buffers the register clock pins over 57 ps
-(`flow/clock_slew.tcl`); on `clean-1` the rounds' named slew edits, read from
-another build's tree, had left 4 pins over sign-off's 60 ps. On `route-9` the
-first round buffered 20 such pins, and sign-off read 51.0 ps. The rounds
-still carry named edits for the port-register leaf, its level-4 buffer,
-one flop and the taps of one register file, which found their cells here as in `clean-1`; a build whose
-tree differs in those names stops on them.
+model-checked and verified in simulation. Its recorded layout, `route-eco-6`,
+is built on the earlier frozen layout `route-9` and judged by `signoff-eco-6`
+(SIGNOFF OPEN on the ir row of that time). The ECO branch of `make signoff` on
+`route-10` had not ended when these records were written. `signoff run
+--release` was not run, because neither configuration ends SIGNOFF PASS.
 
 ## Targets and results
 
-Figures for the frozen version are from `signoff-7` and `make own-checks` on
-the layout of `route-9`; those of the ECO version from `signoff-eco-6` and
-the own checks on the layout of `route-eco-6`, built on `route-9`.
+Figures for the frozen version are from `signoff-8` and `make own-checks` on
+the layout of `route-10`; those of the ECO version from `signoff-eco-6` and
+the own checks on the layout of `route-eco-6`, built on the earlier frozen
+layout `route-9`.
 runs/signoff.csv holds the recorded figures of both.
 
 | target | specification | frozen version | run | ECO version | run |
 |---|---|---|---|---|---|
-| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | passes; worst +0.5 ps at SS, +174.4 at TT, +246.0 at FF | `signoff-7` | passes; worst +1.7 ps at SS, +174.1 at TT, +245.1 at FF | `signoff-eco-6` |
-| hold | no negative slack | passes in both modes; worst +5.9 ps at FF, +17.1 at TT | `signoff-7` | passes; worst +5.9 ps at FF, +17.1 at TT | `signoff-eco-6` |
-| slew, capacitance | Liberty's limits | no miss at any corner; worst slew 317.4 ps at SS against 320, worst load 21.8 fF against 23.0 | `signoff-7` | no miss; worst slew 317.4 ps at SS, worst load 21.7 fF | `signoff-eco-6` |
-| clock quality | sign-off's clock slew and port skew | port skew 50.5 ps against 58.8 at SS, clock slew 51.0 ps against 60 at TT | `signoff-7` | port skew 52.2 ps, clock slew 51.0 ps | `signoff-eco-6` |
-| routing, DRC, LVS | no marker, no open or short | pass; each of the four rounds routed to 0 violations | `route-9`, `signoff-7` | pass; both rounds routed to 0 violations | `route-eco-6`, `signoff-eco-6` |
-| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-7` | pass, against the resynthesized patched RTL (rtl failed once, in `signoff-eco-4` on `route-eco-5`, and has passed in every run since) | `signoff-eco-6` |
+| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | passes; worst +8.3 ps at SS, +171.8 at TT, +245.0 at FF | `signoff-8` | passes; worst +1.7 ps at SS, +174.1 at TT, +245.1 at FF | `signoff-eco-6` |
+| hold | no negative slack | passes in both modes; worst +1.1 ps at FF, +16.6 at TT | `signoff-8` | passes; worst +5.9 ps at FF, +17.1 at TT | `signoff-eco-6` |
+| slew, capacitance | Liberty's limits | no miss at any corner; worst slew 315.9 ps at SS against 320, worst load 20.6 fF against 23.0 | `signoff-8` | no miss; worst slew 317.4 ps at SS, worst load 21.7 fF | `signoff-eco-6` |
+| clock quality | sign-off's clock slew and port skew | port skew 46.0 ps against 58.8 at SS, clock slew 54.9 ps against 60 at TT; register-file clock pins 19.0 to 20.1 ps at TT (own check, limit 60) | `signoff-8`, `make check-layout` | port skew 52.2 ps, clock slew 51.0 ps | `signoff-eco-6` |
+| routing, DRC, LVS | no marker, no open or short | pass; rounds 1 and 2 routed to 0 violations, rounds 3 and 4 touched no net | `route-10`, `signoff-8` | pass; both rounds routed to 0 violations | `route-eco-6`, `signoff-eco-6` |
+| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-8` | pass, against the resynthesized patched RTL (rtl failed once, in `signoff-eco-4` on `route-eco-5`, and has passed in every run since) | `signoff-eco-6` |
 | frozen layout | pins, pin order, outline and placement of the frozen DEF | | | pass, with the 17 removed cells and 2 renamed spare flops listed | `signoff-eco-6` |
-| power | at the workload | 133.5 mW, 110.0 mW of it the macros as sign-off takes them | `signoff-7` | 133.6 mW | `signoff-eco-6` |
-| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: VDD 2.07%, VSS 3.61% with the macros at Liberty's power plus those figures (tool row); own check at the required macro power: VDD 1.39%, VSS 1.63% | `signoff-7`, `make check-ir` | signoff: VDD 2.07%, VSS 3.61% (tool row); own check at the required macro power: VDD 1.39%, VSS 1.63% | `signoff-eco-6`, `make check-ir` |
+| power | at the workload | not measured: signoff 1.6d stops on the locked zero register-file power (tool row); the power run's instance table gives 23.6 mW of logic and 80.5 mW of register files | `signoff-8` | 133.6 mW | `signoff-eco-6` |
+| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: not run (tool row); own check at the required macro power VDD 1.40%, VSS 1.97%; at the register files' Liberty power VDD 1.92%, VSS 3.39% (fails) | `signoff-8`, `make check-ir` | signoff: VDD 2.07%, VSS 3.61% (tool row); own check at the required macro power: VDD 1.39%, VSS 1.63% | `signoff-eco-6`, `make check-ir` |
 | write throughput | at most 2.0 cycles per line | 2.000 (B latency 150, R latency 96) | bench `test=workload` | 2.000 | `eco-bench-1` |
 | read throughput | at most 2.0 cycles per line | 2.000 (R latency 96); 2.753 at R latency 150, the tag-bound rate that `test=tag_bound` asserts | bench `test=workload`, `test=tag_bound` | 2.000 | `eco-bench-1` |
 | command latency | at most 8 cycles | 6 | bench `test=latency` | 6 | `eco-bench-1` |
 | partial-write credit | returned once the bytes are in the line buffer (ECO) | not applicable | | every schedule of `test=credits` and the credit ledger in every run pass; rows E1 to E8, E10 and E11 of the change review passed | `eco-bench-2` |
-| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,139 routed, with 551 hold buffers at the tree, 919 delay cells at global routing and 151 in the routed-database rounds | `route-9` | 65,184: the edit reuses 49 spares, adds 46 cells and removes 17, and the two rounds' repair adds 16 more; sign-off's frozen check finds no change outside the 19 listed cells (17 removed, 2 renamed spare flops) | `route-eco-6`, `signoff-eco-6` |
-| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.2% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-9`, `make check-layout` | same outline, pins and macros | `signoff-eco-6` |
-| SLVT share | at most 25% of cells | 2.5% (1,627 of 65,139 cells) | `make check-layout` on `route-9` | 2.6% (1,682 of 65,184 cells) | `make check-layout` on `route-eco-6` |
-| clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 105.8 ps at SS and 66.1 ps at FF, latest 457.6 ps; `hclk` 15.7 ps and 162.7 ps | `make check-layout` on `route-9` | `clk` spread 105.4 ps at SS and 66.1 ps at FF, latest 458.5 ps | `make check-layout` on `route-eco-6` |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass; lines 100%, branches 99.5%, mutants 29 of 30 | `signoff-7` | pass: lines 100%, branches 99.5%, mutants 29 of 30 | `signoff-eco-6` |
-| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-9` | every chain shifts at its length on the ECO netlist | `make scan-shift` on `route-eco-6` |
+| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,189 routed | `route-10` | 65,184: the edit reuses 49 spares, adds 46 cells and removes 17, and the two rounds' repair adds 16 more; sign-off's frozen check finds no change outside the 19 listed cells (17 removed, 2 renamed spare flops) | `route-eco-6`, `signoff-eco-6` |
+| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.2% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-10`, `make check-layout` | same outline, pins and macros | `signoff-eco-6` |
+| SLVT share | at most 25% of cells | 2.3% (1,505 of 65,189 cells) | `make check-layout` on `route-10` | 2.6% (1,682 of 65,184 cells) | `make check-layout` on `route-eco-6` |
+| clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 85.8 ps at SS and 58.4 ps at FF, latest 443.8 ps; `hclk` 16.1 ps and 164.2 ps | `make check-layout` on `route-10` | `clk` spread 105.4 ps at SS and 66.1 ps at FF, latest 458.5 ps | `make check-layout` on `route-eco-6` |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass | `signoff-8` | pass: lines 100%, branches 99.5%, mutants 29 of 30 | `signoff-eco-6` |
+| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-10` | every chain shifts at its length on the ECO netlist | `make scan-shift` on `route-eco-6` |
 | reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` | 0 unknown in 26,712 samples | `make four-state` on the ECO RTL |
-| hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back | `views-4`, `make views` on `route-9` | written and read back | `views-4`, `make views VIEWS_VERSION=eco` on `route-eco-6` |
+| hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back | `signoff-8` (frozen branch of `make signoff` on `route-10`) | written and read back | `views-4`, `make views VIEWS_VERSION=eco` on `route-eco-6` |
 
-The IR row is a tool item: `signoff` adds the [power.macro_mw] figures to each
-register file's own Liberty power, so it takes each 64x64 macro at about
-6.1 mW and each 128x64 at about 7.3 mW where the requirements take them at 1.5
-and 2.5 mW. Three grid changes, each recorded in runs/grid-1.rst, took
-sign-off's figure from 3.62% and 6.13% to 2.07% and 3.61%, and `make check-ir`
-at the required figures passes. The row was tried again with signoff 1.6d on
-the layouts of `route-5`, `route-7`, `route-8`, `route-9`, `route-eco-4`, `route-eco-5` and `route-eco-6`, with the same figures. The design is flat, so flat timing across a
+The power and IR rows are tool items. The locked limits take each register
+file at its own Liberty power on the workload (4.70 to 4.76 mW, more than the
+required 1.5 and 2.5 mW), and signoff 1.6d refuses the zero that the lock adds
+for that. Until then sign-off added the required figures to the Liberty power
+and read VSS 3.61% on `route-9` (`signoff-7`), after the three grid changes of
+run `grid-1`. `make check-ir` reads the drop at both powers; its calibration
+against sign-off is in `grid-1`. The design is flat, so flat timing across a
 hierarchy does not apply. One line every two cycles is sustained up to an R
 latency of 102 cycles and a B latency of 248 cycles at the pins, because 64
 tags bound a read's round trip.
