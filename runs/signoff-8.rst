@@ -130,7 +130,14 @@ yet every input path reads 3.74 ps worse in the flow, so the two registers
 differ in the arrival that the budget counts from. On ``route-9`` the picks
 happened to agree within 0.77 ps (run ``correlation-1``). The flow's reading
 is the pessimistic one for inputs, so the final stage's margin was not used
-up. Picking the reference at the slow corner alone in the routed stages would
-remove the setup part; that was not tried.
+up. Picking the reference at the slow corner alone was tried on the same
+database with ``make correlate``, by a scratch copy of the flow's constraints
+that ranks the registers at the slow corner only. It picks sign-off's
+register, and every setup group then agrees to 0.00 ps, but input hold at FF
+reads 4.01 ps worse than sign-off, since that register arrives 4.3 ps before
+sign-off's FF pick at FF (236.48 against 240.81 ps, mean of early and late).
+One reference register serves both corners in the flow's session, so it must
+match sign-off's slow-corner pick at SS and its fast-corner pick at FF. That
+choice is not written yet, and the flow's constraints are unchanged.
 
 The frozen views were written and read back.
