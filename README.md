@@ -137,8 +137,8 @@ flow runs on `FLOW_THREADS=12` and sign-off on `SIGNOFF_JOBS=4` unless given
 otherwise; runs repeat only at the same thread counts. On `route-10` the
 stages from the floorplan to the tree took 18 minutes, global routing 14,
 detailed routing 88 (peak 28.8 GB), the two repair rounds that changed
-something 19 and 20 minutes each, the two that changed nothing 3 and 6, and
-the final stage 4; its sign-off run took 26 minutes on 4 jobs (`signoff-8`). `make signoff
+something 18 and 21 minutes, the two that changed nothing 5 minutes each, and
+the final stage 3; its sign-off run took 26 minutes on 4 jobs (`signoff-8`). `make signoff
 SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
 
 The project's own checks cover what `signoff` does not measure:
