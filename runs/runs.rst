@@ -385,3 +385,11 @@ repair.
      -
      - routing, DRC and LVS pass
      - 10,447 um2
+   * - ``route-eco-7``
+     - the ECO on ``route-10`` in the ECO branch of ``make signoff``; its sign-off ``signoff-eco-7`` OPEN on the power and ir tool rows
+     - +13.3 ps
+     - 0
+     - +2.6 ps
+     - 0
+     - 0
+     -

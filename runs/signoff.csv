@@ -19,16 +19,15 @@ lpcb_eco,bench_command_latency_cycles,6
 lpcb_eco,bench_read_cycles_per_line,2
 lpcb_eco,bench_tag_bound_read_cycles_per_line,2.753
 lpcb_eco,bench_write_cycles_per_line,2
-lpcb_eco,cell_area_um2,10459.8
+lpcb_eco,cell_area_um2,10450.7
 lpcb_eco,core_area_um2,32141.3
 lpcb_eco,die_area_um2,32920.5
 lpcb_eco,excepted_endpoints,3486
 lpcb_eco,exceptions,16
-lpcb_eco,hold_slack_ns,0.005945
+lpcb_eco,hold_slack_ns,0.002599
 lpcb_eco,max_delays_ns,1.176
 lpcb_eco,period_ns,1.176
-lpcb_eco,power_mw,133.555
-lpcb_eco,setup_slack_ns,0.001662
+lpcb_eco,setup_slack_ns,0.013336
 lpcb_eco,synth_cells,54517
 lpcb_eco,timed_endpoints,59152
-lpcb_eco,wire_length_um,644959
+lpcb_eco,wire_length_um,639429

@@ -42,8 +42,12 @@ project's own checks fail on `route-10` and stand in signoff/pending:
 The ECO version (the late credit change) is specified, reviewed,
 model-checked and verified in simulation. Its recorded layout, `route-eco-6`,
 is built on the earlier frozen layout `route-9` and judged by `signoff-eco-6`
-(SIGNOFF OPEN on the ir row of that time). The ECO branch of `make signoff` on
-`route-10` had not ended when these records were written. `signoff run
+(SIGNOFF OPEN on the ir row of that time). The ECO branch of the same
+`make signoff` rebuilt it on `route-10` (`route-eco-7`), and `signoff run
+signoff/lpcb_eco.toml` ends SIGNOFF OPEN there on the same two tool rows,
+with 27 checks passing (setup +13.3 ps at SS, hold +2.6 ps at FF); its own
+checks had not ended when these records were written. The table below still
+gives the ECO column of `route-eco-6`. `signoff run
 --release` was not run, because neither configuration ends SIGNOFF PASS.
 
 ## Targets and results
