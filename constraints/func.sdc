@@ -28,6 +28,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 source /opt/signoff/sdc.tcl
 set on_clk [at_mean_arrival clk]
 set on_hclk [at_mean_arrival hclk]
+# the flow's constraints load both corners in one session and count from the
+# register that sign-off picks at the slow corner (constraints/flow.sdc)
+if {[info commands ::lpcb_slow_reference] ne ""} {
+    set on_clk [::lpcb_slow_reference clk]
+    set on_hclk [::lpcb_slow_reference hclk]
+}
 
 # transaction layer
 set tl_inputs [get_ports -filter "direction == input" tl_*]

@@ -43,11 +43,16 @@ estimate_parasitics -placement
 # every macro_tap_span, so that the shared tree net carries no long wire. A single
 # tap standing at its feed left 59 to 157 ps at the pins at the typical corner, and
 # a single tap at the pin loaded a shared tree net with 54 fF, which made its
-# registers 130 ps late.
+# registers 130 ps late. The last buffer stands macro_tap_setback into the
+# channel rather than at the pin: at the channel's edge both taps of a macro fed
+# one rail end, 3.5 um from its first strap, and with the register files at their
+# Liberty power the drop there was 3.39% of VSS against 2.7 to 2.8% around it
+# (route-10); one strap pitch in, it was 2.78%.
 set dbu [$block getDbUnitsPerMicron]
 set tap_master [[ord::get_db] findMaster $clock_buffer]
 set macro_tap_reach 20
 set macro_tap_span 50
+set macro_tap_setback 5.4
 # each further buffer and the chain's wire, fast corner, early
 set macro_chain_stage 8.5
 set macro_chain_wire 0.25
@@ -61,6 +66,9 @@ foreach entry $macro_clocks {
         set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         set target [dict get $taps $clock target $term]
+        set macro_box [$inst getBBox]
+        set away [expr {2 * $pin_x * $dbu > [$macro_box xMin] + [$macro_box xMax] ? 1 : -1}]
+        set end_x [expr {$pin_x + $away * $macro_tap_setback}]
         set best ""
         foreach candidate [dict get $taps $clock candidates] {
             lassign $candidate net arrival feed_x feed_y
@@ -83,7 +91,7 @@ foreach entry $macro_clocks {
             $net setSigType CLOCK
             [$buffer findITerm A] connect $source
             [$buffer findITerm Y] connect $net
-            $buffer setLocation [expr {round(($feed_x + $fraction * ($pin_x - $feed_x)) * $dbu)}] \
+            $buffer setLocation [expr {round(($feed_x + $fraction * ($end_x - $feed_x)) * $dbu)}] \
                 [expr {round(($feed_y + $fraction * ($pin_y - $feed_y)) * $dbu)}]
             $buffer setPlacementStatus PLACED
             set source $net

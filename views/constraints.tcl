@@ -48,7 +48,11 @@ if {[regexp $switch $text -> body]} {
     regsub -all -line {^    } $body {} body
     regsub $switch $text "# functional mode holds the test pins low\n[string map {\\ \\\\ & \\&} $body]" text
 }
-if {[string match *lpcb_test_pins_free* $text] || [string match *at_mean_arrival* $text]} {
+# the flow's own choice of reference register is left out
+set hook {(?:#[^\n]*\n)*if \{\[info commands ::lpcb_slow_reference\] ne ""\} \{\n(?:    [^\n]*\n)+\}\n}
+regsub $hook $text {} text
+if {[string match *lpcb_test_pins_free* $text] || [string match *at_mean_arrival* $text]
+        || [string match *lpcb_slow_reference* $text]} {
     stage_fail "constraints/$mode.sdc still depends on the flow after rewriting"
 }
 
