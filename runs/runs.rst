@@ -393,3 +393,27 @@ repair.
      - 0
      - 0
      -
+   * - ``power-lock-2``
+     - sign-off's power and ir on ``route-9`` tried again: signoff 1.6d stops in the same place (tool rows)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``correlation-2``
+     - the flow's final timing of ``route-10`` against ``signoff-8`` with the budgets counted from sign-off's picks at each corner: every group within 0.00 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``taps-ir-1``
+     - drop at the register files' Liberty power with the pin-end taps 5.4 um into their channels, on a copy of ``route-10``: VSS 3.39% to 2.95%
+     -
+     -
+     -
+     -
+     -
+     -
