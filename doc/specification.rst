@@ -828,7 +828,13 @@ Register-file clock chains
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A register-file clock pin loads 25 fF, as much as about 40 flops. One BUFx12
-therefore stands at the pin. When the feed lies more than 20 um from the pin,
+therefore stands by the pin, 5.4 um (one M5 strap pitch) into the channel
+from it, on the side away from the macro. A buffer at the pin itself would
+stand at the channel's edge, where the rows begin: the two clock pins of a
+register file lie one above the other, so both of its buffers would draw on
+one rail end fed from one side, 3.5 um from the first strap, and on
+``route-10`` that point read 3.39% of VSS with the register files at their
+Liberty power (run ``taps-ir-1``). When the feed lies more than 20 um from the pin,
 the chain also has a BUFx12 at the feed and more between, evenly spaced and at
 most 50 um apart, so that no shared tree net carries the long wire. A single
 tap standing at its feed drives the wire to the pin on its own net and leaves
@@ -1528,13 +1534,25 @@ read. Sign-off picks it on the extracted layout, so every routed stage of the
 flow reads the extracted parasitics before the constraints. Picked on the
 unannotated tree, the register of ``route-9``'s final database arrived 9.06 ps
 earlier at SS than sign-off's pick, and input paths read that much better in
-the flow than in sign-off (run ``correlation-1``). The flow picks one register
-for both corners, which now stands 0.10 ps from sign-off's pick at SS and
-0.77 ps at FF. The tree stage still picks it on placement estimates.
+the flow than in sign-off (run ``correlation-1``).
+
+Sign-off times one corner a session and picks the register at that corner.
+The flow loads both corners in one session, where the register nearest the
+mean over both can be another: on ``route-10`` it was 3.74 ps later than
+sign-off's SS pick on the late path, and input setup read that much worse.
+The flow's constraints therefore count every budget from the register nearest
+the mean at the slow corner, which sets setup at SS as sign-off does. Each
+early budget, which the functional constraints give as 0, is then set to the
+arrival of the fast corner's pick against that register at the fast corner:
+the early arrival for an input, whose hold launch takes it, and the late
+arrival, negated, for an output, whose hold capture takes it. The timer keeps
+one reference pin per port, so the fast pick can't be named directly (run
+``correlation-2``). The tree stage still picks on placement estimates.
+
 ``make correlate`` compares the worst slack of every path group in the flow's
 final reading, setup at SS and hold at FF, with sign-off's on the same database
-and fails at a difference over 2 ps. On ``route-9`` against ``signoff-7`` every
-group agrees within 0.77 ps.
+and fails at a difference over 2 ps. On ``route-10`` against ``signoff-8``,
+with the budgets counted this way, every group agrees to 0.00 ps.
 
 Merge cone
 ~~~~~~~~~~
