@@ -33,10 +33,17 @@ set clock_slew_target_ps 57
 set clock_slew_span 15
 set clock_slew_buffer BUFx4_ASAP7_75t_L
 
-# repair_design buffers a slow net but never sizes its flop, so a flop whose loads
-# still see an edge near the libraries' 320 ps input limit at the slow corner takes
-# the next drive strength
-set flop_slew_ceiling 300
+# repair_design buffers a slow net but never sizes its flop, and in these rounds it
+# sees the wire-load model rather than the extracted wires (EST-0027), so on
+# route-11 two AO32x1 driving 41 um of wire to one buffer each were left at 336
+# and 324 ps, over the libraries' 320 ps input limit. A driver whose loads still
+# see an edge over the ceiling at the slow corner on the extracted wires takes
+# the next drive strength of its family if it is a flop, and its SLVT twin or a
+# larger SLVT cell of the same function otherwise
+set driver_slew_ceiling 300
+
+# setup slack at SS that a load keeps beyond the delay of the hold cell it takes
+set hold_setup_reserve 10
 
 proc buffer_edit_loads {registers cells margin slew_limit prefix} {
     set block [ord::get_db_block]
@@ -172,7 +179,7 @@ if {$functional} {
     buffer_edit_loads $registers [edit_cells $before] $place_setup_margin $::edit_slew_limit eco_buffer_1
     set resized [repair_edit_setup $registers [edit_cells $before] 6 $place_setup_margin $hold_margin]
     set new_nets [lmap net [touched_nets $before] { $net getName }]
-    incr delay_cells [repair_hold_extracted 2 $hold_margin 20 $hold_group_loads 10 hold_eco_1 \
+    incr delay_cells [repair_hold_extracted 2 $hold_margin $hold_setup_reserve $hold_group_loads 10 hold_eco_1 \
         [lsearch -all -inline -regexp $new_nets {^(eco_|hold_eco)}]]
     report_registers "after repair" $registers
 } else {
@@ -183,8 +190,8 @@ if {$functional} {
     # Electrical repair runs ahead of hold repair, because it resized the new delay
     # cells and gave back 33 ps of hold when it ran after them.
     repair_design -max_utilization $max_utilization
-    size_slow_flops $flop_slew_ceiling
-    incr delay_cells [repair_hold_extracted 3 $hold_margin 60 $hold_group_loads 10 hold_eco_1]
+    size_slow_drivers $driver_slew_ceiling
+    incr delay_cells [repair_hold_extracted 3 $hold_margin $hold_setup_reserve $hold_group_loads 10 hold_eco_1]
     set swapped [expr {[failing_endpoints max slow] ? [swap_to_slvt 4 $hold_margin] : 0}]
     puts "eco: $swapped cells swapped to SLVT"
 }

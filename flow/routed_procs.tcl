@@ -73,10 +73,29 @@ proc swap_to_slvt {rounds hold_floor} {
     return $swapped
 }
 
+# Delay cells for hold repair, weakest first, with the median delay of each at
+# SS on the final database of route-11 (ps); at FF each gives 14.0, 18.8 and
+# 32.6 ps. A load takes the cell its hold need calls for, or the strongest weaker
+# one, only where its setup slack at SS covers that cell's delay there and the
+# reserve. A fixed setup floor of 60 ps left a load of route-11 at -4.4 ps of
+# hold with 46.2 ps of setup to spare, where one HB1xp67 costs 32.8 ps, and it let
+# an HB4xp67 (70 ps) onto a load with 60 ps.
+set ::hold_delay_cells {HB1xp67_ASAP7_75t_L 32.8 HB2xp67_ASAP7_75t_L 44.7 HB4xp67_ASAP7_75t_L 70.0}
+
+proc hold_delay_cell {needed setup_slack reserve} {
+    set wanted [expr {$needed > 30 ? "HB4xp67_ASAP7_75t_L" : ($needed > 15 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L")}]
+    set fitting ""
+    foreach {cell cost} $::hold_delay_cells {
+        if {$setup_slack >= $cost + $reserve} { set fitting $cell }
+        if {$cell eq $wanted} break
+    }
+    return $fitting
+}
+
 # Hold misses on the extracted parasitics. Each net's failing loads are put behind
 # delay cells in groups of nearby loads, at most group_size to a cell and within
 # group_span um, so that no cell breaks Liberty's slew or capacitance limit.
-proc repair_hold_extracted {rounds margin setup_floor group_size group_span prefix {only_nets {}}} {
+proc repair_hold_extracted {rounds margin setup_reserve group_size group_span prefix {only_nets {}}} {
     set inserted 0
     set skipped 0
     set refused 0
@@ -93,23 +112,25 @@ proc repair_hold_extracted {rounds margin setup_floor group_size group_span pref
                 }
             }
         }
+        # loads by net and delay cell, so that a group never takes a cell that
+        # one of its loads can't afford
         set loads {}
         dict for {name needed} $failing {
             set pin [get_pins -quiet $name]
             if {$pin eq "" || [$pin is_top_level_port]} { incr refused; continue }
-            if {[get_property $pin slack_max] < $setup_floor} { incr skipped; continue }
+            set cell [hold_delay_cell $needed [get_property $pin slack_max] $setup_reserve]
+            if {$cell eq ""} { incr skipped; continue }
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq ""} { incr refused; continue }
             if {[llength $only_nets] && [get_full_name $net] ni $only_nets} { incr refused; continue }
-            dict lappend loads [get_full_name $net] [list $needed $pin]
+            dict lappend loads [list [get_full_name $net] $cell] [list $needed $pin]
         }
-        puts "hold round $round: [dict size $loads] nets"
+        puts "hold round $round: [dict size $loads] nets and cells"
         if {![dict size $loads]} break
-        dict for {net entries} $loads {
+        dict for {key entries} $loads {
+            lassign $key net cell
             foreach group [nearby_groups $entries $group_size $group_span] {
-                set needed [tcl::mathfunc::max {*}[lmap entry $group { lindex $entry 0 }]]
                 set pins [lmap entry $group { lindex $entry 1 }]
-                set cell [expr {$needed > 30 ? "HB4xp67_ASAP7_75t_L" : ($needed > 15 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L")}]
                 # insert_buffer appends a number to the names, and crashes without them
                 if {[catch {insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
                         -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted} message]} {
@@ -447,13 +468,15 @@ proc clock_slew_list {db spef limit_ps file} {
 }
 
 # flops whose loads see an edge over the ceiling at the slow corner, in ps
-proc size_slow_flops {ceiling} {
+proc size_slow_drivers {ceiling} {
     set block [ord::get_db_block]
     set slow {}
     foreach inst [$block getInsts] {
-        if {![regexp {^(SDFH|SDFL|DFFH|DFFL)} [[$inst getMaster] getName]]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
             foreach load [[$iterm getNet] getITerms] {
                 if {![$load isInputSignal]} continue
                 set slew [get_property [timing_pin $load] slew_max]
@@ -468,16 +491,23 @@ proc size_slow_flops {ceiling} {
     dict for {name entry} $slow {
         lassign $entry inst slew load
         set master [[$inst getMaster] getName]
-        if {![regexp {^(SDF[HL]|DFF[HL])x([0-9])_(.*)$} $master -> family drive rest]} continue
-        set name_stronger ${family}x[expr {$drive + 1}]_$rest
-        set stronger [lindex [get_lib_cells -quiet */$name_stronger] 0]
+        if {[regexp {^(SDF[HL]|DFF[HL])x([0-9])_(.*)$} $master -> family drive rest]} {
+            # a flop takes the next drive strength of its own family
+            set name_stronger ${family}x[expr {$drive + 1}]_$rest
+            set stronger [lindex [get_lib_cells -quiet */$name_stronger] 0]
+        } else {
+            # other cells take their SLVT twin, or a larger SLVT cell of the same function
+            set found [stronger_master [$inst getMaster]]
+            set name_stronger [expr {$found eq "NULL" ? "" : [$found getName]}]
+            set stronger [expr {$name_stronger eq "" ? "" : [lindex [get_lib_cells -quiet */$name_stronger] 0]}]
+        }
         if {$stronger eq ""} {
-            puts [format "slow flops: %s (%s) drives %s at %.1f ps, no stronger twin" $name $master $load $slew]
+            puts [format "slow drivers: %s (%s) drives %s at %.1f ps, no stronger cell" $name $master $load $slew]
             continue
         }
         replace_cell [timing_instance $inst] $stronger
-        puts [format "slow flops: %s from %s to %s, %s saw %.1f ps" $name $master $name_stronger $load $slew]
+        puts [format "slow drivers: %s from %s to %s, %s saw %.1f ps" $name $master $name_stronger $load $slew]
         incr resized
     }
-    puts "slow flops: [dict size $slow] flops over $ceiling ps at the slow corner, $resized resized"
+    puts "slow drivers: [dict size $slow] drivers over $ceiling ps at the slow corner, $resized resized"
 }
