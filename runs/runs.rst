@@ -417,3 +417,27 @@ repair.
      -
      -
      -
+   * - ``route-11``
+     - the flow of ``clean-2``: a fresh clone of 29be64a, from synthesis to the GDS in one ``make signoff``
+     - +6.7 ps
+     - 0
+     - -4.4 ps
+     - 0
+     - 0
+     - 10,472 um2
+   * - ``signoff-9``
+     - sign-off run on ``route-11`` in the frozen branch of ``clean-2``, verdict FAIL (hold -4.4 ps at FF at two endpoints, slew over at two pins at SS); own checks all pass
+     - +9.2 ps
+     - 0
+     - -4.4 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,472 um2
+   * - ``hold-slew-1``
+     - causes of ``signoff-9``'s two misses, and a trial round with the changed rules on ``route-11``: hold +2.6 ps at FF, no slew miss, before rerouting
+     -
+     -
+     -
+     -
+     -
+     -
