@@ -73,7 +73,7 @@ their causes and the change to the rounds are in ``hold-slew-1``.
    * - setup at SS, TT, FF (func)
      - +9.2, +179.5, +250.5 ps
    * - hold at SS, TT, FF (func and shift)
-     - +23.2, +5.2, **-4.4** ps (2 of 28,704 endpoints)
+     - +23.2, +5.2, **-4.4** ps (``dr_aw_addr[11]``; ``dr_aw_addr[30]`` at -1.4 ps)
    * - slew at SS
      - **2 pins over**: 336.0 and 323.7 ps against 320
    * - capacitance
@@ -150,3 +150,17 @@ files' Liberty power moved to the pin-end tap of the north-west register file
 (``u_line_buffer.g_data[0]``), which the setback put at x = 9.07 um in the top
 row, the corner farthest from any VSS bump site. It passes by 0.02 points;
 ``route-10`` read 3.39% with the taps at the pins.
+
+ECO branch
+----------
+
+The ECO branch built the edit and its first repair, and its first rerouting
+was then stopped by the kernel's out-of-memory killer at 06:23 (the router
+had 24.5 GB). A trial rerouting of ``hold-slew-1`` had been started by hand
+beside it and held 24.8 GB of the 47 GB. The branch then ran its sign-off,
+own checks and views on a missing database, and each failed on that. So
+``clean-2`` has no ECO result; its frozen branch is unaffected. The ECO
+branch's commands were then run again by hand in the same folder, from the
+rerouting on, with nothing else beside them but the frozen branch's views
+(``route-eco-8``, below). Two detailed routers do not fit in this machine's
+memory side by side.

@@ -8,79 +8,90 @@ AXI4-Lite; the bridge's registers are reached over AHB-Lite on the fabric clock.
 It is one flat ASAP7 block at 850 MHz with 17 register-file macros in an
 L-shaped outline, and the chip has one at each of its two host ports.
 
-![routed lpcb](runs/route-10.png)
+![routed lpcb](runs/route-11.png)
 
-The picture is the final layout of run `route-10` (macros red, standard cells
+The picture is the final layout of run `route-11` (macros red, standard cells
 blue, clock gates green, fill and taps grey), drawn by `flow/layout_picture.py`
 from the final DEF. The transaction layer's link controller sits in the notch
 at the northeast corner.
 
 ## Release 1.0
 
-**Release 1.0 has not been made, and the block is not signed off.** The
-latest frozen layout is run `route-10`: `make final` on 12 threads from the
-floorplan on, in a build folder that held only the unchanged synthesized
-netlist, with the tree and repair rules that find their cells by query. It is
-judged by `signoff-8`, the frozen branch of one `make signoff` in that folder.
-It was not a fresh clone, so it is not the clean run that a release needs.
+**Release 1.0 has not been made, and the block is not signed off.**
 
-`signoff run signoff/lpcb.toml` ends SIGNOFF OPEN on `route-10`: 25 checks
-pass, among them slack (setup +8.3 ps at SS, hold +1.1 ps at FF), electrical,
-clocks, routing, DRC, LVS and equivalence, and only power and ir are open.
-They are tool rows: signoff 1.6d stops its power check on the locked
-register-file power of 0.0 mW (run `power-lock-1`), so neither power nor the
-drop is measured by sign-off, and `make check-ir` stands in. Two of the
-project's own checks fail on `route-10` and stand in signoff/pending:
+The last clean run is `clean-2`: one `make signoff SIGNOFF_ARGS=--record`
+from a fresh clone of commit 29be64a, with an empty build folder, an empty
+HOME and the Makefile's default thread counts. It reached the final database
+(`route-11`) in 181 minutes. Its frozen branch (`signoff-9`) ends SIGNOFF
+FAIL:
 
-- `check-ir` with the register files at their own Liberty power reads VSS
-  3.39% against 3%, at the two tap buffers of one line-buffer register file in
-  the top row of its channel. At the required macro power it reads 1.97%.
-- `correlate`: the flow's final reading of the TL and AXI4 input paths at SS
-  is 3.74 ps below sign-off's, against a 2 ps limit, because the flow's port
-  budgets count from another reference register than sign-off's at SS.
+- slack: hold misses by 4.4 ps at FF at `dr_aw_addr[11]`, and by 1.4 ps at
+  `dr_aw_addr[30]`, behind a clock-slew buffer that the first repair round
+  added. The rounds' fixed 60 ps setup floor kept a delay cell off a load
+  with 46.2 ps of setup slack.
+- electrical: two pins read 336.0 and 323.7 ps of input slew at SS, against
+  320. Each is the only load of an AO32x1 at the end of 41 um of wire, which
+  the rounds' electrical repair did not see.
+- power and ir stay open on their tool rows. signoff 1.6d stops its power
+  check on the locked register-file power of 0.0 mW (runs `power-lock-1`,
+  `power-lock-2`), so neither power nor the drop is measured by sign-off.
+  `make check-ir` stands in.
+
+Every other check passes (setup +9.2 ps at SS, port skew 53.4 ps, clock slew
+56.6 ps at TT, routing, DRC, LVS, equivalence), and every own check passes
+on `route-11`. `check-ir` reads VSS 2.98% with the register files at their
+Liberty power, 0.02 points inside the limit. `correlate` finds the flow and
+sign-off within 0.00 ps on every path group.
+
+The rounds were changed after `clean-2` (commit a297073, run `hold-slew-1`).
+A load now takes the delay cell whose delay at SS its setup slack covers, and
+any driver whose loads see over 300 ps at SS is sized. A trial round with
+these rules on `route-11`'s database read hold +2.6 ps at FF, setup +6.7 ps
+and no slew miss before rerouting. No routed database and no sign-off run
+exist yet with these rules. The hold and slew misses stand in signoff/pending
+until the next clean run.
 
 The ECO version (the late credit change) is specified, reviewed,
-model-checked and verified in simulation. Its recorded layout, `route-eco-6`,
-is built on the earlier frozen layout `route-9` and judged by `signoff-eco-6`
-(SIGNOFF OPEN on the ir row of that time). The ECO branch of the same
-`make signoff` rebuilt it on `route-10` (`route-eco-7`), and `signoff run
-signoff/lpcb_eco.toml` ends SIGNOFF OPEN there on the same two tool rows,
-with 27 checks passing (setup +13.3 ps at SS, hold +2.6 ps at FF); its own
-checks had not ended when these records were written. The table below still
-gives the ECO column of `route-eco-6`. `signoff run
---release` was not run, because neither configuration ends SIGNOFF PASS.
+model-checked and verified in simulation. `clean-2` gives no ECO result: its
+ECO branch's router was killed by the kernel for memory, because a trial
+router had been started by hand beside it (runs/clean-2.rst). The table below
+still gives the ECO column of `route-eco-6`, built on the earlier frozen
+layout `route-9` and judged by `signoff-eco-6`.
+
+`signoff run --release` was not run, because neither configuration ends
+SIGNOFF PASS.
 
 ## Targets and results
 
-Figures for the frozen version are from `signoff-8` and `make own-checks` on
-the layout of `route-10`; those of the ECO version from `signoff-eco-6` and
+Figures for the frozen version are from `signoff-9` and `make own-checks` on
+the layout of `route-11`, both from `clean-2`; those of the ECO version from `signoff-eco-6` and
 the own checks on the layout of `route-eco-6`, built on the earlier frozen
 layout `route-9`.
 runs/signoff.csv holds the recorded figures of both.
 
 | target | specification | frozen version | run | ECO version | run |
 |---|---|---|---|---|---|
-| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | passes; worst +8.3 ps at SS, +171.8 at TT, +245.0 at FF | `signoff-8` | passes; worst +1.7 ps at SS, +174.1 at TT, +245.1 at FF | `signoff-eco-6` |
-| hold | no negative slack | passes in both modes; worst +1.1 ps at FF, +16.6 at TT | `signoff-8` | passes; worst +5.9 ps at FF, +17.1 at TT | `signoff-eco-6` |
-| slew, capacitance | Liberty's limits | no miss at any corner; worst slew 315.9 ps at SS against 320, worst load 20.6 fF against 23.0 | `signoff-8` | no miss; worst slew 317.4 ps at SS, worst load 21.7 fF | `signoff-eco-6` |
-| clock quality | sign-off's clock slew and port skew | port skew 46.0 ps against 58.8 at SS, clock slew 54.9 ps against 60 at TT; register-file clock pins 19.0 to 20.1 ps at TT (own check, limit 60) | `signoff-8`, `make check-layout` | port skew 52.2 ps, clock slew 51.0 ps | `signoff-eco-6` |
-| routing, DRC, LVS | no marker, no open or short | pass; rounds 1 and 2 routed to 0 violations, rounds 3 and 4 touched no net | `route-10`, `signoff-8` | pass; both rounds routed to 0 violations | `route-eco-6`, `signoff-eco-6` |
-| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-8` | pass, against the resynthesized patched RTL (rtl failed once, in `signoff-eco-4` on `route-eco-5`, and has passed in every run since) | `signoff-eco-6` |
+| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | passes; worst +9.2 ps at SS, +179.5 at TT, +250.5 at FF | `signoff-9` | passes; worst +1.7 ps at SS, +174.1 at TT, +245.1 at FF | `signoff-eco-6` |
+| hold | no negative slack | **fails** at FF in both modes: -4.4 ps at `dr_aw_addr[11]` and -1.4 ps at `dr_aw_addr[30]`; +5.2 ps at TT, +23.2 at SS | `signoff-9` | passes; worst +5.9 ps at FF, +17.1 at TT | `signoff-eco-6` |
+| slew, capacitance | Liberty's limits | **slew fails** at SS on two pins, 336.0 and 323.7 ps against 320; no miss at TT or FF; worst load 18.5 fF against 23.0 | `signoff-9` | no miss; worst slew 317.4 ps at SS, worst load 21.7 fF | `signoff-eco-6` |
+| clock quality | sign-off's clock slew and port skew | port skew 53.4 ps against 58.8 at SS, clock slew 56.6 ps against 60 at TT; register-file clock pins 20.5 to 23.3 ps at TT (own check, limit 60) | `signoff-9`, `make check-layout` | port skew 52.2 ps, clock slew 51.0 ps | `signoff-eco-6` |
+| routing, DRC, LVS | no marker, no open or short | pass; rounds 1 and 2 routed to 0 violations, rounds 3 and 4 touched no net | `route-11`, `signoff-9` | pass; both rounds routed to 0 violations | `route-eco-6`, `signoff-eco-6` |
+| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-9` | pass, against the resynthesized patched RTL (rtl failed once, in `signoff-eco-4` on `route-eco-5`, and has passed in every run since) | `signoff-eco-6` |
 | frozen layout | pins, pin order, outline and placement of the frozen DEF | | | pass, with the 17 removed cells and 2 renamed spare flops listed | `signoff-eco-6` |
-| power | at the workload | not measured: signoff 1.6d stops on the locked zero register-file power (tool row); the power run's instance table gives 23.6 mW of logic and 80.5 mW of register files | `signoff-8` | 133.6 mW | `signoff-eco-6` |
-| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: not run (tool row); own check at the required macro power VDD 1.40%, VSS 1.97%; at the register files' Liberty power VDD 1.92%, VSS 3.39% (fails) | `signoff-8`, `make check-ir` | signoff: VDD 2.07%, VSS 3.61% (tool row); own check at the required macro power: VDD 1.39%, VSS 1.63% | `signoff-eco-6`, `make check-ir` |
+| power | at the workload | not measured: signoff 1.6d stops on the locked zero register-file power (tool row); the power run's instance table gives 23.7 mW of logic and 80.5 mW of register files | `signoff-9` | 133.6 mW | `signoff-eco-6` |
+| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: not run (tool row); own check at the required macro power VDD 1.32%, VSS 1.44%; at the register files' Liberty power VDD 1.99%, VSS 2.98% | `signoff-9`, `make check-ir` | signoff: VDD 2.07%, VSS 3.61% (tool row); own check at the required macro power: VDD 1.39%, VSS 1.63% | `signoff-eco-6`, `make check-ir` |
 | write throughput | at most 2.0 cycles per line | 2.000 (B latency 150, R latency 96) | bench `test=workload` | 2.000 | `eco-bench-1` |
 | read throughput | at most 2.0 cycles per line | 2.000 (R latency 96); 2.753 at R latency 150, the tag-bound rate that `test=tag_bound` asserts | bench `test=workload`, `test=tag_bound` | 2.000 | `eco-bench-1` |
 | command latency | at most 8 cycles | 6 | bench `test=latency` | 6 | `eco-bench-1` |
 | partial-write credit | returned once the bytes are in the line buffer (ECO) | not applicable | | every schedule of `test=credits` and the credit ledger in every run pass; rows E1 to E8, E10 and E11 of the change review passed | `eco-bench-2` |
-| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,189 routed | `route-10` | 65,184: the edit reuses 49 spares, adds 46 cells and removes 17, and the two rounds' repair adds 16 more; sign-off's frozen check finds no change outside the 19 listed cells (17 removed, 2 renamed spare flops) | `route-eco-6`, `signoff-eco-6` |
-| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.2% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-10`, `make check-layout` | same outline, pins and macros | `signoff-eco-6` |
-| SLVT share | at most 25% of cells | 2.3% (1,505 of 65,189 cells) | `make check-layout` on `route-10` | 2.6% (1,682 of 65,184 cells) | `make check-layout` on `route-eco-6` |
-| clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 85.8 ps at SS and 58.4 ps at FF, latest 443.8 ps; `hclk` 16.1 ps and 164.2 ps | `make check-layout` on `route-10` | `clk` spread 105.4 ps at SS and 66.1 ps at FF, latest 458.5 ps | `make check-layout` on `route-eco-6` |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass | `signoff-8` | pass: lines 100%, branches 99.5%, mutants 29 of 30 | `signoff-eco-6` |
-| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-10` | every chain shifts at its length on the ECO netlist | `make scan-shift` on `route-eco-6` |
+| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,478 routed | `route-11` | 65,184: the edit reuses 49 spares, adds 46 cells and removes 17, and the two rounds' repair adds 16 more; sign-off's frozen check finds no change outside the 19 listed cells (17 removed, 2 renamed spare flops) | `route-eco-6`, `signoff-eco-6` |
+| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.3% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-11`, `make check-layout` | same outline, pins and macros | `signoff-eco-6` |
+| SLVT share | at most 25% of cells | 2.6% (1,691 of 65,478 cells) | `make check-layout` on `route-11` | 2.6% (1,682 of 65,184 cells) | `make check-layout` on `route-eco-6` |
+| clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 89.8 ps at SS and 65.7 ps at FF, latest 452.4 ps; `hclk` 15.1 ps and 162.3 ps | `make check-layout` on `route-11` | `clk` spread 105.4 ps at SS and 66.1 ps at FF, latest 458.5 ps | `make check-layout` on `route-eco-6` |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass | `signoff-9` | pass: lines 100%, branches 99.5%, mutants 29 of 30 | `signoff-eco-6` |
+| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-11` | every chain shifts at its length on the ECO netlist | `make scan-shift` on `route-eco-6` |
 | reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` | 0 unknown in 26,712 samples | `make four-state` on the ECO RTL |
-| hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back | `signoff-8` (frozen branch of `make signoff` on `route-10`) | written and read back | `views-4`, `make views VIEWS_VERSION=eco` on `route-eco-6` |
+| hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back | `clean-2` (frozen branch of `make signoff` on `route-11`) | written and read back | `views-4`, `make views VIEWS_VERSION=eco` on `route-eco-6` |
 
 The power and IR rows are tool items. The locked limits take each register
 file at its own Liberty power on the workload (4.70 to 4.76 mW, more than the
@@ -138,11 +149,14 @@ version on the frozen database (`make eco-source eco-final`, on
 on it (`make own-checks OWN_VERSION=eco`) and its views. Each branch logs to
 build/logs, every part runs, and the target fails if any part failed. The
 flow runs on `FLOW_THREADS=12` and sign-off on `SIGNOFF_JOBS=4` unless given
-otherwise; runs repeat only at the same thread counts. On `route-10` the
-stages from the floorplan to the tree took 18 minutes, global routing 14,
-detailed routing 88 (peak 28.8 GB), the two repair rounds that changed
-something 18 and 21 minutes, the two that changed nothing 5 minutes each, and
-the final stage 3; its sign-off run took 26 minutes on 4 jobs (`signoff-8`). `make signoff
+otherwise; runs repeat only at the same thread counts. In `clean-2`, from a
+fresh clone, synthesis to the tree took 21 minutes, global routing 14,
+detailed routing 82, the two repair rounds that changed something 26 and 21
+minutes, the two that changed nothing 7 minutes each, and the final stage 3:
+181 minutes to the final database. Its frozen sign-off run took 29 minutes on
+4 jobs (`signoff-9`). A detailed router holds about 25 GB, so two cannot run
+side by side on this machine's 47 GB: in `clean-2` a second one, started by
+hand beside the ECO branch, got that branch's router killed. `make signoff
 SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
 
 The project's own checks cover what `signoff` does not measure:
@@ -164,18 +178,24 @@ four rounds of repair on the routed database (`repair`, `reroute` to
 `make views`. No flow file names a cell or net of a built tree. The tree stage
 (`flow/cts.tcl`) moves a leaf that hangs far off its feed's net to a nearer net
 of its tree, sizes the feeds that took leaves, and gives each register-file
-clock pin a chain of BUFx12 from the tree buffer that arrives nearest its plan
-(Specification, Clock tree). Each repair round (`flow/repair_routed.tcl`)
+clock pin a chain of BUFx12 from the tree buffer that arrives nearest its plan,
+the last buffer 5.4 um into the channel from the pin (Specification, Clock
+tree; run `taps-ir-1`). Each repair round (`flow/repair_routed.tcl`)
 reads the extracted routed database, buffers the register and clock-gate clock
 pins that its own layout shows over 57 ps of slew at the typical corner and
 gives a register-file clock pin over it a stronger tap (`flow/clock_slew.tcl`,
 read in a session of its own), runs electrical repair, sizes a flop whose loads
-still see over 300 ps at SS, runs hold and SLVT repair, legalizes with every
+still see over 300 ps at SS (any driver since commit a297073, a flop before),
+gives a delay cell to a load with hold below 10 ps where its setup slack at SS
+covers the cell's delay there and 10 ps (a fixed 60 ps floor before), runs
+SLVT repair, legalizes with every
 unchanged cell locked and writes the database before detailed routing; its
 reroute stage (`flow/reroute.tcl`) routes the whole die from those wires,
 extracts, fills and checks. Each routed stage reads the extracted parasitics
 before the constraints, so that the port budgets count from the reference
-register that sign-off picks (run `correlation-1`). A router stop on a pin
+register that sign-off picks (run `correlation-1`), and the flow's constraints
+count the budgets from sign-off's pick at the slow corner, with the early
+budgets shifted to its pick at the fast corner (run `correlation-2`). A router stop on a pin
 without an access point (DRT-1231) releases that pin's net and starts the
 stage again from the written database.
 
