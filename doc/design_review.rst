@@ -106,8 +106,8 @@ scan-shift`` on the same layout, and from the flow runs named in each row.
        two facing one channel, and the line buffer has two channels.
      - floorplan check in CI (orientation, overlap, channel width)
      - passed: ``flow/check_floorplan.tcl`` passes every item on the final
-       databases of ``route-9`` and ``route-eco-6`` (``make check-layout`` in
-       the own checks of ``signoff-7`` and ``signoff-eco-6``)
+       databases of ``route-11`` (``make check-layout`` in the own checks of
+       ``clean-2``) and ``route-eco-6`` (in those of ``signoff-eco-6``)
    * - R9
      - A registered AXI ready takes each W beat twice, or halves the rate to
        13.6 GB/s.

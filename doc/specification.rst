@@ -817,7 +817,7 @@ built tree.
   reads the clock edges of the layout that it starts from and repairs them,
   as described below.
 
-In the tree stage of ``route-10`` one leaf moved. The leaf of the AXI4 port
+In the tree stage of ``route-10``, and again in that of ``route-11``, one leaf moved. The leaf of the AXI4 port
 registers stood 71.2 um off its level-4 net and moved to the west level-4
 net, 26.0 um off. With that leaf the net's buffer read an edge of 55.3 ps at
 SS, against 51.8 ps for the slowest feed before the move, and it became a
@@ -871,17 +871,17 @@ In that trial a BUFx4 at the pin read 63 to 65 ps of edge at SS and about
 35 ps of delay, because of the pin's 25 fF, which is why the buffer at the pin
 is a BUFx12.
 
-.. list-table:: Register-file clock pins after the tree stage of ``route-10`` (placement estimates)
+.. list-table:: Register-file clock pins after the tree stage of ``route-11`` (placement estimates)
    :header-rows: 1
 
    * - figure
      - value
    * - read clocks, arrival at the fast corner, early
-     - 215.7 to 233.9 ps, planned 224.0 ps
+     - 217.5 to 235.7 ps, planned 224.0 ps
    * - write clocks, arrival at the fast corner, early
-     - 173.0 to 196.4 ps, planned 184.0 ps
+     - 174.5 to 195.6 ps, planned 184.0 ps
    * - edge at the pins, slow corner
-     - 26.9 to 28.7 ps
+     - 29.5 to 31.8 ps
 
 Repair rounds
 ^^^^^^^^^^^^^
@@ -914,7 +914,8 @@ clock pin at TT, SS and FF. It fails a pin over 60 ps at TT, or a pin outside
 the 9 to 227 ps over which the macros' Liberty tables are characterized at any
 corner. On the final database of ``route-9``, whose pins each had one tap
 buffer at its feed, 14 of the 34 pins fail at TT, the worst at 157.8 ps. On
-``route-10``, with the chains, every pin reads 19.0 to 20.1 ps at TT.
+``route-10``, with the chains, every pin reads 19.0 to 20.1 ps at TT, and on
+``route-11``, with the last buffer set back into the channel, 20.5 to 23.3 ps.
 
 Spread and arrivals
 ^^^^^^^^^^^^^^^^^^^
@@ -924,10 +925,7 @@ pin, each write clock at its arrival plus its planned lead, so that it
 measures how far the tree departs from its plan. ``make check-layout``
 reports it with the arrivals themselves.
 
-The figures below are those of ``route-10``, the first layout built with
-the rules above.
-
-.. list-table:: ``clk`` arrivals of ``route-10`` (``make check-layout`` on its final database, port skew and clock slew from ``signoff-8``)
+.. list-table:: ``clk`` arrivals of ``route-11`` (``make check-layout`` on its final database, port skew and clock slew from ``signoff-9``)
    :header-rows: 1
 
    * - figure
@@ -935,24 +933,30 @@ the rules above.
      - fast corner
    * - register and macro clock pins (13,277 of ``clk``): earliest, mean,
        latest arrival
-     - 306.0, 397.7, 443.8 ps
-     - 183.8, 240.7, 276.2 ps
+     - 304.0, 398.9, 452.4 ps
+     - 182.4, 241.9, 287.2 ps
    * - spread, write clocks counted with their planned lead (budget 120 ps)
-     - 85.8 ps
-     - 58.4 ps
+     - 89.8 ps
+     - 65.7 ps
    * - latest arrival (budget 500 ps)
-     - 443.8 ps
-     - 276.2 ps
+     - 452.4 ps
+     - 287.2 ps
    * - port skew of the 1,560 ``clk`` port registers (sign-off limit 58.8 ps)
-     - 46.0 ps
-     - 35.4 ps
+     - 53.4 ps
+     - 42.6 ps
    * - clock slew, worst register clock pin (sign-off limit 60 ps at TT)
-     - 54.9 ps at TT
+     - 56.6 ps at TT
      -
    * - register-file clock pins (own limit 60 ps at TT)
-     - 26.9 to 28.2 ps; 19.0 to 20.1 ps at TT
-     - 14.9 to 16.0 ps
+     - 28.4 to 31.1 ps; 20.5 to 23.3 ps at TT
+     - 16.4 to 19.4 ps
 
+``route-11`` is the flow of the clean run ``clean-2``. On ``route-10``, the
+first layout built with these rules, the spread was 85.8 ps at SS and 58.4 ps
+at FF, the latest arrival 443.8 ps, the port skew 46.0 ps and the clock slew
+54.9 ps. The first repair round of ``route-11`` put six clock-slew buffers on
+leaf nets; one of them, ahead of 11 registers of the ``u_merge.aw_clk`` bank,
+made their clock 26 ps later at FF (run ``hold-slew-1``).
 On ``route-9``, with one tap buffer at each feed and named edits, the spread
 was 105.8 ps at SS and 66.1 ps at FF, and the port skew 50.5 ps.
 
@@ -1438,9 +1442,15 @@ point is the north-west line-buffer register file, 36 um north of the nearest
 VSS bump site. On ``route-10`` (run ``signoff-8``) the same readings are VDD
 1.40% and VSS 1.97% at the required power, and VDD 1.92% and VSS 3.39% at
 Liberty power, which misses the limit. The worst point there is the pair of
-pin-end tap buffers of ``u_line_buffer.g_data[3]`` at (45.36, 178.2), in the
-top row of that macro's channel, 48 um north of the nearest VSS site. No VSS site lies north of y = 130 um, because the row at 180 um falls
-within the 4 um edge clearance. The ECO database reads the same figures.
+pin-end tap buffers of ``u_line_buffer.g_data[3]`` at (45.36, 178.2), at the
+edge of that macro's channel in its top row, on a rail end 3.5 um from the
+first strap. The tree stage now sets those buffers 5.4 um into the channel
+(section Clock tree, run ``taps-ir-1``). On ``route-11`` (run ``clean-2``)
+the readings are VDD 1.32% and VSS 1.44% at the required power, and VDD 1.99%
+and VSS 2.98% at Liberty power, 0.02 points inside the limit, at the pin-end
+tap of ``u_line_buffer.g_data[0]`` (9.07, 178.2) in the top row of the
+north-west corner. No VSS site lies north of y = 130 um, because the row at
+180 um falls within the 4 um edge clearance.
 
 Sign-off takes each register file at its own Liberty power, since the locked
 limits add 0.0 mW to it. The installed sign-off (1.6d) refuses those zero
