@@ -24,10 +24,15 @@ foreach inst [macro_instances] {
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -sink_clustering_enable \
     -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter -repair_clock_nets
 
-# leaves far from their feed, and feeds sized for the leaves they took
+# The port budgets take their reference register from the clock arrivals when the
+# constraints are read, so the built tree's wires are estimated first. The
+# constraints can be read only once more: the timer can't replace an input delay
+# that has a reference pin.
 set ::clock_tree_built 1
-read_constraints constraints/flow.sdc $out_dir/constraints_tree.log
 estimate_parasitics -placement
+read_constraints constraints/flow.sdc $out_dir/constraints_tree.log
+
+# leaves far from their feed, and feeds sized for the leaves they took
 set block [ord::get_db_block]
 set leaf_feed_reach 50
 set leaf_feed_window 10
