@@ -251,7 +251,7 @@ The ECO rows rest on ``make model-eco`` (no error, 9,856,520 states) and on
 the ECO testbench: ``make eco-bench`` passes 12 of 12 runs, whose run
 ``test=credits`` holds a case for each row but E9 (run ``eco-bench-2``). Row E9
 rests on the ECO layout ``route-eco-6``, built on ``route-9``, and its sign-off
-run ``signoff-eco-6``. A directed simulation of the ECO RTL outside the
+run ``signoff-eco-6``, and on ``route-eco-8`` and ``signoff-eco-8``. A directed simulation of the ECO RTL outside the
 testbench was used to decide the findings and is not counted as coverage.
 
 .. list-table::
@@ -389,8 +389,13 @@ testbench was used to decide the findings and is not counted as coverage.
        ``u_credit.cmd_initial[3]``) and +35.4 ps of hold at SS after the
        first round's routing. ``signoff-eco-6`` passes every setup and hold
        item (worst +1.7 ps at SS and +5.9 ps at FF) and its rtl check, which
-       compares the ECO netlist with the patched RTL (6 of 6 items). No bench
-       case applies.
+       compares the ECO netlist with the patched RTL (6 of 6 items). In
+       ``route-eco-8``, built on the clean run's ``route-11``, the changed
+       registers read +26.4 ps of setup at SS and +11.8 ps of hold at FF
+       after the second round's routing; ``signoff-eco-8`` fails hold by
+       2.3 ps at FF at ``dr_aw_addr[11]``, a register outside the change,
+       inherited from ``route-11`` (run ``hold-slew-1``). No bench case
+       applies.
    * - E10
      - "Within 3 cycles of its pulse" reads as cycle p + 2 or p + 3, and one
        ``pr_wr_mem`` per cycle is more than the x8 link's 30.1 bytes a cycle,

@@ -164,3 +164,34 @@ branch's commands were then run again by hand in the same folder, from the
 rerouting on, with nothing else beside them but the frozen branch's views
 (``route-eco-8``, below). Two detailed routers do not fit in this machine's
 memory side by side.
+
+ECO branch, run again (``route-eco-8``, ``signoff-eco-8``)
+-----------------------------------------------------------
+
+The ECO branch's commands ran again in the same folder from 06:33: ``make
+eco-source eco-final FLOW_THREADS=8`` (the source, synthesis, edit and first
+repair were current and kept), then ``signoff run signoff/lpcb_eco.toml -j 4
+--record`` followed by ``make own-checks OWN_VERSION=eco``, with ``make views
+VIEWS_VERSION=eco`` beside them. This is not one ``make signoff`` invocation,
+and the ECO figures below are not from a clean run.
+
+The ECO reused 49 spares, added 46 cells and removed 17. Its first round
+added 3 buffers ahead of the edit's loads, its second 6 delay cells, and the
+final stage swapped 24 cells to SLVT: 65,518 cells. The ECO rebuild took 63
+minutes from the rerouting on, the two reroutings 29 and 25 minutes. After
+the second round's routing the changed registers read +26.4 ps of setup at
+``u_credit.cmd_initial[3]`` and +35.9 ps of hold at SS (+11.8 ps at FF), and
+the whole design hold -2.3 ps at FF with the same two slew misses as
+``route-11``.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 736 s
+           fail slew/func/SS: 2 pins over; worst place8546/A 0.3356 ns (at most 0.32), place8544/A 0.3236 ns (at most 0.32)
+   FAIL  slack        40 of 42 items passed, 737 s
+           fail hold/func/FF: -0.002254 ns (at least 0), u_ingress.mem_high_mask[11]$_SDFF_PP0_/QN to dr_aw_addr[11]$_DFF_P_/D; 2 of 28706 endpoints miss, by 0.002694 ns in all
+   OPEN  power        0 of 1 items passed, 1310 s
+   OPEN  ir           0 of 1 items passed, 1310 s
+   PASS  frozen       5 of 5 items passed, 190 s
+
+The ECO views were written and read back.

@@ -441,3 +441,19 @@ repair.
      -
      -
      -
+   * - ``clean-2``
+     - one ``make signoff`` from a fresh clone of 29be64a: ``route-11`` and ``signoff-9``; its ECO branch's router killed for memory by a trial router run beside it
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``route-eco-8``
+     - the ECO on ``route-11``, the ECO branch's commands run again by hand in ``clean-2``'s folder
+     - +6.0 ps
+     - 0
+     - -2.3 ps
+     - 0
+     - 0
+     -

@@ -52,11 +52,16 @@ exist yet with these rules. The hold and slew misses stand in signoff/pending
 until the next clean run.
 
 The ECO version (the late credit change) is specified, reviewed,
-model-checked and verified in simulation. `clean-2` gives no ECO result: its
-ECO branch's router was killed by the kernel for memory, because a trial
-router had been started by hand beside it (runs/clean-2.rst). The table below
-still gives the ECO column of `route-eco-6`, built on the earlier frozen
-layout `route-9` and judged by `signoff-eco-6`.
+model-checked and verified in simulation. `clean-2` gives no ECO result of its
+own: its ECO branch's router was killed by the kernel for memory, because a
+trial router had been started by hand beside it. The ECO branch's commands
+were then run again in the same folder (`route-eco-8`, `signoff-eco-8`; runs/
+clean-2.rst), so the ECO figures are not from one clean invocation.
+`signoff-eco-8` ends SIGNOFF FAIL on the same two items as the frozen
+version, inherited from `route-11`: hold -2.3 ps at FF at `dr_aw_addr[11]`,
+and the same two slew pins at SS. Its frozen check passes, and power and ir
+stay open on their tool rows. The changed registers read +26.4 ps of setup at
+SS and +11.8 ps of hold at FF. The ECO views were written and read back.
 
 `signoff run --release` was not run, because neither configuration ends
 SIGNOFF PASS.
