@@ -457,3 +457,11 @@ repair.
      - 0
      - 0
      -
+   * - ``signoff-eco-8``
+     - sign-off run on ``route-eco-8``, verdict FAIL (hold -2.3 ps at FF and two slew pins, both inherited from ``route-11``); frozen passes
+     - +8.6 ps
+     - 0
+     - -2.3 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,475 um2
