@@ -194,4 +194,9 @@ the whole design hold -2.3 ps at FF with the same two slew misses as
    OPEN  ir           0 of 1 items passed, 1310 s
    PASS  frozen       5 of 5 items passed, 190 s
 
-The ECO views were written and read back.
+``make own-checks OWN_VERSION=eco`` on ``route-eco-8``: every check passes.
+four-state, scan-shift, check-layout (``clk`` spread 92.7 ps at SS and 65.7 ps
+at FF, latest 455.5 ps, SLVT 2.64%), check-ir (VDD 1.32% and VSS 1.44% at the
+required macro power; VDD 1.99% and VSS 2.98% at Liberty power) and correlate
+(every group within 2 ps of ``signoff-eco-8``). The ECO views were written
+and read back.

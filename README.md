@@ -61,7 +61,9 @@ clean-2.rst), so the ECO figures are not from one clean invocation.
 version, inherited from `route-11`: hold -2.3 ps at FF at `dr_aw_addr[11]`,
 and the same two slew pins at SS. Its frozen check passes, and power and ir
 stay open on their tool rows. The changed registers read +26.4 ps of setup at
-SS and +11.8 ps of hold at FF. The ECO views were written and read back.
+SS and +11.8 ps of hold at FF. Every own check passes on `route-eco-8`
+(correlation with `signoff-eco-8` included), and the ECO views were written
+and read back.
 
 `signoff run --release` was not run, because neither configuration ends
 SIGNOFF PASS.
@@ -71,9 +73,7 @@ SIGNOFF PASS.
 Figures for the frozen version are from `signoff-9` and `make own-checks` on
 the layout of `route-11`, both from `clean-2`; those of the ECO version from `signoff-eco-8`
 on `route-eco-8`, built on `route-11` (the ECO branch run again by hand in
-`clean-2`'s folder), except the rows that come from own checks (IR drop, SLVT
-share, clock spread, scan), which still give `route-eco-6`, built on the
-earlier frozen layout `route-9`.
+`clean-2`'s folder), and the own checks on it.
 runs/signoff.csv holds the recorded figures of both.
 
 | target | specification | frozen version | run | ECO version | run |
@@ -86,17 +86,17 @@ runs/signoff.csv holds the recorded figures of both.
 | equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-9` | pass, against the resynthesized patched RTL (rtl failed once, in `signoff-eco-4` on `route-eco-5`, and has passed in every run since) | `signoff-eco-8` |
 | frozen layout | pins, pin order, outline and placement of the frozen DEF | | | pass, with the 17 removed cells and 2 renamed spare flops listed | `signoff-eco-8` |
 | power | at the workload | not measured: signoff 1.6d stops on the locked zero register-file power (tool row); the power run's instance table gives 23.7 mW of logic and 80.5 mW of register files | `signoff-9` | not measured (tool row) | `signoff-eco-8` |
-| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: not run (tool row); own check at the required macro power VDD 1.32%, VSS 1.44%; at the register files' Liberty power VDD 1.99%, VSS 2.98% | `signoff-9`, `make check-ir` | signoff: VDD 2.07%, VSS 3.61% (tool row); own check at the required macro power: VDD 1.39%, VSS 1.63% | `signoff-eco-6`, `make check-ir` |
+| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: not run (tool row); own check at the required macro power VDD 1.32%, VSS 1.44%; at the register files' Liberty power VDD 1.99%, VSS 2.98% | `signoff-9`, `make check-ir` | signoff: not run (tool row); own check at the required macro power VDD 1.32%, VSS 1.44%; at Liberty power VDD 1.99%, VSS 2.98% | `signoff-eco-8`, `make check-ir` |
 | write throughput | at most 2.0 cycles per line | 2.000 (B latency 150, R latency 96) | bench `test=workload` | 2.000 | `eco-bench-1` |
 | read throughput | at most 2.0 cycles per line | 2.000 (R latency 96); 2.753 at R latency 150, the tag-bound rate that `test=tag_bound` asserts | bench `test=workload`, `test=tag_bound` | 2.000 | `eco-bench-1` |
 | command latency | at most 8 cycles | 6 | bench `test=latency` | 6 | `eco-bench-1` |
 | partial-write credit | returned once the bytes are in the line buffer (ECO) | not applicable | | every schedule of `test=credits` and the credit ledger in every run pass; rows E1 to E8, E10 and E11 of the change review passed | `eco-bench-2` |
 | cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,478 routed | `route-11` | 65,184: the edit reuses 49 spares, adds 46 cells and removes 17, and the two rounds' repair adds 16 more; sign-off's frozen check finds no change outside the 19 listed cells (17 removed, 2 renamed spare flops) | `route-eco-6`, `signoff-eco-6` |
 | outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.3% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-11`, `make check-layout` | same outline, pins and macros | `signoff-eco-8` |
-| SLVT share | at most 25% of cells | 2.6% (1,691 of 65,478 cells) | `make check-layout` on `route-11` | 2.6% (1,682 of 65,184 cells) | `make check-layout` on `route-eco-6` |
-| clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 89.8 ps at SS and 65.7 ps at FF, latest 452.4 ps; `hclk` 15.1 ps and 162.3 ps | `make check-layout` on `route-11` | `clk` spread 105.4 ps at SS and 66.1 ps at FF, latest 458.5 ps | `make check-layout` on `route-eco-6` |
+| SLVT share | at most 25% of cells | 2.6% (1,691 of 65,478 cells) | `make check-layout` on `route-11` | 2.6% (1,732 of 65,518 cells) | `make check-layout` on `route-eco-8` |
+| clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 89.8 ps at SS and 65.7 ps at FF, latest 452.4 ps; `hclk` 15.1 ps and 162.3 ps | `make check-layout` on `route-11` | `clk` spread 92.7 ps at SS and 65.7 ps at FF, latest 455.5 ps | `make check-layout` on `route-eco-8` |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass | `signoff-9` | pass | `signoff-eco-8` |
-| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-11` | every chain shifts at its length on the ECO netlist | `make scan-shift` on `route-eco-6` |
+| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-11` | every chain shifts at its length on the ECO netlist | `make scan-shift` on `route-eco-8` |
 | reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` | 0 unknown in 26,712 samples | `make four-state` on the ECO RTL |
 | hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back | `clean-2` (frozen branch of `make signoff` on `route-11`) | written and read back | `route-eco-8`, `make views VIEWS_VERSION=eco` in `clean-2`'s folder |
 
