@@ -91,7 +91,7 @@ runs/signoff.csv holds the recorded figures of both.
 | read throughput | at most 2.0 cycles per line | 2.000 (R latency 96); 2.753 at R latency 150, the tag-bound rate that `test=tag_bound` asserts | bench `test=workload`, `test=tag_bound` | 2.000 | `eco-bench-1` |
 | command latency | at most 8 cycles | 6 | bench `test=latency` | 6 | `eco-bench-1` |
 | partial-write credit | returned once the bytes are in the line buffer (ECO) | not applicable | | every schedule of `test=credits` and the credit ledger in every run pass; rows E1 to E8, E10 and E11 of the change review passed | `eco-bench-2` |
-| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,478 routed | `route-11` | 65,518: the edit reuses 49 spares, adds 46 cells and removes 17, the rounds add 3 buffers and 6 delay cells; sign-off's frozen check finds no change outside the listed cells | `route-eco-8`, `signoff-eco-8` |
+| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,478 routed | `route-11` | 65,518: the edit reuses 49 spares, adds 46 cells and removes 17, and its two rounds add buffers and delay cells (3 edit buffers and 6 delay cells logged); sign-off's frozen check finds no change outside the listed cells | `route-eco-8`, `signoff-eco-8` |
 | outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.3% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-11`, `make check-layout` | same outline, pins and macros | `signoff-eco-8` |
 | SLVT share | at most 25% of cells | 2.6% (1,691 of 65,478 cells) | `make check-layout` on `route-11` | 2.6% (1,732 of 65,518 cells) | `make check-layout` on `route-eco-8` |
 | clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 89.8 ps at SS and 65.7 ps at FF, latest 452.4 ps; `hclk` 15.1 ps and 162.3 ps | `make check-layout` on `route-11` | `clk` spread 92.7 ps at SS and 65.7 ps at FF, latest 455.5 ps | `make check-layout` on `route-eco-8` |
