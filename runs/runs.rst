@@ -465,3 +465,11 @@ repair.
      -
      - routing, DRC and LVS pass
      - 10,475 um2
+   * - ``power-lock-3``
+     - sign-off's power and ir on ``route-11`` tried again: signoff 1.6d stops in the same place (tool rows)
+     -
+     -
+     -
+     -
+     -
+     -
