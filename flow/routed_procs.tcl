@@ -232,21 +232,24 @@ proc report_registers {label registers} {
 }
 
 # The next stronger master of the same function with the same pins, SLVT
-# before a larger size, among the masters that the flow allows.
+# before a larger size, among the masters that the flow allows. The function
+# is the master's name without its drive strength and flavour. The frozen
+# flow's rounds call this too, without the ECO's procedures.
 proc stronger_master {master} {
     global flow_dont_use
+    set suffix {x[0-9]+(p[0-9]+)?f?_ASAP7_75t_S?[LR]$}
     set name [$master getName]
     if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
         set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
         if {$twin ne "NULL"} { return $twin }
     }
-    set function [regsub $eco::master_suffix $name ""]
+    set function [regsub $suffix $name ""]
     set pins [lsort [lmap term [$master getMTerms] { $term getName }]]
     set best NULL
     foreach library [[ord::get_db] getLibs] {
         foreach other [$library getMasters] {
             set other_name [$other getName]
-            if {![string match *_ASAP7_75t_SL $other_name] || [regsub $eco::master_suffix $other_name ""] ne $function} continue
+            if {![string match *_ASAP7_75t_SL $other_name] || [regsub $suffix $other_name ""] ne $function} continue
             set barred 0
             foreach pattern $flow_dont_use { if {[string match $pattern $other_name]} { set barred 1 } }
             if {$barred || [lsort [lmap term [$other getMTerms] { $term getName }]] ne $pins} continue
