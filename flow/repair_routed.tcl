@@ -39,7 +39,8 @@ set clock_slew_buffer BUFx4_ASAP7_75t_L
 # and 324 ps, over the libraries' 320 ps input limit. A driver whose loads still
 # see an edge over the ceiling at the slow corner on the extracted wires takes
 # the next drive strength of its family if it is a flop, and its SLVT twin or a
-# larger SLVT cell of the same function otherwise
+# larger SLVT cell of the same function otherwise. A driver with no stronger cell
+# drives the farther half of its loads through a buffer placed among them.
 set driver_slew_ceiling 300
 
 # setup slack at SS that a load keeps beyond the delay of the hold cell it takes
@@ -190,7 +191,7 @@ if {$functional} {
     # Electrical repair runs ahead of hold repair, because it resized the new delay
     # cells and gave back 33 ps of hold when it ran after them.
     repair_design -max_utilization $max_utilization
-    size_slow_drivers $driver_slew_ceiling
+    size_slow_drivers $driver_slew_ceiling slow_split_[file tail $out_dir]
     incr delay_cells [repair_hold_extracted 3 $hold_margin $hold_setup_reserve $hold_group_loads 10 hold_eco_1]
     set swapped [expr {[failing_endpoints max slow] ? [swap_to_slvt 4 $hold_margin] : 0}]
     puts "eco: $swapped cells swapped to SLVT"

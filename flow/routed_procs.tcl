@@ -26,11 +26,24 @@ proc electrical_misses {corner file} {
     return $counts
 }
 
+# The worst slack of the worst path of each group, in ps. After the rounds'
+# edits, sta::worst_slack_scene kept a stale figure: on route-12's second round
+# it read -1300.9 ps of setup where the worst path of every group read -67.2 ps,
+# and -1019.1 ps at FF with no failing endpoint.
+proc worst_path_slack {side corner} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { stage_fail "no $side path at the $corner corner" }
+    return $worst
+}
+
 proc summary {label file} {
     foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set worst_setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
-        set worst_hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+        set worst_setup [worst_path_slack max $corner]
+        set worst_hold [worst_path_slack min $corner]
         set misses [electrical_misses $corner [file rootname $file]_$corner.rpt]
         puts [format "eco %s, %s: setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints), %d slew, %d capacitance, %d fanout" \
             $label $corner $worst_setup [failing_endpoints max $corner] $worst_hold [failing_endpoints min $corner] \
@@ -82,14 +95,74 @@ proc swap_to_slvt {rounds hold_floor} {
 # an HB4xp67 (70 ps) onto a load with 60 ps.
 set ::hold_delay_cells {HB1xp67_ASAP7_75t_L 32.8 HB2xp67_ASAP7_75t_L 44.7 HB4xp67_ASAP7_75t_L 70.0}
 
+proc hold_wanted_cell {needed} {
+    return [expr {$needed > 30 ? "HB4xp67_ASAP7_75t_L" : ($needed > 15 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L")}]
+}
+
+proc hold_cell_cost {cell} {
+    return [dict get $::hold_delay_cells $cell]
+}
+
 proc hold_delay_cell {needed setup_slack reserve} {
-    set wanted [expr {$needed > 30 ? "HB4xp67_ASAP7_75t_L" : ($needed > 15 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L")}]
+    set wanted [hold_wanted_cell $needed]
     set fitting ""
     foreach {cell cost} $::hold_delay_cells {
         if {$setup_slack >= $cost + $reserve} { set fitting $cell }
         if {$cell eq $wanted} break
     }
     return $fitting
+}
+
+# A load whose setup slack at SS can't pay for its hold cell takes it from its
+# worst setup path: the combinational cell with the longest delay on that path
+# takes its SLVT twin or a larger SLVT cell of its function, and the path is read
+# again, until the slack reaches wanted ps or limit cells have changed. A cell
+# whose own hold slack is below hold_floor keeps its master, as in swap_to_slvt,
+# so a cell on the load's failing hold path is never sped up. On route-12's
+# second round a load at -1.8 ps of hold had 42.3 ps of setup where its HB1xp67
+# needed 42.8, with an AOI22x1 on its setup path taking 91 ps into 15.8 fF.
+proc recover_setup_for_hold {pin_name wanted hold_floor {limit 4}} {
+    set block [ord::get_db_block]
+    set changed 0
+    while {$changed < $limit} {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq "" || [get_property $pin slack_max] >= $wanted} break
+        set path [lindex [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1] 0]
+        if {$path eq ""} break
+        set stages {}
+        set previous ""
+        foreach point [get_property $path points] {
+            set point_pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $point_pin direction] eq "output"} {
+                lappend stages [list [expr {$arrival - $previous}] [get_full_name $point_pin]]
+            }
+            set previous $arrival
+        }
+        set done 0
+        foreach stage [lsort -real -decreasing -index 0 $stages] {
+            lassign $stage delay out_pin
+            set hold [get_property [get_pins $out_pin] slack_min]
+            if {$hold ne "" && $hold < $hold_floor} continue
+            set name [get_full_name [get_cells -of_objects [get_pins $out_pin]]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            set master [$inst getMaster]
+            if {[regexp {^(SDF|DFF|ICG|HB|TAP|FILL|TIE|DHL|DLL)} [$master getName]]} continue
+            set stronger [stronger_master $master]
+            if {$stronger eq "NULL"} continue
+            set lib_cell [lindex [get_lib_cells -quiet */[$stronger getName]] 0]
+            if {$lib_cell eq ""} continue
+            replace_cell [get_cells $name] $lib_cell
+            puts [format "hold setup recovery: %s from %s to %s (%.1f ps on the path to %s)" \
+                $name [$master getName] [$stronger getName] $delay $pin_name]
+            incr changed
+            set done 1
+            break
+        }
+        if {!$done} break
+    }
+    return $changed
 }
 
 # Hold misses on the extracted parasitics. Each net's failing loads are put behind
@@ -102,6 +175,9 @@ proc repair_hold_extracted {rounds margin setup_reserve group_size group_span pr
     for {set round 0} {$round < $rounds} {incr round} {
         # path objects die at the next timing query, so names and slacks are copied first
         set failing {}
+        set recovered 0
+        # the loads left short of setup slack are those of the last round read
+        set skipped 0
         foreach corner {fast slow} {
             foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 20000 \
                     -endpoint_path_count 1 -slack_max $margin] {
@@ -119,14 +195,26 @@ proc repair_hold_extracted {rounds margin setup_reserve group_size group_span pr
             set pin [get_pins -quiet $name]
             if {$pin eq "" || [$pin is_top_level_port]} { incr refused; continue }
             set cell [hold_delay_cell $needed [get_property $pin slack_max] $setup_reserve]
-            if {$cell eq ""} { incr skipped; continue }
+            if {$cell eq ""} {
+                # the load's setup path gives up its slowest stages first, and the
+                # load is tried again in the next round, if there is one; an ECO's
+                # repair, held to its own nets, changes no frozen cell for this
+                set sped 0
+                if {$round < $rounds - 1 && ![llength $only_nets]} {
+                    set wanted [expr {[hold_cell_cost [hold_wanted_cell $needed]] + $setup_reserve}]
+                    set sped [recover_setup_for_hold $name $wanted $margin]
+                }
+                incr recovered $sped
+                if {!$sped} { incr skipped }
+                continue
+            }
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq ""} { incr refused; continue }
             if {[llength $only_nets] && [get_full_name $net] ni $only_nets} { incr refused; continue }
             dict lappend loads [list [get_full_name $net] $cell] [list $needed $pin]
         }
-        puts "hold round $round: [dict size $loads] nets and cells"
-        if {![dict size $loads]} break
+        puts "hold round $round: [dict size $loads] nets and cells, $recovered cells sped up on setup paths"
+        if {![dict size $loads] && !$recovered} break
         dict for {key entries} $loads {
             lassign $key net cell
             foreach group [nearby_groups $entries $group_size $group_span] {
@@ -470,8 +558,41 @@ proc clock_slew_list {db spef limit_ps file} {
     puts [exec tail -1 $file.log]
 }
 
-# flops whose loads see an edge over the ceiling at the slow corner, in ps
-proc size_slow_drivers {ceiling} {
+# A driver that no stronger cell replaces keeps the nearer half of its loads
+# and drives the farther half through a buffer placed among them. On route-12 a
+# BUFx24 drove 75 select inputs over 25 um by 15 um, and its farthest read
+# 320.1 ps at SS. Returns the buffer's name, or nothing for a net of one load.
+proc split_slow_net {inst name} {
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+    }
+    if {$output eq ""} { return "" }
+    set net [$output getNet]
+    lassign [$output getAvgXY] found x0 y0
+    set loads {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found x y
+        lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y [timing_pin $load]]
+    }
+    if {[llength $loads] < 2} { return "" }
+    set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set location [list [expr {$sum_x / double([llength $far]) / $units}] [expr {$sum_y / double([llength $far]) / $units}]]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0] -net [get_nets -of_objects [timing_pin $output]] \
+        -load_pins [lmap entry $far { lindex $entry 3 }] -location $location -buffer_name $name -net_name ${name}_net
+    return $name
+}
+
+# drivers whose loads see an edge over the ceiling at the slow corner, in ps
+proc size_slow_drivers {ceiling prefix} {
     set block [ord::get_db_block]
     set slow {}
     foreach inst [$block getInsts] {
@@ -491,6 +612,7 @@ proc size_slow_drivers {ceiling} {
         }
     }
     set resized 0
+    set split 0
     dict for {name entry} $slow {
         lassign $entry inst slew load
         set master [[$inst getMaster] getName]
@@ -505,12 +627,16 @@ proc size_slow_drivers {ceiling} {
             set stronger [expr {$name_stronger eq "" ? "" : [lindex [get_lib_cells -quiet */$name_stronger] 0]}]
         }
         if {$stronger eq ""} {
-            puts [format "slow drivers: %s (%s) drives %s at %.1f ps, no stronger cell" $name $master $load $slew]
+            # the strongest cell already: its farther loads go behind a buffer
+            set buffer [split_slow_net $inst ${prefix}_$split]
+            puts [format "slow drivers: %s (%s) drives %s at %.1f ps, no stronger cell; %s" $name $master $load $slew \
+                [expr {$buffer eq "" ? "not split" : "farther half of its loads behind $buffer"}]]
+            if {$buffer ne ""} { incr split }
             continue
         }
         replace_cell [timing_instance $inst] $stronger
         puts [format "slow drivers: %s from %s to %s, %s saw %.1f ps" $name $master $name_stronger $load $slew]
         incr resized
     }
-    puts "slow drivers: [dict size $slow] drivers over $ceiling ps at the slow corner, $resized resized"
+    puts "slow drivers: [dict size $slow] drivers over $ceiling ps at the slow corner, $resized resized, $split nets split"
 }
