@@ -473,3 +473,19 @@ repair.
      -
      -
      -
+   * - ``clean-3``
+     - ``make signoff`` from a fresh clone of d84efe0: stopped in the first round on a Tcl error, resumed in the same folder at 4e40334, stopped in the third round with hold at -2.0 ps at FF after the second; no final database
+     - -67.4 ps
+     -
+     - -2.0 ps
+     - 0
+     - 0
+     -
+   * - ``hold-slew-2``
+     - cause of ``clean-3``'s hold miss (a load 0.5 ps short of the setup slack for its delay cell), and trial rounds with setup recovery and net splitting: hold +6.9 ps at FF before rerouting
+     -
+     -
+     -
+     -
+     -
+     -
