@@ -43,6 +43,11 @@ set clock_slew_buffer BUFx4_ASAP7_75t_L
 # drives the farther half of its loads through a buffer placed among them.
 set driver_slew_ceiling 300
 
+# The rounds' count of capacitance misses missed a pin over its limit, which
+# sign-off then found (route-13); a driver within this margin of its limit, in
+# fF, at either corner is taken stronger or split
+set driver_cap_margin 0.5
+
 # setup slack at SS that a load keeps beyond the delay of the hold cell it takes
 set hold_setup_reserve 10
 
@@ -192,6 +197,7 @@ if {$functional} {
     # cells and gave back 33 ps of hold when it ran after them.
     repair_design -max_utilization $max_utilization
     size_slow_drivers $driver_slew_ceiling slow_split_[file tail $out_dir]
+    repair_capacitance $driver_cap_margin cap_split_[file tail $out_dir]
     incr delay_cells [repair_hold_extracted 3 $hold_margin $hold_setup_reserve $hold_group_loads 10 hold_eco_1]
     set swapped [expr {[failing_endpoints max slow] ? [swap_to_slvt 4 $hold_margin] : 0}]
     puts "eco: $swapped cells swapped to SLVT"

@@ -23,7 +23,22 @@ proc electrical_misses {corner file} {
         if {$section ne "" && [string match *VIOLATED* $line]} { dict incr counts $section }
     }
     close $handle
+    # the -violators list left out a pin that the worst-pin report shows over its
+    # capacitance limit (route-13), so a violated worst pin counts at least one
+    foreach kind {slew capacitance} {
+        lassign [worst_electrical $kind $corner] pin slack
+        if {$pin ne "" && $slack < 0 && ![dict get $counts $kind]} { dict set counts $kind 1 }
+    }
     return $counts
+}
+
+# The worst pin and its slack against Liberty's slew or capacitance limit at one
+# corner, from the worst-pin report, or nothing when no pin has a limit.
+proc worst_electrical {kind corner} {
+    with_output_to_variable text [list report_check_types -scenes $corner -max_$kind -verbose]
+    if {![regexp -line {^Pin (\S+) } $text -> pin]} { return {} }
+    if {![regexp -line {^Slack\s+(-?[0-9.]+)} $text -> slack]} { stage_fail "no slack in the worst $kind report of $pin" }
+    return [list $pin $slack]
 }
 
 # The worst slack of the worst path of each group, in ps. After the rounds'
@@ -559,9 +574,10 @@ proc clock_slew_list {db spef limit_ps file} {
 }
 
 # A driver that no stronger cell replaces keeps the nearer half of its loads
-# and drives the farther half through a buffer placed among them. On route-12 a
-# BUFx24 drove 75 select inputs over 25 um by 15 um, and its farthest read
-# 320.1 ps at SS. Returns the buffer's name, or nothing for a net of one load.
+# and drives the farther half through a buffer placed among them, or drives its
+# only load through a buffer halfway along the wire. On route-12 a BUFx24 drove
+# 75 select inputs over 25 um by 15 um, and its farthest read 320.1 ps at SS.
+# Returns the buffer's name, or nothing for a net without loads.
 proc split_slow_net {inst name} {
     set output ""
     foreach iterm [$inst getITerms] {
@@ -576,19 +592,73 @@ proc split_slow_net {inst name} {
         lassign [$load getAvgXY] found x y
         lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y [timing_pin $load]]
     }
-    if {[llength $loads] < 2} { return "" }
-    set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    if {![llength $loads]} { return "" }
     set units [[ord::get_db_block] getDbUnitsPerMicron]
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-        set sum_x [expr {$sum_x + [lindex $entry 1]}]
-        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    if {[llength $loads] == 1} {
+        # one load at the end of a long wire: a repeater halfway along it
+        set far $loads
+        lassign [lindex $loads 0] distance x y
+        set location [list [expr {($x + $x0) / 2.0 / $units}] [expr {($y + $y0) / 2.0 / $units}]]
+    } else {
+        set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach entry $far {
+            set sum_x [expr {$sum_x + [lindex $entry 1]}]
+            set sum_y [expr {$sum_y + [lindex $entry 2]}]
+        }
+        set location [list [expr {$sum_x / double([llength $far]) / $units}] [expr {$sum_y / double([llength $far]) / $units}]]
     }
-    set location [list [expr {$sum_x / double([llength $far]) / $units}] [expr {$sum_y / double([llength $far]) / $units}]]
     insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0] -net [get_nets -of_objects [timing_pin $output]] \
         -load_pins [lmap entry $far { lindex $entry 3 }] -location $location -buffer_name $name -net_name ${name}_net
     return $name
+}
+
+# Drivers over their capacitance limit, or within margin fF of it, at either
+# corner, worst first: a stronger cell of the same function if there is one, or
+# else the farther loads behind a buffer. A changed driver's net keeps its
+# extracted wire until rerouting, so its reading can't show the change: the
+# repair stops when the worst pin is one it has changed, and the next round
+# reads it again. On route-13 an AOI21x1 (SLVT) read 23.23 fF against 23.04 at
+# SS, with its one load at the end of the wire.
+proc repair_capacitance {margin prefix} {
+    set block [ord::get_db_block]
+    set seen {}
+    set changed 0
+    while {1} {
+        set worst {}
+        foreach corner {slow fast} {
+            set reading [worst_electrical capacitance $corner]
+            if {[llength $reading] && (![llength $worst] || [lindex $reading 1] < [lindex $worst 1])} { set worst $reading }
+        }
+        if {![llength $worst] || [lindex $worst 1] >= $margin} break
+        lassign $worst pin slack
+        set name [get_full_name [get_cells -of_objects [get_pins $pin]]]
+        if {[dict exists $seen $pin]} {
+            puts [format "capacitance: %s, changed, reads %.2f fF of slack until it is rerouted" $pin $slack]
+            break
+        }
+        dict set seen $pin 1
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$inst eq "NULL"} { stage_fail "capacitance: no cell $name" }
+        set master [$inst getMaster]
+        set stronger [stronger_master $master]
+        if {$stronger ne "NULL" && ![regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+            replace_cell [timing_instance $inst] [lindex [get_lib_cells */[$stronger getName]] 0]
+            puts [format "capacitance: %s at %.2f fF of slack, %s to %s" $pin $slack [$master getName] [$stronger getName]]
+        } else {
+            set buffer [split_slow_net $inst ${prefix}_$changed]
+            if {$buffer eq ""} {
+                puts [format "capacitance: %s at %.2f fF of slack, no stronger cell and no load" $pin $slack]
+                break
+            }
+            puts [format "capacitance: %s at %.2f fF of slack, its farther loads behind %s" $pin $slack $buffer]
+        }
+        incr changed
+    }
+    puts "capacitance: $changed drivers changed"
+    return $changed
 }
 
 # drivers whose loads see an edge over the ceiling at the slow corner, in ps
@@ -630,7 +700,7 @@ proc size_slow_drivers {ceiling prefix} {
             # the strongest cell already: its farther loads go behind a buffer
             set buffer [split_slow_net $inst ${prefix}_$split]
             puts [format "slow drivers: %s (%s) drives %s at %.1f ps, no stronger cell; %s" $name $master $load $slew \
-                [expr {$buffer eq "" ? "not split" : "farther half of its loads behind $buffer"}]]
+                [expr {$buffer eq "" ? "not split" : "its farther loads behind $buffer"}]]
             if {$buffer ne ""} { incr split }
             continue
         }

@@ -489,3 +489,19 @@ repair.
      -
      -
      -
+   * - ``route-13``
+     - the rounds of commit 165017a on ``clean-3``'s detailed routing (not a clean run); hold +9.5 ps at FF after the second round
+     - -67.1 ps
+     -
+     - +9.5 ps
+     - 0
+     - 0
+     -
+   * - ``signoff-10``
+     - sign-off's slack and electrical checks only, on ``route-13``'s second-round database: hold and slew pass, setup +0.6 ps, one pin 0.19 fF over its capacitance limit
+     - +0.6 ps
+     -
+     - +9.5 ps
+     -
+     -
+     -

@@ -19,54 +19,54 @@ at the northeast corner.
 
 **Release 1.0 has not been made, and the block is not signed off.**
 
-The last clean run is `clean-2`: one `make signoff SIGNOFF_ARGS=--record`
-from a fresh clone of commit 29be64a, with an empty build folder, an empty
-HOME and the Makefile's default thread counts. It reached the final database
-(`route-11`) in 181 minutes. Its frozen branch (`signoff-9`) ends SIGNOFF
-FAIL:
+The last clean run that reached sign-off is `clean-2`: one `make signoff
+SIGNOFF_ARGS=--record` from a fresh clone of commit 29be64a, with an empty
+build folder, an empty HOME and the Makefile's default thread counts. It
+reached the final database (`route-11`) in 181 minutes. Its frozen branch
+(`signoff-9`) ends SIGNOFF FAIL:
 
 - slack: hold misses by 4.4 ps at FF at `dr_aw_addr[11]`, and by 1.4 ps at
   `dr_aw_addr[30]`, behind a clock-slew buffer that the first repair round
-  added. The rounds' fixed 60 ps setup floor kept a delay cell off a load
-  with 46.2 ps of setup slack.
+  added (run `hold-slew-1`).
 - electrical: two pins read 336.0 and 323.7 ps of input slew at SS, against
-  320. Each is the only load of an AO32x1 at the end of 41 um of wire, which
-  the rounds' electrical repair did not see.
+  320.
 - power and ir stay open on their tool rows. signoff 1.6d stops its power
-  check on the locked register-file power of 0.0 mW (runs `power-lock-1`,
-  `power-lock-2`), so neither power nor the drop is measured by sign-off.
+  check on the locked register-file power of 0.0 mW (runs `power-lock-1` to
+  `power-lock-3`), so neither power nor the drop is measured by sign-off.
   `make check-ir` stands in.
 
 Every other check passes (setup +9.2 ps at SS, port skew 53.4 ps, clock slew
-56.6 ps at TT, routing, DRC, LVS, equivalence), and every own check passes
-on `route-11`. `check-ir` reads VSS 2.98% with the register files at their
-Liberty power, 0.02 points inside the limit. `correlate` finds the flow and
-sign-off within 0.00 ps on every path group.
+56.6 ps at TT, routing, DRC, LVS, equivalence), and every own check passes on
+`route-11`. The ECO figures come from `route-eco-8` and `signoff-eco-8`, the
+ECO branch's commands run again by hand in `clean-2`'s folder, and fail on the
+same two items, inherited from `route-11`.
 
-The rounds were changed after `clean-2` (commit a297073, run `hold-slew-1`).
-A load now takes the delay cell whose delay at SS its setup slack covers, and
-any driver whose loads see over 300 ps at SS is sized. A trial round with
-these rules on `route-11`'s database read hold +2.6 ps at FF, setup +6.7 ps
-and no slew miss before rerouting. No routed database and no sign-off run
-exist yet with these rules. The hold and slew misses stand in signoff/pending
-until the next clean run.
+Since then:
 
-The ECO version (the late credit change) is specified, reviewed,
-model-checked and verified in simulation. `clean-2` gives no ECO result of its
-own: its ECO branch's router was killed by the kernel for memory, because a
-trial router had been started by hand beside it. The ECO branch's commands
-were then run again in the same folder (`route-eco-8`, `signoff-eco-8`; runs/
-clean-2.rst), so the ECO figures are not from one clean invocation.
-`signoff-eco-8` ends SIGNOFF FAIL on the same two items as the frozen
-version, inherited from `route-11`: hold -2.3 ps at FF at `dr_aw_addr[11]`,
-and the same two slew pins at SS. Its frozen check passes, and power and ir
-stay open on their tool rows. The changed registers read +26.4 ps of setup at
-SS and +11.8 ps of hold at FF. Every own check passes on `route-eco-8`
-(correlation with `signoff-eco-8` included), and the ECO views were written
-and read back.
+- `clean-3`, a fresh clone of d84efe0 with the rounds of `hold-slew-1`, did
+  not reach a final database. Its first round stopped on a Tcl error in the
+  new slow-driver rule (fixed in 4e40334). Resumed in the same folder, its
+  second round left `dr_aw_addr[11]` at -2.0 ps of hold at FF: the load's 42.3
+  ps of setup slack fell 0.5 ps short of the price of its delay cell.
+- The rounds now take that slack from the load's setup path, by speeding up
+  its slowest combinational stages, and split a net whose driver has no
+  stronger cell (commit 165017a, run `hold-slew-2`).
+- `route-13` ran the changed rounds on `clean-3`'s detailed routing. On its
+  second round's database, sign-off's slack and electrical checks
+  (`signoff-10`, those two checks only) read hold **+9.5 ps** at FF, setup
+  +0.6 ps at SS (before the final stage's swaps) and no slew miss, but **one
+  pin over its capacitance limit**: `_58340_/Y`, 23.23 fF against 23.04. The
+  rounds had not seen it, because the timer's `-violators` list leaves that
+  pin out.
+- The rounds now count electrical misses from the worst-pin report as well,
+  and take a driver within 0.5 fF of its capacitance limit to a stronger cell,
+  or put a buffer on its wire (run `route-13`). That rule ran in a trial round
+  on the same database but not through rerouting.
 
-`signoff run --release` was not run, because neither configuration ends
-SIGNOFF PASS.
+What is open: a clean run of the current rounds, from a fresh clone, through
+both branches to sign-off; the capacitance rule through rerouting; and power
+and ir on the tool rows. `signoff run --release` was not run, because neither
+configuration ends SIGNOFF PASS.
 
 ## Targets and results
 
