@@ -22,9 +22,18 @@ Rounds
    * - 2 (3.4 min, rerouting 41.6 min)
      - 1 driver sized, 1 net split, 37 delay cells (4 cells sped up); 1 load left
      - -67.1 ps (28 scan-enable endpoints), **+9.5 ps**
-   * - 3 (3.8 min)
-     - 1 net split (the scan-enable tree's BUFx24 at 310.2 ps), 10 delay cells; 0 loads left; before rerouting setup +0.6 ps, hold +10.0 ps
-     - see below
+   * - 3 (3.8 min, rerouting 39 min)
+     - 1 net split (the scan-enable tree's BUFx24 at 310.2 ps), 10 delay cells; 0 loads left
+     - +0.7 ps (0 failing endpoints), +10.0 ps
+   * - 4 (3.0 min)
+     - nothing to change; no net touched, router skipped
+     - +0.7 ps, +10.0 ps
+
+The third round's split of the scan-enable tree's last BUFx24 net ended the
+scan-enable misses (-67 ps since detailed routing). The final stage swapped 90
+cells on paths within 8 ps of setup to SLVT and read setup +9.3 ps at SS and
+hold +10.0 ps at FF: 65,273 cells, 10,455 um2, 59.2% of the L, SLVT 3.05%. Its
+layout picture is ``runs/route-13.png``.
 
 Where ``clean-3``'s second round left ``dr_aw_addr[11]`` at -2.0 ps, this one
 sped up two buffers on its setup path and gave it a delay cell. The second
@@ -95,3 +104,46 @@ Trial rounds on the second round's database (no rerouting):
    * - changed pin read once (the committed rule)
      - one repeater, then the step stops at the changed pin
      - 0 counted; setup +0.6 ps, hold +10.0 ps at FF
+
+Sign-off on the final database (``signoff-11``)
+-----------------------------------------------
+
+``signoff run signoff/lpcb.toml -j 4`` in the same folder, with the pending
+list of commit 7536854 (hold and slew rows removed), from 13:50 to 14:18:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 648 s
+           fail capacitance/func/SS: 1 pins over; worst _58340_/Y 23.23 fF (at most 23.04)
+           (the same at TT and FF, and in shift mode)
+   PASS  slack        42 of 42 items passed, 649 s
+   OPEN  power        0 of 1 items passed, 732 s
+   OPEN  ir           0 of 1 items passed, 732 s
+   SIGNOFF FAIL lpcb (not signed off): 25 passed; failed: electrical; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - signoff-11 (``route-13``)
+   * - setup at SS, TT, FF (func)
+     - +12.7 ps (``u_merge.aw_number[1]`` to a register file's ``wdata_in[18]``), +176.2, +248.0 ps
+   * - hold at SS, TT, FF (func and shift)
+     - +21.9, +16.9, +10.0 ps (``u_merge.desc_tag[22]`` to ``u_merge.wr_rsp_tag[4]``)
+   * - slew at SS
+     - no pin over; worst 294.7 ps against 320
+   * - capacitance
+     - **1 pin over** at every corner: ``_58340_/Y`` 23.23 fF at SS against 23.04
+   * - port skew at SS, ``clk`` (limit 58.8 ps); clock slew at TT (limit 60 ps)
+     - 48.7 ps; 55.1 ps
+   * - cells, cell area, wire length
+     - 65,273; 10,454.6 um2; 639,130 um
+
+Own checks in the same folder: ``make scan-shift`` (every chain shifts at its
+length), ``make check-layout`` (``clk`` spread 102.2 ps at SS and 65.7 ps at
+FF; register-file clock pins 20.4 to 23.6 ps at TT), ``make check-ir`` (VDD
+1.25% and VSS 1.44% at the required macro power; VDD 1.91% and VSS 2.97% at
+the register files' Liberty power, at ``clkbuf_macro_5_1``) and ``make
+correlate`` (every group within 2.0 ps of ``signoff-11``) all pass.
+``make four-state`` and the views were not run on this database, and the ECO
+branch was not built on it.

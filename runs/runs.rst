@@ -490,10 +490,10 @@ repair.
      -
      -
    * - ``route-13``
-     - the rounds of commit 165017a on ``clean-3``'s detailed routing (not a clean run); hold +9.5 ps at FF after the second round
-     - -67.1 ps
-     -
-     - +9.5 ps
+     - the rounds of commit 165017a on ``clean-3``'s detailed routing (not a clean run), to the final database
+     - +9.3 ps
+     - 0
+     - +10.0 ps
      - 0
      - 0
      -
@@ -505,3 +505,11 @@ repair.
      -
      -
      -
+   * - ``signoff-11``
+     - full sign-off run on ``route-13``'s final database, verdict FAIL (one pin 0.19 fF over its capacitance limit); slack passes at every corner; own checks run (scan-shift, check-layout, check-ir, correlate) pass
+     - +12.7 ps
+     - 0
+     - +10.0 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,455 um2

@@ -51,13 +51,17 @@ Since then:
 - The rounds now take that slack from the load's setup path, by speeding up
   its slowest combinational stages, and split a net whose driver has no
   stronger cell (commit 165017a, run `hold-slew-2`).
-- `route-13` ran the changed rounds on `clean-3`'s detailed routing. On its
-  second round's database, sign-off's slack and electrical checks
-  (`signoff-10`, those two checks only) read hold **+9.5 ps** at FF, setup
-  +0.6 ps at SS (before the final stage's swaps) and no slew miss, but **one
-  pin over its capacitance limit**: `_58340_/Y`, 23.23 fF against 23.04. The
-  rounds had not seen it, because the timer's `-violators` list leaves that
-  pin out.
+- `route-13` ran the changed rounds on `clean-3`'s detailed routing (not a
+  clean run) to its final database. Its full sign-off run, `signoff-11`,
+  passes slack at every corner (setup +12.7 ps at SS, hold +10.0 ps at
+  FF) and every other check but two: **electrical fails on one pin over its
+  capacitance limit**, `_58340_/Y`, 23.23 fF against 23.04 at SS, and power
+  and ir stay open on their tool rows. Its verdict is SIGNOFF FAIL, with 25 checks passing. Every own
+  check passes on `route-13`: scan-shift, check-layout (register-file clock
+  pins 20.4 to 23.6 ps at TT), check-ir (VSS 2.97% at Liberty power, 1.44% at
+  the required power) and correlate (every group within 2 ps). The rounds
+  had not seen the capacitance miss, because the timer's `-violators` list
+  leaves that pin out.
 - The rounds now count electrical misses from the worst-pin report as well,
   and take a driver within 0.5 fF of its capacitance limit to a stronger cell,
   or put a buffer on its wire (run `route-13`). That rule ran in a trial round
