@@ -56,10 +56,12 @@ Since then:
   passes slack at every corner (setup +12.7 ps at SS, hold +10.0 ps at
   FF) and every other check but two: **electrical fails on one pin over its
   capacitance limit**, `_58340_/Y`, 23.23 fF against 23.04 at SS, and power
-  and ir stay open on their tool rows. Its verdict is SIGNOFF FAIL, with 25 checks passing. Every own
-  check passes on `route-13`: scan-shift, check-layout (register-file clock
-  pins 20.4 to 23.6 ps at TT), check-ir (VSS 2.97% at Liberty power, 1.44% at
-  the required power) and correlate (every group within 2 ps). The rounds
+  and ir stay open on their tool rows. Its verdict is SIGNOFF FAIL, with 25
+  checks passing. The own checks run on `route-13` pass: scan-shift,
+  check-layout (register-file clock pins 20.4 to 23.6 ps at TT), check-ir
+  (VSS 2.97% at Liberty power, 1.44% at the required power) and correlate
+  (every group within 2 ps); four-state and the views were not run on it, and
+  no ECO was built on it. The rounds
   had not seen the capacitance miss, because the timer's `-violators` list
   leaves that pin out.
 - The rounds now count electrical misses from the worst-pin report as well,
