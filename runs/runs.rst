@@ -513,3 +513,11 @@ repair.
      -
      - routing, DRC and LVS pass
      - 10,455 um2
+   * - ``power-lock-4``
+     - sign-off's power and ir on ``route-13`` tried again: signoff 1.6d stops in the same place (tool rows)
+     -
+     -
+     -
+     -
+     -
+     -
