@@ -209,13 +209,22 @@ check_placement -verbose
 set touched [touched_nets $before]
 puts "eco: [llength $touched] nets touched, [destroy_wires $touched] wires destroyed"
 
+file copy -force $::env(DETAIL_ROUTE_LOG) $out_dir/input_route.log
+prepare_reroute
+
+# the incremental global route also drops the wires of swapped cells' nets, which
+# touched_nets leaves out since the swap keeps the layout: those nets are routed too
+set names [lmap net $touched { $net getName }]
+set unwired {}
+foreach net [unwired_nets] { if {[$net getName] ni $names} { lappend unwired $net } }
+puts "eco: [llength $unwired] more nets without wires after the global route, routed as touched"
+set touched [concat $touched $unwired]
+
 # the rerouting stage skips the router when no net was touched, and then keeps
 # the log of the routing that made these wires
 set handle [open $out_dir/touched.txt w]
 foreach net $touched { puts $handle [$net getName] }
 close $handle
-file copy -force $::env(DETAIL_ROUTE_LOG) $out_dir/input_route.log
-prepare_reroute
 
 write_db $out_dir/lpcb.odb
 report_cells $out_dir/cells.rpt

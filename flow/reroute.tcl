@@ -43,7 +43,9 @@ foreach name {touched.txt input_route.log} {
     if {![file exists $repair_dir/$name]} { stage_fail "no $repair_dir/$name from the repair stage" }
 }
 set log $out_dir/detailed_route.log
-if {[file size $repair_dir/touched.txt] == 0 && ![llength $released]} {
+set unwired [llength [unwired_nets]]
+puts "reroute: $unwired signal nets without wires before routing"
+if {[file size $repair_dir/touched.txt] == 0 && ![llength $released] && !$unwired} {
     puts "reroute: the repair touched no net, so the wires stay as routed and the router is not run"
     file copy -force $repair_dir/input_route.log $log
 } elseif {[catch {tee -file $log [list detailed_route -output_drc $out_dir/drc.rpt -save_guide_updates -verbose 1]} message]} {
@@ -65,6 +67,10 @@ if {[file size $repair_dir/touched.txt] == 0 && ![llength $released]} {
 }
 set markers [drc_markers $log]
 if {$markers} { stage_fail "detailed routing left $markers violations, see $out_dir/drc.rpt" }
+set unwired [unwired_nets]
+if {[llength $unwired]} {
+    stage_fail "[llength $unwired] signal nets have no wire after routing, [lmap net [lrange $unwired 0 4] { $net getName }]"
+}
 
 # extraction drops the router's patches, so the routed database is written first
 write_db $out_dir/routed.odb

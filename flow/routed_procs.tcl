@@ -462,6 +462,20 @@ proc touched_nets {before} {
     return [dict values $touched]
 }
 
+# Signal nets that join two or more pins and have no wire. The incremental global
+# route drops the wires of every net on a cell whose master changed, an SLVT swap
+# too, although the swap keeps the layout and touched_nets leaves its nets out
+# (71 nets of a round with SLVT swaps alone went to the GDS open, runs/clean-4.rst).
+proc unwired_nets {} {
+    set unwired {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend unwired $net }
+    }
+    return $unwired
+}
+
 proc destroy_wires {nets} {
     set count 0
     foreach net $nets {
