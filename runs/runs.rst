@@ -521,3 +521,27 @@ repair.
      -
      -
      -
+   * - ``clean-4``
+     - ``make signoff`` from a fresh clone of 8285ac3, one invocation: frozen flow ``route-14``, sign-off ``signoff-12`` (FAIL: 71 open nets), ECO ``route-eco-9`` and ``signoff-eco-9``
+     - +1.7 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0
+     - 10,454 um2
+   * - ``route-14``
+     - the frozen flow of ``clean-4``: four rounds; the fourth swapped 34 cells to SLVT and left their 71 nets without wires, the router not run
+     - +1.7 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0
+     - 10,454 um2
+   * - ``signoff-12``
+     - sign-off of ``route-14`` in ``clean-4``, verdict FAIL: routing, lvs and parasitics on the 71 nets without wires; slack and electrical pass; own checks pass
+     - +10.3 ps
+     - 0
+     - +9.6 ps
+     -
+     - routing and LVS fail (71 opens), DRC passes
+     - 10,454 um2
