@@ -251,7 +251,8 @@ The ECO rows rest on ``make model-eco`` (no error, 9,856,520 states) and on
 the ECO testbench: ``make eco-bench`` passes 12 of 12 runs, whose run
 ``test=credits`` holds a case for each row but E9 (run ``eco-bench-2``). Row E9
 rests on the ECO layout ``route-eco-6``, built on ``route-9``, and its sign-off
-run ``signoff-eco-6``, and on ``route-eco-8`` and ``signoff-eco-8``. A directed simulation of the ECO RTL outside the
+run ``signoff-eco-6``, on ``route-eco-8`` and ``signoff-eco-8``, and on
+``route-eco-9`` and ``signoff-eco-9`` of the clean run ``clean-4``. A directed simulation of the ECO RTL outside the
 testbench was used to decide the findings and is not counted as coverage.
 
 .. list-table::
@@ -394,8 +395,14 @@ testbench was used to decide the findings and is not counted as coverage.
        registers read +26.4 ps of setup at SS and +11.8 ps of hold at FF
        after the second round's routing; ``signoff-eco-8`` fails hold by
        2.3 ps at FF at ``dr_aw_addr[11]``, a register outside the change,
-       inherited from ``route-11`` (run ``hold-slew-1``). No bench case
-       applies.
+       inherited from ``route-11`` (run ``hold-slew-1``). In the clean run
+       ``clean-4``, ``signoff-eco-9`` reads the credit registers at +81.9 to
+       +89.5 ps of setup at SS (``u_credit.cmd_initial[3]`` +84.9 ps), passes
+       every hold item (+9.6 ps at FF) and its rtl check (6 of 6 items), and
+       fails setup by 0.5 ps at one register outside the change,
+       ``dr_aw_addr[13]``, the frozen version's worst path. The flow's own
+       reading of ``u_credit.cmd_initial[3]`` in that run was +1.1 ps; that
+       difference has not been traced. No bench case applies.
    * - E10
      - "Within 3 cycles of its pulse" reads as cycle p + 2 or p + 3, and one
        ``pr_wr_mem`` per cycle is more than the x8 link's 30.1 bytes a cycle,

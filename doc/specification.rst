@@ -915,7 +915,8 @@ the 9 to 227 ps over which the macros' Liberty tables are characterized at any
 corner. On the final database of ``route-9``, whose pins each had one tap
 buffer at its feed, 14 of the 34 pins fail at TT, the worst at 157.8 ps. On
 ``route-10``, with the chains, every pin reads 19.0 to 20.1 ps at TT, and on
-``route-11``, with the last buffer set back into the channel, 20.5 to 23.3 ps.
+``route-11``, with the last buffer set back into the channel, 20.5 to 23.3 ps;
+on ``route-14`` (run ``clean-4``), 20.4 to 23.5 ps.
 
 Spread and arrivals
 ^^^^^^^^^^^^^^^^^^^
@@ -925,7 +926,7 @@ pin, each write clock at its arrival plus its planned lead, so that it
 measures how far the tree departs from its plan. ``make check-layout``
 reports it with the arrivals themselves.
 
-.. list-table:: ``clk`` arrivals of ``route-11`` (``make check-layout`` on its final database, port skew and clock slew from ``signoff-9``)
+.. list-table:: ``clk`` arrivals of ``route-14`` (``make check-layout`` on its final database, port skew and clock slew from ``signoff-12``)
    :header-rows: 1
 
    * - figure
@@ -933,25 +934,28 @@ reports it with the arrivals themselves.
      - fast corner
    * - register and macro clock pins (13,277 of ``clk``): earliest, mean,
        latest arrival
-     - 304.0, 398.9, 452.4 ps
-     - 182.4, 241.9, 287.2 ps
+     - 299.8, 392.9, 451.1 ps
+     - 180.0, 238.4, 287.0 ps
    * - spread, write clocks counted with their planned lead (budget 120 ps)
-     - 89.8 ps
-     - 65.7 ps
+     - 92.2 ps
+     - 70.0 ps
    * - latest arrival (budget 500 ps)
-     - 452.4 ps
-     - 287.2 ps
+     - 451.1 ps
+     - 287.0 ps
    * - port skew of the 1,560 ``clk`` port registers (sign-off limit 58.8 ps)
-     - 53.4 ps
-     - 42.6 ps
+     - 58.1 ps
+     - 48.6 ps
    * - clock slew, worst register clock pin (sign-off limit 60 ps at TT)
-     - 56.6 ps at TT
+     - 56.7 ps at TT
      -
    * - register-file clock pins (own limit 60 ps at TT)
-     - 28.4 to 31.1 ps; 20.5 to 23.3 ps at TT
-     - 16.4 to 19.4 ps
+     - 28.4 to 31.3 ps; 20.4 to 23.5 ps at TT
+     - 16.4 to 19.6 ps
 
-``route-11`` is the flow of the clean run ``clean-2``. On ``route-10``, the
+``route-14`` is the frozen flow of the clean run ``clean-4``, whose fourth
+round left 71 data nets without wires (run ``clean-4``). On ``route-11``, the flow of ``clean-2``, the spread was 89.8 ps
+at SS and 65.7 ps at FF, the port skew 53.4 ps and the clock slew 56.6 ps.
+The port skew of ``route-14`` is 0.7 ps inside its limit. On ``route-10``, the
 first layout built with these rules, the spread was 85.8 ps at SS and 58.4 ps
 at FF, the latest arrival 443.8 ps, the port skew 46.0 ps and the clock slew
 54.9 ps. The first repair round of ``route-11`` put six clock-slew buffers on
@@ -1449,7 +1453,10 @@ first strap. The tree stage now sets those buffers 5.4 um into the channel
 the readings are VDD 1.32% and VSS 1.44% at the required power, and VDD 1.99%
 and VSS 2.98% at Liberty power, 0.02 points inside the limit, at the pin-end
 tap of ``u_line_buffer.g_data[0]`` (9.07, 178.2) in the top row of the
-north-west corner. No VSS site lies north of y = 130 um, because the row at
+north-west corner. On ``route-14`` (run ``clean-4``) they are VDD 1.36% and
+VSS 1.44%, and VDD 2.03% and VSS 2.97% at Liberty power, 0.03 points inside
+the limit, at the same tap (``clkbuf_macro_5_1``); the ECO database of that
+run reads the same. No VSS site lies north of y = 130 um, because the row at
 180 um falls within the 4 um edge clearance.
 
 Sign-off takes each register file at its own Liberty power, since the locked

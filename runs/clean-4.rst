@@ -166,3 +166,85 @@ None of the own checks looks for a net without a wire: check-layout counted
 66,437 routed nets and passed. The rerouting stage's new check (above) is the
 flow's own guard for it now; sign-off's routing, lvs and parasitics checks
 found it here.
+
+ECO branch (``route-eco-9``, ``signoff-eco-9``)
+-----------------------------------------------
+
+The ECO build started from ``route-14``'s final database, with its 71 nets
+without wires, at 17:46, beside the frozen branch's sign-off. Its first round
+(the functional edit: 7 changed registers, 46 cells added, 49 spares reused,
+17 cells removed, 19 resized) touched 186 nets, and its rerouting ran the
+router on the whole die, which routed the 71 nets as well. Its second round
+(3 drivers sized, one driver over its capacitance limit split by the rule of
+commit 209b7c5, 29 delay cells, no SLVT swap) touched 62 nets and was rerouted
+too. The final stage swapped 15 cells to SLVT and read setup -0.6 ps at SS
+and hold +9.6 ps at FF: 65,338 cells, 10,459 um2, SLVT 3.3%. Stage ends:
+repair 17:50, rerouting 18:18, second repair 18:22, rerouting 18:48, final
+18:53.
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 934 s
+           fail setup/func/SS: -0.000478 ns (at least 0), u_merge.stage_slot[2]$_DFF_P_/QN to dr_aw_addr[13]$_DFF_P_/D; 1 of 28708 endpoints miss, by 0.000478 ns in all
+   PASS  lvs          7 of 7 items passed, 277 s
+   PASS  routing      6 of 6 items passed, 835 s
+   PASS  frozen       5 of 5 items passed, 172 s
+   SIGNOFF FAIL lpcb_eco (not signed off): 26 passed; failed: slack; open: power, ir; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - signoff-eco-9 (``route-eco-9``)
+   * - setup at SS, TT, FF (func)
+     - **-0.5 ps** (one endpoint, ``dr_aw_addr[13]``), +175.7, +246.8 ps
+   * - hold at SS, TT, FF
+     - +22.6, +17.4, +9.6 ps
+   * - slew, capacitance
+     - no pin over
+   * - port skew at SS, ``clk``; clock slew at TT
+     - 58.5 ps (limit 58.8); 56.7 ps (limit 60)
+   * - the changed registers (flow, after the second rerouting)
+     - setup +1.1 ps at ``u_credit.cmd_initial[3]``, hold +12.6 ps at FF
+
+The missing endpoint is the frozen version's worst path (``signoff-12``: +10.3
+ps at ``dr_aw_addr[13]``), from ``u_merge.stage_slot`` through a BUFx24 that
+drives 19 loads and 47.6 fF (82.8 ps) and a second BUFx24 at the end of its
+long wire (104.7 ps with the wire), into a register behind the
+``u_merge.aw_clk`` gate. 25 of the path's 30 cells are SLVT already, so the
+rounds' SLVT swaps have little left on it. It reads 10.8 ps less here than in
+``signoff-12``, after the ECO's two reroutings of the whole die.
+
+Own checks of the ECO branch, in the same invocation on ``route-eco-9``, all
+pass: four-state (0 misses in 26,712 samples on the ECO RTL), scan-shift,
+check-layout (SLVT 2,177 of 65,338 cells; ``clk`` spread 92.7 ps at SS and
+70.7 ps at FF; register-file clock pins 20.4 to 23.5 ps at TT), check-ir (VDD
+1.36% and VSS 1.44% at the required power, VDD 2.03% and VSS 2.97% at Liberty
+power) and correlate (every group within 2.0 ps of ``signoff-eco-9``). The
+views of both versions were written and read back. ``make signoff`` ended at
+19:44, 5 h 12 min after the start, with exit status 2, since both sign-off
+runs failed.
+
+Setup margin at the end of the rounds: a trial
+----------------------------------------------
+
+The frozen rounds ended at +0.3 ps in the flow before the last routing, and
+the ECO rounds at -0.6 ps. A trial rule sized up the slowest stages of the
+worst path of every endpoint within 5 ps of setup at SS, up to four a
+endpoint (the procedure that already speeds up a hold load's setup path). It
+ran as a trial round, without rerouting, on ``route-eco-9``'s second-round
+database:
+
+- With every endpoint, 37 of its 45 changes went to buffers of the scan-enable
+  tree, which the flow times at the functional clock since it leaves
+  ``scan_en`` free, and the reading before rerouting fell to -126.7 ps at 302
+  endpoints.
+- With scan-enable pins left out, it sized 8 cells (4 on the
+  ``dr_aw_addr[13]`` path, 4 on ``u_credit.cmd_initial[3]``'s), and the
+  reading before rerouting was -1.7 ps at 6 endpoints, against -0.6 ps before
+  the round.
+
+A larger cell loads its driver more, and the changed nets keep their old
+extracted wires until rerouting, so this reading does not show the rule's
+effect after routing, and no routed trial was run. The rule was not
+committed.

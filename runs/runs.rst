@@ -545,3 +545,35 @@ repair.
      -
      - routing and LVS fail (71 opens), DRC passes
      - 10,454 um2
+   * - ``route-eco-9``
+     - the ECO branch of ``clean-4`` on ``route-14``: two rounds, both rerouted on the whole die (the 71 nets routed too)
+     - -0.6 ps
+     - -2.5 ps
+     - +9.6 ps
+     - 0
+     - 0
+     - 10,459 um2
+   * - ``signoff-eco-9``
+     - sign-off of ``route-eco-9`` in ``clean-4``, verdict FAIL: setup -0.5 ps at SS at ``dr_aw_addr[13]``; every other check passes; own checks pass
+     - -0.5 ps
+     -
+     - +9.6 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,459 um2
+   * - ``route-15``
+     - 28edb8b's rerouting and final stages on ``clean-4``'s fourth round (not a clean run): the 71 nets routed
+     - +0.5 ps
+     - 0
+     - +9.0 ps
+     - 0
+     - 0
+     - 10,454 um2
+   * - ``signoff-13``
+     - sign-off of ``route-15``, verdict OPEN: every check passes but power and ir (tool rows); setup +0.5 ps at SS
+     - +0.5 ps
+     -
+     - +9.0 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,454 um2

@@ -8,103 +8,91 @@ AXI4-Lite; the bridge's registers are reached over AHB-Lite on the fabric clock.
 It is one flat ASAP7 block at 850 MHz with 17 register-file macros in an
 L-shaped outline, and the chip has one at each of its two host ports.
 
-![routed lpcb](runs/route-11.png)
+![routed lpcb](runs/route-14.png)
 
-The picture is the final layout of run `route-11` (macros red, standard cells
-blue, clock gates green, fill and taps grey), drawn by `flow/layout_picture.py`
-from the final DEF. The transaction layer's link controller sits in the notch
+The picture is the final layout of run `route-14`, the frozen flow of
+`clean-4` (macros red, standard cells blue, clock gates green, fill and taps
+grey), drawn by `flow/layout_picture.py` from the final DEF. The transaction layer's link controller sits in the notch
 at the northeast corner.
 
 ## Release 1.0
 
 **Release 1.0 has not been made, and the block is not signed off.**
 
-The last clean run that reached sign-off is `clean-2`: one `make signoff
-SIGNOFF_ARGS=--record` from a fresh clone of commit 29be64a, with an empty
-build folder, an empty HOME and the Makefile's default thread counts. It
-reached the final database (`route-11`) in 181 minutes. Its frozen branch
-(`signoff-9`) ends SIGNOFF FAIL:
+The last clean run is `clean-4`: one `make signoff SIGNOFF_ARGS=--record`
+from a fresh clone of commit 8285ac3, with an empty build folder, an empty
+HOME and the Makefile's default thread counts, started as one invocation with
+nothing routing beside it. It reached the frozen final database (`route-14`)
+in 3 h 14 min and ended both branches after 5 h 12 min (exit status 2). Both
+end SIGNOFF FAIL:
 
-- slack: hold misses by 4.4 ps at FF at `dr_aw_addr[11]`, and by 1.4 ps at
-  `dr_aw_addr[30]`, behind a clock-slew buffer that the first repair round
-  added (run `hold-slew-1`).
-- electrical: two pins read 336.0 and 323.7 ps of input slew at SS, against
-  320.
-- power and ir stay open on their tool rows. signoff 1.6d stops its power
-  check on the locked register-file power of 0.0 mW (runs `power-lock-1` to
-  `power-lock-3`), so neither power nor the drop is measured by sign-off.
+- **Frozen** (`signoff-12`): routing, lvs and parasitics fail on 71 nets
+  without wires. The fourth repair round changed nothing but 34 SLVT swaps,
+  whose nets lost their wires in the incremental global route; the rerouting
+  stage skipped the router because no net was listed as touched. Every other
+  check passes: setup +10.3 ps at SS and hold +9.6 ps at FF (both counting
+  the 71 nets without parasitics), electrical (no pin over its slew or
+  capacitance limit), port skew 58.1 ps against 58.8, clock slew 56.7 ps,
+  DRC, equivalence, bench, coverage and gatesim.
+- **ECO** (`signoff-eco-9`): its rounds rerouted the whole die, so the 71 nets
+  were routed; routing, lvs, frozen and every check but one pass. **Setup
+  misses by 0.5 ps** at SS at one endpoint, `dr_aw_addr[13]`, the frozen
+  version's worst path too; hold is +9.6 ps at FF.
+- Power and ir stay open on their tool rows in both (runs `power-lock-1` to
+  `power-lock-4`): signoff 1.6d stops its power check on the locked zero
+  register-file power, so neither power nor the drop is measured by sign-off.
   `make check-ir` stands in.
-
-Every other check passes (setup +9.2 ps at SS, port skew 53.4 ps, clock slew
-56.6 ps at TT, routing, DRC, LVS, equivalence), and every own check passes on
-`route-11`. The ECO figures come from `route-eco-8` and `signoff-eco-8`, the
-ECO branch's commands run again by hand in `clean-2`'s folder, and fail on the
-same two items, inherited from `route-11`.
+- Every own check passes on both final databases (`make own-checks`), and the
+  views of both were written and read back.
 
 Since then:
 
-- `clean-3`, a fresh clone of d84efe0 with the rounds of `hold-slew-1`, did
-  not reach a final database. Its first round stopped on a Tcl error in the
-  new slow-driver rule (fixed in 4e40334). Resumed in the same folder, its
-  second round left `dr_aw_addr[11]` at -2.0 ps of hold at FF: the load's 42.3
-  ps of setup slack fell 0.5 ps short of the price of its delay cell.
-- The rounds now take that slack from the load's setup path, by speeding up
-  its slowest combinational stages, and split a net whose driver has no
-  stronger cell (commit 165017a, run `hold-slew-2`).
-- `route-13` ran the changed rounds on `clean-3`'s detailed routing (not a
-  clean run) to its final database. Its full sign-off run, `signoff-11`,
-  passes slack at every corner (setup +12.7 ps at SS, hold +10.0 ps at
-  FF) and every other check but two: **electrical fails on one pin over its
-  capacitance limit**, `_58340_/Y`, 23.23 fF against 23.04 at SS, and power
-  and ir stay open on their tool rows. Its verdict is SIGNOFF FAIL, with 25
-  checks passing. The own checks run on `route-13` pass: scan-shift,
-  check-layout (register-file clock pins 20.4 to 23.6 ps at TT), check-ir
-  (VSS 2.97% at Liberty power, 1.44% at the required power) and correlate
-  (every group within 2 ps); four-state and the views were not run on it, and
-  no ECO was built on it. The rounds
-  had not seen the capacitance miss, because the timer's `-violators` list
-  leaves that pin out.
-- The rounds now count electrical misses from the worst-pin report as well,
-  and take a driver within 0.5 fF of its capacitance limit to a stronger cell,
-  or put a buffer on its wire (run `route-13`). That rule ran in a trial round
-  on the same database but not through rerouting.
+- Commit 28edb8b routes every net that has lost its wire, and the rerouting
+  stage now fails if a signal net is left without one. It was seen to fail on
+  `route-14`'s fourth-round database with the router stubbed out (71 nets).
+- `route-15` ran the changed rerouting and final stages on `clean-4`'s
+  fourth-round database (not a clean run). Its sign-off run, `signoff-13`,
+  ends SIGNOFF OPEN: every check passes but power and ir on their tool rows,
+  with setup +0.5 ps at SS at `dr_aw_addr[13]` and hold +9.0 ps at FF. With
+  the 71 nets routed, that path reads 9.8 ps less than in `signoff-12`.
 
-What is open: a clean run of the current rounds, from a fresh clone, through
-both branches to sign-off; the capacitance rule through rerouting; and power
-and ir on the tool rows. `signoff run --release` was not run, because neither
-configuration ends SIGNOFF PASS.
+What is open: a clean run of 28edb8b through both branches; setup margin at
+the end of the rounds (+0.3 ps frozen and -0.6 ps ECO in the flow before the
+last routing; a trial sizing rule was not convincing and was not committed,
+run `clean-4`); and power and ir on the tool rows. `signoff run --release` was
+not run, because neither configuration ends SIGNOFF PASS.
 
 ## Targets and results
 
-Figures for the frozen version are from `signoff-9` and `make own-checks` on
-the layout of `route-11`, both from `clean-2`; those of the ECO version from `signoff-eco-8`
-on `route-eco-8`, built on `route-11` (the ECO branch run again by hand in
-`clean-2`'s folder), and the own checks on it.
-runs/signoff.csv holds the recorded figures of both.
+Figures for the frozen version are from `signoff-12` and `make own-checks` on
+the layout of `route-14`; those of the ECO version from `signoff-eco-9` on
+`route-eco-9` and the own checks on it. All come from the one invocation of
+`clean-4` (commit 8285ac3).
+runs/signoff.csv holds the figures that `clean-4` recorded for both (`--record`).
 
 | target | specification | frozen version | run | ECO version | run |
 |---|---|---|---|---|---|
-| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | passes; worst +9.2 ps at SS, +179.5 at TT, +250.5 at FF | `signoff-9` | passes; worst +8.6 ps at SS, +176.6 at TT, +248.6 at FF | `signoff-eco-8` |
-| hold | no negative slack | **fails** at FF in both modes: -4.4 ps at `dr_aw_addr[11]` and -1.4 ps at `dr_aw_addr[30]`; +5.2 ps at TT, +23.2 at SS | `signoff-9` | **fails** at FF in both modes: -2.3 ps at `dr_aw_addr[11]`, inherited from `route-11`; +7.7 ps at TT, +26.2 at SS | `signoff-eco-8` |
-| slew, capacitance | Liberty's limits | **slew fails** at SS on two pins, 336.0 and 323.7 ps against 320; no miss at TT or FF; worst load 18.5 fF against 23.0 | `signoff-9` | **slew fails** at SS on the same two pins, 335.6 and 323.6 ps; worst load 18.6 fF | `signoff-eco-8` |
-| clock quality | sign-off's clock slew and port skew | port skew 53.4 ps against 58.8 at SS, clock slew 56.6 ps against 60 at TT; register-file clock pins 20.5 to 23.3 ps at TT (own check, limit 60) | `signoff-9`, `make check-layout` | port skew 55.8 ps, clock slew 56.6 ps | `signoff-eco-8` |
-| routing, DRC, LVS | no marker, no open or short | pass; rounds 1 and 2 routed to 0 violations, rounds 3 and 4 touched no net | `route-11`, `signoff-9` | pass; both rounds routed to 0 violations | `route-eco-8`, `signoff-eco-8` |
-| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-9` | pass, against the resynthesized patched RTL (rtl failed once, in `signoff-eco-4` on `route-eco-5`, and has passed in every run since) | `signoff-eco-8` |
-| frozen layout | pins, pin order, outline and placement of the frozen DEF | | | pass, with the 17 removed cells and 2 renamed spare flops listed | `signoff-eco-8` |
-| power | at the workload | not measured: signoff 1.6d stops on the locked zero register-file power (tool row); the power run's instance table gives 23.7 mW of logic and 80.5 mW of register files | `signoff-9` | not measured (tool row) | `signoff-eco-8` |
-| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: not run (tool row); own check at the required macro power VDD 1.32%, VSS 1.44%; at the register files' Liberty power VDD 1.99%, VSS 2.98% | `signoff-9`, `make check-ir` | signoff: not run (tool row); own check at the required macro power VDD 1.32%, VSS 1.44%; at Liberty power VDD 1.99%, VSS 2.98% | `signoff-eco-8`, `make check-ir` |
+| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | passes; worst +10.3 ps at SS (counting the 71 nets without wires), +175.7 at TT, +247.3 at FF | `signoff-12` | **fails** at SS by 0.5 ps at `dr_aw_addr[13]` (one endpoint); +175.7 at TT, +246.8 at FF | `signoff-eco-9` |
+| hold | no negative slack | passes; +9.6 ps at FF, +17.4 at TT, +23.2 at SS | `signoff-12` | passes; +9.6 ps at FF, +17.4 at TT, +22.6 at SS | `signoff-eco-9` |
+| slew, capacitance | Liberty's limits | passes at every corner; worst slew 297.7 ps against 320 at SS, worst load 21.9 fF against 23.0 | `signoff-12` | passes; worst slew 297.7 ps, worst load 21.9 fF | `signoff-eco-9` |
+| clock quality | sign-off's clock slew and port skew | port skew 58.1 ps against 58.8 at SS, clock slew 56.7 ps against 60 at TT; register-file clock pins 20.4 to 23.5 ps at TT (own check, limit 60) | `signoff-12`, `make check-layout` | port skew 58.5 ps, clock slew 56.7 ps; register-file clock pins 20.4 to 23.5 ps at TT | `signoff-eco-9`, `make check-layout` |
+| routing, DRC, LVS | no marker, no open or short | **fail**: 71 open nets, left without wires by the fourth round (fixed in 28edb8b); DRC passes | `route-14`, `signoff-12` | pass; both rounds rerouted the whole die to 0 violations | `route-eco-9`, `signoff-eco-9` |
+| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-12` | pass, against the resynthesized patched RTL | `signoff-eco-9` |
+| frozen layout | pins, pin order, outline and placement of the frozen DEF | | | pass, with the removed cells and renamed spare flops listed | `signoff-eco-9` |
+| power | at the workload | not measured: signoff 1.6d stops on the locked zero register-file power (tool row); the power run's instance table gives 23.7 mW of logic and 80.5 mW of register files | `signoff-12` | not measured (tool row) | `signoff-eco-9` |
+| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: not run (tool row); own check at the required macro power VDD 1.36%, VSS 1.44%; at the register files' Liberty power VDD 2.03%, VSS 2.97% | `signoff-12`, `make check-ir` | signoff: not run (tool row); own check at the required macro power VDD 1.36%, VSS 1.44%; at Liberty power VDD 2.03%, VSS 2.97% | `signoff-eco-9`, `make check-ir` |
 | write throughput | at most 2.0 cycles per line | 2.000 (B latency 150, R latency 96) | bench `test=workload` | 2.000 | `eco-bench-1` |
 | read throughput | at most 2.0 cycles per line | 2.000 (R latency 96); 2.753 at R latency 150, the tag-bound rate that `test=tag_bound` asserts | bench `test=workload`, `test=tag_bound` | 2.000 | `eco-bench-1` |
 | command latency | at most 8 cycles | 6 | bench `test=latency` | 6 | `eco-bench-1` |
 | partial-write credit | returned once the bytes are in the line buffer (ECO) | not applicable | | every schedule of `test=credits` and the credit ledger in every run pass; rows E1 to E8, E10 and E11 of the change review passed | `eco-bench-2` |
-| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,478 routed | `route-11` | 65,518: the edit reuses 49 spares, adds 46 cells and removes 17, and its two rounds add buffers and delay cells (3 edit buffers and 6 delay cells logged); sign-off's frozen check finds no change outside the listed cells | `route-eco-8`, `signoff-eco-8` |
-| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.3% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-11`, `make check-layout` | same outline, pins and macros | `signoff-eco-8` |
-| SLVT share | at most 25% of cells | 2.6% (1,691 of 65,478 cells) | `make check-layout` on `route-11` | 2.6% (1,732 of 65,518 cells) | `make check-layout` on `route-eco-8` |
-| clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 89.8 ps at SS and 65.7 ps at FF, latest 452.4 ps; `hclk` 15.1 ps and 162.3 ps | `make check-layout` on `route-11` | `clk` spread 92.7 ps at SS and 65.7 ps at FF, latest 455.5 ps | `make check-layout` on `route-eco-8` |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass | `signoff-9` | pass | `signoff-eco-8` |
-| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-11` | every chain shifts at its length on the ECO netlist | `make scan-shift` on `route-eco-8` |
-| reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` | 0 unknown in 26,712 samples | `make four-state` on the ECO RTL |
-| hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back | `clean-2` (frozen branch of `make signoff` on `route-11`) | written and read back | `route-eco-8`, `make views VIEWS_VERSION=eco` in `clean-2`'s folder |
+| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,274 routed | `route-14` | 65,338: the edit reuses 49 spares, adds 46 cells and removes 17, and its second round adds 29 delay cells; sign-off's frozen check finds no change outside the listed cells | `route-eco-9`, `signoff-eco-9` |
+| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.2% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-14`, `make check-layout` | same outline, pins and macros | `signoff-eco-9` |
+| SLVT share | at most 25% of cells | 3.3% (2,143 of 65,274 cells) | `make check-layout` on `route-14` | 3.3% (2,177 of 65,338 cells) | `make check-layout` on `route-eco-9` |
+| clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 92.2 ps at SS and 70.0 ps at FF, latest 451.1 ps; `hclk` 15.2 ps and 162.7 ps | `make check-layout` on `route-14` | `clk` spread 92.7 ps at SS and 70.7 ps at FF, latest 452.3 ps | `make check-layout` on `route-eco-9` |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass | `signoff-12` | pass | `signoff-eco-9` |
+| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-14` | every chain shifts at its length on the ECO netlist | `make scan-shift` on `route-eco-9` |
+| reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` in `clean-4` | 0 unknown in 26,712 samples | `make four-state` on the ECO RTL in `clean-4` |
+| hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back (the GDS with the 71 open nets) | `clean-4` (frozen branch) | written and read back | `clean-4` (ECO branch) |
 
 The power and IR rows are tool items. The locked limits take each register
 file at its own Liberty power on the workload (4.70 to 4.76 mW, more than the
@@ -162,12 +150,14 @@ version on the frozen database (`make eco-source eco-final`, on
 on it (`make own-checks OWN_VERSION=eco`) and its views. Each branch logs to
 build/logs, every part runs, and the target fails if any part failed. The
 flow runs on `FLOW_THREADS=12` and sign-off on `SIGNOFF_JOBS=4` unless given
-otherwise; runs repeat only at the same thread counts. In `clean-2`, from a
-fresh clone, synthesis to the tree took 21 minutes, global routing 14,
-detailed routing 82, the two repair rounds that changed something 26 and 21
-minutes, the two that changed nothing 7 minutes each, and the final stage 3:
-181 minutes to the final database. Its frozen sign-off run took 29 minutes on
-4 jobs (`signoff-9`). A detailed router holds about 25 GB, so two cannot run
+otherwise. Up to the tree stage, runs repeat exactly at the same thread
+counts; the tree stage of `clean-4` did not repeat `clean-3`'s on the same
+netlist and placement, so a rebuild can differ from there on. In `clean-4`,
+from a fresh clone, synthesis to the tree took 20 minutes, global routing 14,
+detailed routing 79, the four repair rounds 24, 24, 23 and 7 minutes with
+their rerouting, and the final stage 3: 194 minutes to the final database.
+Its frozen sign-off run took 30 minutes on 4 jobs (`signoff-12`), and the ECO
+branch ended 5 h 12 min after the start. A detailed router holds about 25 GB, so two cannot run
 side by side on this machine's 47 GB: in `clean-2` a second one, started by
 hand beside the ECO branch, got that branch's router killed. `make signoff
 SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
