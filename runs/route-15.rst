@@ -50,3 +50,20 @@ in ``signoff-12``, which timed those nets without parasitics. The frozen
 version passes slack here by 0.5 ps, and the ECO version (``signoff-eco-9``)
 misses by 0.5 ps on the same path: the rounds end with no setup margin on it.
 The own checks and the views were not run on this database.
+
+Placement of the worst setup path
+---------------------------------
+
+Read from ``route-15``'s final database (instance locations, lower-left
+corners, in um). The path's long stage is the net of ``wire13372``, a BUFx24
+repeater that the flow placed at (111.5, 65.1), fed by ``place7184``
+(BUFx10) at (140.6, 67.2). Its 19 loads are all buffers, spread over x = 91
+to 112 and y = 24 to 57, about 8 to 41 um south of it; the path's load
+``place7177`` (BUFx24) is at (107.4, 35.6), and the path goes on through
+``rebuffer13357`` (94.9, 35.1) and ``_71085_`` (91.8, 37.5) to ``place6355``
+(88.3, 52.9) ahead of ``dr_aw_addr[13]``. The repeater stands north of every
+one of its loads, so the fanned-out net carries the long wire: 82.8 ps in the
+repeater into 47.6 fF, and 104.7 ps to and through ``place7177``. A repeater
+moved toward its loads' centre, or the net split by the loads' position,
+would put that wire on the single-load input net instead. Neither has been
+tried.
