@@ -59,7 +59,8 @@ Since then:
 What is open: a clean run of 28edb8b through both branches; setup margin at
 the end of the rounds (+0.3 ps frozen and -0.6 ps ECO in the flow before the
 last routing; a trial sizing rule was not convincing and was not committed,
-run `clean-4`); and power and ir on the tool rows. `signoff run --release` was
+run `clean-4`; the path's repeater sits north of all its loads, run
+`route-15`); and power and ir on the tool rows. `signoff run --release` was
 not run, because neither configuration ends SIGNOFF PASS.
 
 ## Targets and results
