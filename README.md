@@ -57,8 +57,8 @@ Since then:
   the 71 nets routed, that path reads 9.8 ps less than in `signoff-12`.
 
 What is open: a clean run of 28edb8b through both branches; setup margin at
-the end of the rounds (+0.3 ps frozen and -0.6 ps ECO in the flow before the
-last routing; a trial sizing rule was not convincing and was not committed,
+the end of the rounds (the flow read +0.5 ps frozen, in `route-15`, and -0.6
+ps ECO after the last routing; a trial sizing rule was not convincing and was not committed,
 run `clean-4`; the path's repeater sits north of all its loads, run
 `route-15`); and power and ir on the tool rows. `signoff run --release` was
 not run, because neither configuration ends SIGNOFF PASS.
