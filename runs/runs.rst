@@ -577,3 +577,11 @@ repair.
      -
      - routing, DRC and LVS pass
      - 10,454 um2
+   * - ``power-lock-5``
+     - sign-off's power and ir on ``route-14`` tried again: signoff 1.6d stops in the same place (tool rows)
+     -
+     -
+     -
+     -
+     -
+     -
