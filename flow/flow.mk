@@ -76,7 +76,7 @@ $(FLOW_DIR)/gplace/lpcb.odb: $(FLOW_DIR)/gplace.key
 		openroad -no_init -threads $(FLOW_THREADS) -exit flow/global_place.tcl)
 
 $(FLOW_DIR)/place.key: $(FLOW_DIR)/gplace/lpcb.odb FORCE
-	$(call flow_key,$< flow/place.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/place.tcl flow/place_mirror.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/place/lpcb.odb: $(FLOW_DIR)/place.key
 	$(call flow_run,detailed placement,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) GLOBAL_PLACE_DB=$(FLOW_DIR)/gplace/lpcb.odb \

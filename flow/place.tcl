@@ -13,15 +13,12 @@ set_flow_dont_use
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -max_utilization $max_utilization
 detailed_placement
-optimize_mirroring
-tee -file $out_dir/placement.rpt -quiet { check_placement -verbose }
+write_db $out_dir/legal.odb
 
-# checks
-check_constraints $out_dir/unconstrained.log
-check_macros
-global_connect
-check_supplies $out_dir/supply
-estimate_parasitics -placement
-report_timing_summary $out_dir/timing.rpt
-report_cells $out_dir/cells.rpt
-write_db $out_dir/lpcb.odb
+# Mirroring runs in a process of its own on the legalized database. Run after the
+# repair in this process, it mirrored 23,769 cells in one run and 23,768 in
+# another from the same input at the same thread count, and every later stage
+# differed; on the database read afresh it gave the same result at 1 and 3
+# threads, four times out of four.
+set ::env(MIRROR_DB) $out_dir/legal.odb
+exec openroad -no_init -threads $::env(FLOW_THREADS) -exit flow/place_mirror.tcl >@ stdout 2>@ stderr

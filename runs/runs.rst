@@ -585,3 +585,11 @@ repair.
      -
      -
      -
+   * - ``repeat-1``
+     - stage databases of ``clean-5`` and ``clean-4`` compared, and placement, tree and global routing run twice: placement's mirroring did not repeat in the stage's process; run in a process of its own, the three stages repeat
+     -
+     -
+     -
+     -
+     -
+     -

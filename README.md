@@ -151,9 +151,12 @@ version on the frozen database (`make eco-source eco-final`, on
 on it (`make own-checks OWN_VERSION=eco`) and its views. Each branch logs to
 build/logs, every part runs, and the target fails if any part failed. The
 flow runs on `FLOW_THREADS=12` and sign-off on `SIGNOFF_JOBS=4` unless given
-otherwise. Up to the tree stage, runs repeat exactly at the same thread
-counts; the tree stage of `clean-4` did not repeat `clean-3`'s on the same
-netlist and placement, so a rebuild can differ from there on. In `clean-4`,
+otherwise. Placement's mirroring, run in the same process after its repair,
+did not repeat from run to run at the same thread count, and every later stage
+differed with it (run `repeat-1`); it now runs in a process of its own, and two
+runs each of the placement, tree and global routing stages then gave the same
+databases. Detailed routing and the repair rounds have not been run twice, so
+a rebuild may still differ from there on. In `clean-4`,
 from a fresh clone, synthesis to the tree took 20 minutes, global routing 14,
 detailed routing 79, the four repair rounds 24, 24, 23 and 7 minutes with
 their rerouting, and the final stage 3: 194 minutes to the final database.
