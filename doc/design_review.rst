@@ -20,6 +20,9 @@ frozen testbench and all passed, from the model runs recorded in the Model
 check document, section Results (both models ran without error and every fault
 variant stopped with an error trace), from ``make check-layout`` and ``make
 scan-shift`` on the same layout, and from the flow runs named in each row.
+Rows R8, R11, R12 and R15 also give the readings of the last clean run,
+``clean-5`` (layouts ``route-16`` and ``route-eco-10``, sign-off runs
+``signoff-14`` and ``signoff-eco-10``).
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +110,8 @@ scan-shift`` on the same layout, and from the flow runs named in each row.
      - floorplan check in CI (orientation, overlap, channel width)
      - passed: ``flow/check_floorplan.tcl`` passes every item on the final
        databases of ``route-11`` (``make check-layout`` in the own checks of
-       ``clean-2``) and ``route-eco-6`` (in those of ``signoff-eco-6``)
+       ``clean-2``) and ``route-eco-6`` (in those of ``signoff-eco-6``), and
+       on ``route-16`` and ``route-eco-10`` in the own checks of ``clean-5``
    * - R9
      - A registered AXI ready takes each W beat twice, or halves the rate to
        13.6 GB/s.
@@ -141,7 +145,10 @@ scan-shift`` on the same layout, and from the flow runs named in each row.
        four repair rounds on the routed database (9,719 and 7,552 in the
        second pass), above the 48,000 of the plan (corrected in the
        Specification, section Size); hold passes at every corner in
-       ``signoff-7``
+       ``signoff-7``. In ``clean-5``, ``route-16`` has 65,317 cells routed,
+       with 218 hold buffers at the tree, 1,076 delay cells at global routing
+       and 167 in the four repair rounds; hold passes at every corner in
+       ``signoff-14`` (+7.2 ps at FF)
    * - R12
      - The ``hclk`` domain has about 150 flops, so chain 15 cannot come within
        10% of the ``clk`` chains of about 725.
@@ -150,7 +157,8 @@ scan-shift`` on the same layout, and from the flow runs named in each row.
        stated.
      - scan check in CI (chains), scan shift simulation
      - passed: chains of 881 or 882 flops on ``clk`` and 88 on ``hclk``, all
-       shifted at their exact lengths by ``make scan-shift`` on ``route-9``
+       shifted at their exact lengths by ``make scan-shift`` on ``route-9``,
+       and on ``route-16`` and ``route-eco-10`` in ``clean-5``
    * - R13
      - A write hits line L in cycle 1 and a read closes L in cycle 2. The
        drain reads L before the write lands and frees it, and the answered
@@ -181,7 +189,8 @@ scan-shift`` on the same layout, and from the flow runs named in each row.
      - flow runs at placement and after the clock tree, shift-mode hold from
        sign-off
      - passed: ``signoff-7`` reads shift-mode hold +5.9 ps at FF, +17.1 ps
-       at TT and +30.3 ps at SS (-7.4 ps at FF in ``signoff-2``)
+       at TT and +30.3 ps at SS (-7.4 ps at FF in ``signoff-2``);
+       ``signoff-14`` reads +7.2 ps at FF, +16.9 ps at TT and +18.6 ps at SS
    * - S1
      - Window expiry and a forced close mark lines A and C closed in one
        cycle. While A waits for the drain FIFO, a full-line write to A's
@@ -252,7 +261,8 @@ the ECO testbench: ``make eco-bench`` passes 12 of 12 runs, whose run
 ``test=credits`` holds a case for each row but E9 (run ``eco-bench-2``). Row E9
 rests on the ECO layout ``route-eco-6``, built on ``route-9``, and its sign-off
 run ``signoff-eco-6``, on ``route-eco-8`` and ``signoff-eco-8``, and on
-``route-eco-9`` and ``signoff-eco-9`` of the clean run ``clean-4``. A directed simulation of the ECO RTL outside the
+``route-eco-9`` and ``signoff-eco-9`` of the clean run ``clean-4``, and on
+``route-eco-10`` and ``signoff-eco-10`` of the clean run ``clean-5``. A directed simulation of the ECO RTL outside the
 testbench was used to decide the findings and is not counted as coverage.
 
 .. list-table::
@@ -400,9 +410,17 @@ testbench was used to decide the findings and is not counted as coverage.
        +89.5 ps of setup at SS (``u_credit.cmd_initial[3]`` +84.9 ps), passes
        every hold item (+9.6 ps at FF) and its rtl check (6 of 6 items), and
        fails setup by 0.5 ps at one register outside the change,
-       ``dr_aw_addr[13]``, the frozen version's worst path. The flow's own
-       reading of ``u_credit.cmd_initial[3]`` in that run was +1.1 ps; that
-       difference has not been traced. No bench case applies.
+       ``dr_aw_addr[13]``, the frozen version's worst path. The flow read
+       ``u_credit.cmd_initial[3]`` at +1.1 ps after the second round's routing
+       of that run; its final stage then swapped 15 cells within 8 ps of setup
+       to SLVT, 9 of them on that path, and the flow's timing of the final
+       database reads +84.9 ps there, as sign-off does (run ``clean-5``). In
+       the clean run ``clean-5``, ``signoff-eco-10`` passes every setup and
+       hold item (worst +10.6 ps at SS, +10.0 ps at FF), reads the credit
+       registers at +42.9 to +93.1 ps of setup at SS
+       (``u_credit.cmd_initial[3]`` +42.9 ps, as the flow read after
+       routing), and passes its rtl check (6 of 6 items) and the frozen-layout
+       check (5 of 5). No bench case applies.
    * - E10
      - "Within 3 cycles of its pulse" reads as cycle p + 2 or p + 3, and one
        ``pr_wr_mem`` per cycle is more than the x8 link's 30.1 bytes a cycle,

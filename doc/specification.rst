@@ -916,7 +916,8 @@ corner. On the final database of ``route-9``, whose pins each had one tap
 buffer at its feed, 14 of the 34 pins fail at TT, the worst at 157.8 ps. On
 ``route-10``, with the chains, every pin reads 19.0 to 20.1 ps at TT, and on
 ``route-11``, with the last buffer set back into the channel, 20.5 to 23.3 ps;
-on ``route-14`` (run ``clean-4``), 20.4 to 23.5 ps.
+on ``route-14`` (run ``clean-4``), 20.4 to 23.5 ps; on ``route-16`` (run
+``clean-5``), 20.4 to 23.4 ps.
 
 Spread and arrivals
 ^^^^^^^^^^^^^^^^^^^
@@ -926,7 +927,7 @@ pin, each write clock at its arrival plus its planned lead, so that it
 measures how far the tree departs from its plan. ``make check-layout``
 reports it with the arrivals themselves.
 
-.. list-table:: ``clk`` arrivals of ``route-14`` (``make check-layout`` on its final database, port skew and clock slew from ``signoff-12``)
+.. list-table:: ``clk`` arrivals of ``route-16`` (``make check-layout`` on its final database, port skew and clock slew from ``signoff-14``)
    :header-rows: 1
 
    * - figure
@@ -934,28 +935,30 @@ reports it with the arrivals themselves.
      - fast corner
    * - register and macro clock pins (13,277 of ``clk``): earliest, mean,
        latest arrival
-     - 299.8, 392.9, 451.1 ps
-     - 180.0, 238.4, 287.0 ps
+     - 304.5, 397.4, 449.9 ps
+     - 182.2, 240.6, 282.5 ps
    * - spread, write clocks counted with their planned lead (budget 120 ps)
-     - 92.2 ps
-     - 70.0 ps
+     - 90.4 ps
+     - 65.7 ps
    * - latest arrival (budget 500 ps)
-     - 451.1 ps
-     - 287.0 ps
+     - 449.9 ps
+     - 282.5 ps
    * - port skew of the 1,560 ``clk`` port registers (sign-off limit 58.8 ps)
-     - 58.1 ps
-     - 48.6 ps
+     - 52.4 ps
+     - 41.8 ps
    * - clock slew, worst register clock pin (sign-off limit 60 ps at TT)
-     - 56.7 ps at TT
+     - 53.3 ps at TT
      -
    * - register-file clock pins (own limit 60 ps at TT)
-     - 28.4 to 31.3 ps; 20.4 to 23.5 ps at TT
-     - 16.4 to 19.6 ps
+     - 28.4 to 31.3 ps; 20.4 to 23.4 ps at TT
+     - 16.4 to 19.4 ps
 
-``route-14`` is the frozen flow of the clean run ``clean-4``, whose fourth
-round left 71 data nets without wires (run ``clean-4``). On ``route-11``, the flow of ``clean-2``, the spread was 89.8 ps
+``route-16`` is the frozen flow of the clean run ``clean-5``. On ``route-14``,
+the frozen flow of ``clean-4``, the spread was 92.2 ps at SS and 70.0 ps at
+FF, the port skew 58.1 ps (0.7 ps inside its limit) and the clock slew
+56.7 ps. On ``route-11``, the flow of ``clean-2``, the spread was 89.8 ps
 at SS and 65.7 ps at FF, the port skew 53.4 ps and the clock slew 56.6 ps.
-The port skew of ``route-14`` is 0.7 ps inside its limit. On ``route-10``, the
+On ``route-10``, the
 first layout built with these rules, the spread was 85.8 ps at SS and 58.4 ps
 at FF, the latest arrival 443.8 ps, the port skew 46.0 ps and the clock slew
 54.9 ps. The first repair round of ``route-11`` put six clock-slew buffers on
@@ -1456,7 +1459,9 @@ tap of ``u_line_buffer.g_data[0]`` (9.07, 178.2) in the top row of the
 north-west corner. On ``route-14`` (run ``clean-4``) they are VDD 1.36% and
 VSS 1.44%, and VDD 2.03% and VSS 2.97% at Liberty power, 0.03 points inside
 the limit, at the same tap (``clkbuf_macro_5_1``); the ECO database of that
-run reads the same. No VSS site lies north of y = 130 um, because the row at
+run reads the same. On ``route-16`` (run ``clean-5``) they are VDD 1.24% and
+VSS 1.44%, and VDD 1.91% and VSS 2.97% at Liberty power, the VSS worst again
+at ``clkbuf_macro_5_1``. No VSS site lies north of y = 130 um, because the row at
 180 um falls within the 4 um edge clearance.
 
 Sign-off takes each register file at its own Liberty power, since the locked

@@ -593,3 +593,43 @@ repair.
      -
      -
      -
+   * - ``clean-5``
+     - ``make signoff`` from a fresh clone of b6d6798, one invocation: frozen flow ``route-16``, sign-off ``signoff-14``, ECO ``route-eco-10`` and ``signoff-eco-10``; both OPEN on the power and ir tool rows only
+     - -1.4 ps (scan-enable pins; sign-off +12.0 ps)
+     - -7.2 ps
+     - +7.2 ps
+     - 0
+     - 0
+     - 10,464 um2
+   * - ``route-16``
+     - the frozen flow of ``clean-5``: four rounds, each rerouted; the flow's failing endpoints after round 1 are all scan-enable pins
+     - -1.4 ps
+     - -7.2 ps
+     - +7.2 ps
+     - 0
+     - 0
+     - 10,464 um2
+   * - ``signoff-14``
+     - sign-off of ``route-16`` in ``clean-5``, verdict OPEN: every check passes but power and ir (tool rows); own checks pass
+     - +12.0 ps
+     - 0
+     - +7.2 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,464 um2
+   * - ``route-eco-10``
+     - the ECO branch of ``clean-5`` on ``route-16``: two rounds, both rerouted on the whole die
+     - -1.8 ps (scan-enable pins; sign-off +10.6 ps)
+     - -11.2 ps
+     - +10.0 ps
+     - 0
+     - 0
+     - 10,468 um2
+   * - ``signoff-eco-10``
+     - sign-off of ``route-eco-10`` in ``clean-5``, verdict OPEN: every check passes but power and ir (tool rows), the frozen-layout check among them; own checks pass
+     - +10.6 ps
+     - 0
+     - +10.0 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,468 um2

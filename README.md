@@ -8,10 +8,10 @@ AXI4-Lite; the bridge's registers are reached over AHB-Lite on the fabric clock.
 It is one flat ASAP7 block at 850 MHz with 17 register-file macros in an
 L-shaped outline, and the chip has one at each of its two host ports.
 
-![routed lpcb](runs/route-14.png)
+![routed lpcb](runs/route-16.png)
 
-The picture is the final layout of run `route-14`, the frozen flow of
-`clean-4` (macros red, standard cells blue, clock gates green, fill and taps
+The picture is the final layout of run `route-16`, the frozen flow of
+`clean-5` (macros red, standard cells blue, clock gates green, fill and taps
 grey), drawn by `flow/layout_picture.py` from the final DEF. The transaction layer's link controller sits in the notch
 at the northeast corner.
 
@@ -19,81 +19,76 @@ at the northeast corner.
 
 **Release 1.0 has not been made, and the block is not signed off.**
 
-The last clean run is `clean-4`: one `make signoff SIGNOFF_ARGS=--record`
-from a fresh clone of commit 8285ac3, with an empty build folder, an empty
+The last clean run is `clean-5`: one `make signoff SIGNOFF_ARGS=--record`
+from a fresh clone of commit b6d6798, with an empty build folder, an empty
 HOME and the Makefile's default thread counts, started as one invocation with
-nothing routing beside it. It reached the frozen final database (`route-14`)
-in 3 h 14 min and ended both branches after 5 h 12 min (exit status 2). Both
-end SIGNOFF FAIL:
+no second detailed router beside it. It reached the frozen final database
+(`route-16`) in 3 h 31 min and ended both branches after 5 h 24 min
+(exit status 0). Both versions end **SIGNOFF OPEN**, with every check
+passing but power and ir:
 
-- **Frozen** (`signoff-12`): routing, lvs and parasitics fail on 71 nets
-  without wires. The fourth repair round changed nothing but 34 SLVT swaps,
-  whose nets lost their wires in the incremental global route; the rerouting
-  stage skipped the router because no net was listed as touched. Every other
-  check passes: setup +10.3 ps at SS and hold +9.6 ps at FF (both counting
-  the 71 nets without parasitics), electrical (no pin over its slew or
-  capacitance limit), port skew 58.1 ps against 58.8, clock slew 56.7 ps,
-  DRC, equivalence, bench, coverage and gatesim.
-- **ECO** (`signoff-eco-9`): its rounds rerouted the whole die, so the 71 nets
-  were routed; routing, lvs, frozen and every check but one pass. **Setup
-  misses by 0.5 ps** at SS at one endpoint, `dr_aw_addr[13]`, the frozen
-  version's worst path too; hold is +9.6 ps at FF.
-- Power and ir stay open on their tool rows in both (runs `power-lock-1` to
-  `power-lock-4`): signoff 1.6d stops its power check on the locked zero
+- **Frozen** (`signoff-14`): 26 checks pass. Setup +12.0 ps at SS
+  (`u_merge.stage_slot[1]` to `dr_aw_addr[27]`), hold +7.2 ps at FF, no pin
+  over its slew or capacitance limit, port skew 52.4 ps against 58.8, clock
+  slew 53.3 ps against 60, routing, DRC and LVS clean.
+- **ECO** (`signoff-eco-10`): 27 checks pass, the frozen-layout check among
+  them. Setup +10.6 ps at SS (`u_ingress.dat_rd_ptr[0]` to
+  `mmio_req_wdata[12]`), hold +10.0 ps at FF; the changed credit registers
+  read +42.9 ps of setup at SS.
+- **Power and ir stay open on their tool rows** in both (runs `power-lock-1`
+  to `power-lock-5`): signoff 1.6d stops its power check on the locked zero
   register-file power, so neither power nor the drop is measured by sign-off.
-  `make check-ir` stands in.
+  `make check-ir` stands in: VDD 1.24% and VSS 1.44% at the required macro
+  power, VDD 1.91% and VSS 2.97% at the register files' Liberty power.
 - Every own check passes on both final databases (`make own-checks`), and the
   views of both were written and read back.
 
-Since then:
+`signoff run --release` was not run, because neither configuration ends
+SIGNOFF PASS, and it cannot while power and ir stay open. That is all that is
+open.
 
-- Commit 28edb8b routes every net that has lost its wire, and the rerouting
-  stage now fails if a signal net is left without one. It was seen to fail on
-  `route-14`'s fourth-round database with the router stubbed out (71 nets).
-- `route-15` ran the changed rerouting and final stages on `clean-4`'s
-  fourth-round database (not a clean run). Its sign-off run, `signoff-13`,
-  ends SIGNOFF OPEN: every check passes but power and ir on their tool rows,
-  with setup +0.5 ps at SS at `dr_aw_addr[13]` and hold +9.0 ps at FF. With
-  the 71 nets routed, that path reads 9.8 ps less than in `signoff-12`.
-
-What is open: a clean run of 28edb8b through both branches; setup margin at
-the end of the rounds (the flow read +0.5 ps frozen, in `route-15`, and -0.6
-ps ECO after the last routing; a trial sizing rule was not convincing and was not committed,
-run `clean-4`; the path's repeater sits north of all its loads, run
-`route-15`); and power and ir on the tool rows. `signoff run --release` was
-not run, because neither configuration ends SIGNOFF PASS.
+Since `clean-5`, commit bc50562 runs placement's mirroring in a process of its
+own, because in the stage's process it did not repeat from run to run (run
+`repeat-1`). It changes the placement, so a clean run of it lays out
+differently from `clean-5`. Setup margin across rebuilds: the same family of
+paths into the `dr_aw_addr` registers, behind the `u_merge.aw_clk` gate, was
+worst in `clean-4` (ECO -0.5 ps; frozen +0.5 ps in `route-15`, its last round
+run again with the fix of 28edb8b) and
+in `clean-5` (+12.0 ps); its margin is set by the skew between that gated
+branch and the tree's latest leaves (87 ps of the 90.4 ps spread in
+`clean-5`), so a rebuild may again land near zero.
 
 ## Targets and results
 
-Figures for the frozen version are from `signoff-12` and `make own-checks` on
-the layout of `route-14`; those of the ECO version from `signoff-eco-9` on
-`route-eco-9` and the own checks on it. All come from the one invocation of
-`clean-4` (commit 8285ac3).
-runs/signoff.csv holds the figures that `clean-4` recorded for both (`--record`).
+Figures for the frozen version are from `signoff-14` and `make own-checks` on
+the layout of `route-16`; those of the ECO version from `signoff-eco-10` on
+`route-eco-10` and the own checks on it. All come from the one invocation of
+`clean-5` (commit b6d6798).
+runs/signoff.csv holds the figures that `clean-5` recorded for both (`--record`).
 
 | target | specification | frozen version | run | ECO version | run |
 |---|---|---|---|---|---|
-| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | passes; worst +10.3 ps at SS (counting the 71 nets without wires), +175.7 at TT, +247.3 at FF | `signoff-12` | **fails** at SS by 0.5 ps at `dr_aw_addr[13]` (one endpoint); +175.7 at TT, +246.8 at FF | `signoff-eco-9` |
-| hold | no negative slack | passes; +9.6 ps at FF, +17.4 at TT, +23.2 at SS | `signoff-12` | passes; +9.6 ps at FF, +17.4 at TT, +22.6 at SS | `signoff-eco-9` |
-| slew, capacitance | Liberty's limits | passes at every corner; worst slew 297.7 ps against 320 at SS, worst load 21.9 fF against 23.0 | `signoff-12` | passes; worst slew 297.7 ps, worst load 21.9 fF | `signoff-eco-9` |
-| clock quality | sign-off's clock slew and port skew | port skew 58.1 ps against 58.8 at SS, clock slew 56.7 ps against 60 at TT; register-file clock pins 20.4 to 23.5 ps at TT (own check, limit 60) | `signoff-12`, `make check-layout` | port skew 58.5 ps, clock slew 56.7 ps; register-file clock pins 20.4 to 23.5 ps at TT | `signoff-eco-9`, `make check-layout` |
-| routing, DRC, LVS | no marker, no open or short | **fail**: 71 open nets, left without wires by the fourth round (fixed in 28edb8b); DRC passes | `route-14`, `signoff-12` | pass; both rounds rerouted the whole die to 0 violations | `route-eco-9`, `signoff-eco-9` |
-| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-12` | pass, against the resynthesized patched RTL | `signoff-eco-9` |
-| frozen layout | pins, pin order, outline and placement of the frozen DEF | | | pass, with the removed cells and renamed spare flops listed | `signoff-eco-9` |
-| power | at the workload | not measured: signoff 1.6d stops on the locked zero register-file power (tool row); the power run's instance table gives 23.7 mW of logic and 80.5 mW of register files | `signoff-12` | not measured (tool row) | `signoff-eco-9` |
-| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: not run (tool row); own check at the required macro power VDD 1.36%, VSS 1.44%; at the register files' Liberty power VDD 2.03%, VSS 2.97% | `signoff-12`, `make check-ir` | signoff: not run (tool row); own check at the required macro power VDD 1.36%, VSS 1.44%; at Liberty power VDD 2.03%, VSS 2.97% | `signoff-eco-9`, `make check-ir` |
+| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | passes; worst +12.0 ps at SS, +171.4 at TT, +244.0 at FF | `signoff-14` | passes; worst +10.6 ps at SS, +168.6 at TT, +243.8 at FF | `signoff-eco-10` |
+| hold | no negative slack | passes; +7.2 ps at FF, +16.9 at TT, +18.6 at SS | `signoff-14` | passes; +10.0 ps at FF, +16.9 at TT, +18.3 at SS | `signoff-eco-10` |
+| slew, capacitance | Liberty's limits | passes at every corner; worst slew 299.4 ps against 320 at SS, worst load 18.1 fF against 23.0 | `signoff-14` | passes; worst slew 299.4 ps, worst load 18.1 fF | `signoff-eco-10` |
+| clock quality | sign-off's clock slew and port skew | port skew 52.4 ps against 58.8 at SS, clock slew 53.3 ps against 60 at TT; register-file clock pins 20.4 to 23.4 ps at TT (own check, limit 60) | `signoff-14`, `make check-layout` | port skew 53.2 ps, clock slew 53.4 ps; register-file clock pins 20.4 to 23.4 ps at TT | `signoff-eco-10`, `make check-layout` |
+| routing, DRC, LVS | no marker, no open or short | pass; 0 router violations | `route-16`, `signoff-14` | pass; both rounds rerouted the whole die to 0 violations | `route-eco-10`, `signoff-eco-10` |
+| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-14` | pass, against the resynthesized patched RTL | `signoff-eco-10` |
+| frozen layout | pins, pin order, outline and placement of the frozen DEF | | | pass, with the removed cells and renamed spare flops listed | `signoff-eco-10` |
+| power | at the workload | not measured: signoff 1.6d stops on the locked zero register-file power (tool row); the power run's instance table gives 23.6 mW of logic and 80.5 mW of register files | `signoff-14` | not measured (tool row) | `signoff-eco-10` |
+| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: not run (tool row); own check at the required macro power VDD 1.24%, VSS 1.44%; at the register files' Liberty power VDD 1.91%, VSS 2.97% | `signoff-14`, `make check-ir` | signoff: not run (tool row); own check at the required macro power VDD 1.24%, VSS 1.44%; at Liberty power VDD 1.91%, VSS 2.97% | `signoff-eco-10`, `make check-ir` |
 | write throughput | at most 2.0 cycles per line | 2.000 (B latency 150, R latency 96) | bench `test=workload` | 2.000 | `eco-bench-1` |
 | read throughput | at most 2.0 cycles per line | 2.000 (R latency 96); 2.753 at R latency 150, the tag-bound rate that `test=tag_bound` asserts | bench `test=workload`, `test=tag_bound` | 2.000 | `eco-bench-1` |
 | command latency | at most 8 cycles | 6 | bench `test=latency` | 6 | `eco-bench-1` |
 | partial-write credit | returned once the bytes are in the line buffer (ECO) | not applicable | | every schedule of `test=credits` and the credit ledger in every run pass; rows E1 to E8, E10 and E11 of the change review passed | `eco-bench-2` |
-| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,274 routed | `route-14` | 65,338: the edit reuses 49 spares, adds 46 cells and removes 17, and its second round adds 29 delay cells; sign-off's frozen check finds no change outside the listed cells | `route-eco-9`, `signoff-eco-9` |
-| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.2% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-14`, `make check-layout` | same outline, pins and macros | `signoff-eco-9` |
-| SLVT share | at most 25% of cells | 3.3% (2,143 of 65,274 cells) | `make check-layout` on `route-14` | 3.3% (2,177 of 65,338 cells) | `make check-layout` on `route-eco-9` |
-| clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 92.2 ps at SS and 70.0 ps at FF, latest 451.1 ps; `hclk` 15.2 ps and 162.7 ps | `make check-layout` on `route-14` | `clk` spread 92.7 ps at SS and 70.7 ps at FF, latest 452.3 ps | `make check-layout` on `route-eco-9` |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass | `signoff-12` | pass | `signoff-eco-9` |
-| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-14` | every chain shifts at its length on the ECO netlist | `make scan-shift` on `route-eco-9` |
-| reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` in `clean-4` | 0 unknown in 26,712 samples | `make four-state` on the ECO RTL in `clean-4` |
-| hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back (the GDS with the 71 open nets) | `clean-4` (frozen branch) | written and read back | `clean-4` (ECO branch) |
+| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,317 routed | `route-16` | 65,360 | `route-eco-10`, `signoff-eco-10` |
+| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.3% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-16`, `make check-layout` | same outline, pins and macros | `signoff-eco-10` |
+| SLVT share | at most 25% of cells | 2.5% (1,644 of 65,317 cells) | `make check-layout` on `route-16` | 2.6% (1,666 of 65,360 cells) | `make check-layout` on `route-eco-10` |
+| clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 90.4 ps at SS and 65.7 ps at FF, latest 449.9 ps; `hclk` 15.0 ps and 161.5 ps | `make check-layout` on `route-16` | `clk` spread 91.5 ps at SS and 66.6 ps at FF, latest 451.2 ps | `make check-layout` on `route-eco-10` |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass | `signoff-14` | pass | `signoff-eco-10` |
+| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-16` | every chain shifts at its length on the ECO netlist | `make scan-shift` on `route-eco-10` |
+| reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` in `clean-5` | 0 unknown in 26,712 samples | `make four-state` on the ECO RTL in `clean-5` |
+| hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back | `clean-5` (frozen branch) | written and read back | `clean-5` (ECO branch) |
 
 The power and IR rows are tool items. The locked limits take each register
 file at its own Liberty power on the workload (4.70 to 4.76 mW, more than the
@@ -161,7 +156,9 @@ from a fresh clone, synthesis to the tree took 20 minutes, global routing 14,
 detailed routing 79, the four repair rounds 24, 24, 23 and 7 minutes with
 their rerouting, and the final stage 3: 194 minutes to the final database.
 Its frozen sign-off run took 30 minutes on 4 jobs (`signoff-12`), and the ECO
-branch ended 5 h 12 min after the start. A detailed router holds about 25 GB, so two cannot run
+branch ended 5 h 12 min after the start. In `clean-5`, with trial stages of 2
+to 4 threads beside it but no second detailed router, the final database came
+after 3 h 31 min and the ECO branch ended after 5 h 24 min. A detailed router holds about 25 GB, so two cannot run
 side by side on this machine's 47 GB: in `clean-2` a second one, started by
 hand beside the ECO branch, got that branch's router killed. `make signoff
 SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
