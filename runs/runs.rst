@@ -633,3 +633,11 @@ repair.
      -
      - routing, DRC and LVS pass
      - 10,468 um2
+   * - ``relocate-1``
+     - trial round on ``route-15``'s fourth round with a rule that moves buffers placed away from their loads, rerouted: ``dr_aw_addr[13]`` from +0.5 to +47.4 ps; not in the flow
+     - +1.4 ps (scan-enable pins; +6.1 ps elsewhere)
+     -
+     - +10.0 ps
+     -
+     - 0
+     -
