@@ -56,7 +56,10 @@ worst in `clean-4` (ECO -0.5 ps; frozen +0.5 ps in `route-15`, its last round
 run again with the fix of 28edb8b) and
 in `clean-5` (+12.0 ps); its margin is set by the skew between that gated
 branch and the tree's latest leaves (87 ps of the 90.4 ps spread in
-`clean-5`), so a rebuild may again land near zero.
+`clean-5`), so a rebuild may again land near zero. In `clean-4`'s layout that
+path's long stage was a repeater placed away from all its loads; a trial
+round that moved it to its loads' median point and rerouted took the path
+from +0.5 to +47.4 ps (run `relocate-1`). That rule is not in the flow yet.
 
 ## Targets and results
 
