@@ -5,7 +5,7 @@ set spare_groups {
     line_buffer {u_line_buffer.stage_* u_line_buffer.*.u_ram.wr_*}
 }
 set spare_set {
-    DFFHQNx1_ASAP7_75t_L 10
+    SDFHx1_ASAP7_75t_L 10
     NAND2x1_ASAP7_75t_L 6
     NOR2x1_ASAP7_75t_L 6
     AND2x2_ASAP7_75t_L 10
@@ -91,7 +91,10 @@ proc clear_of_macros {x y width height} {
 }
 
 # cells in rows, one tie cell leading each row
+# spare flops are scan flops on scan_en, so the chains take them in when they
+# are stitched and the ECO's registers need no stitching of their own
 set clock_net [[$block findBTerm clk] getNet]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
 set site_step [site_width]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set gap [expr {$spare_gap_sites * $site_step}]
@@ -130,8 +133,11 @@ foreach {group anchor} $anchors {
             set inst [odb::dbInst_create $block [dict get $spare_masters $master] ${spare_prefix}${group}_${kind}_$number]
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
                 if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
                     $iterm connect $clock_net
+                } elseif {$pin eq "SE"} {
+                    $iterm connect $scan_enable_net
                 } else {
                     $iterm connect $tie_net
                 }

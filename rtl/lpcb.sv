@@ -236,13 +236,12 @@ module lpcb #(
   logic [15:0]  head_capptag;
   logic [2:0]   head_pl;
   logic [47:0]  head_addr;
+  logic [47:12] head_offset;
   logic [63:0]  head_be;
   logic         head_be_low;
   logic         head_be_high;
   logic [3:0]   head_fail_code;
   logic         write_waiting;
-  logic [47:0]  mem_addr_mask;
-  logic [31:0]  mmio_addr_mask;
   logic         dat_head_valid;
   logic [255:0] dat_head_data;
 
@@ -289,14 +288,13 @@ module lpcb #(
     .head_capptag     (head_capptag),
     .head_pl          (head_pl),
     .head_addr        (head_addr),
+    .head_offset      (head_offset),
     .head_be          (head_be),
     .head_be_low      (head_be_low),
     .head_be_high     (head_be_high),
     .head_fail_code   (head_fail_code),
     .head_pop         (cmd_pop),
     .write_waiting    (write_waiting),
-    .mem_addr_mask    (mem_addr_mask),
-    .mmio_addr_mask   (mmio_addr_mask),
     .dat_head_valid   (dat_head_valid),
     .dat_head_data    (dat_head_data),
     .dat_pop          (dat_pop)
@@ -373,14 +371,13 @@ module lpcb #(
     .head_capptag    (head_capptag),
     .head_pl         (head_pl),
     .head_addr       (head_addr),
+    .head_offset     (head_offset),
     .head_be         (head_be),
     .head_be_low     (head_be_low),
     .head_be_high    (head_be_high),
     .head_fail_code  (head_fail_code),
     .head_pop        (cmd_pop),
     .write_waiting   (write_waiting),
-    .mem_addr_mask   (mem_addr_mask),
-    .mmio_addr_mask  (mmio_addr_mask),
     .dat_head_valid  (dat_head_valid),
     .dat_head_data   (dat_head_data),
     .dat_pop         (dat_pop),

@@ -179,6 +179,38 @@ module lpcb_cmd_queue (
     next_entry <= push_entry;
   end
 
+  // entries behind a held head are never compared, so the queue keeps the
+  // latest number that any entry waits for; once b_count reaches it, every
+  // entry then queued is satisfied and cleared_count counts them out
+  logic [15:0] latest_seq;
+  logic [15:0] latest_distance;
+  logic        latest_reached;
+  logic        all_reached;
+  logic        enq_later;
+  logic [6:0]  cleared_count;
+
+  assign latest_distance = b_count - latest_seq;
+  assign all_reached = latest_reached || latest_distance < 16'h8000;
+  assign enq_later = cq_enq_wait_seq - latest_seq < 16'h8000;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      latest_seq <= 16'd0;
+      latest_reached <= 1'b1;
+      cleared_count <= 7'd0;
+    end else begin
+      if (cq_enq_valid && cq_enq_wait && (all_reached || enq_later)) begin
+        latest_seq <= cq_enq_wait_seq;
+      end
+      latest_reached <= all_reached && !(cq_enq_valid && cq_enq_wait);
+      if (all_reached) begin
+        cleared_count <= total_count - {6'd0, pop};
+      end else if (pop && cleared_count != 7'd0) begin
+        cleared_count <= cleared_count - 7'd1;
+      end
+    end
+  end
+
   // satisfied is sticky so that the 16-bit compare cannot wrap back to false
   // while the head waits for the AR channel or the MMIO master
   logic [5:0]  head_tag;
@@ -197,7 +229,7 @@ module lpcb_cmd_queue (
   assign head_seq = head_entry[24:9];
   assign seq_distance = b_count - head_seq;
   assign seq_reached = seq_distance < 16'h8000;
-  assign head_ready = head_valid && (!head_wait || satisfied || seq_reached);
+  assign head_ready = head_valid && (!head_wait || satisfied || seq_reached || cleared_count != 7'd0);
   assign head_is_read = head_kind == KIND_READ_LINE || head_kind == KIND_READ_PARTIAL;
 
   always_ff @(posedge clk) begin

@@ -36,6 +36,7 @@ module lpcb_ingress (
   output logic [15:0]  head_capptag,
   output logic [2:0]   head_pl,
   output logic [47:0]  head_addr,
+  output logic [47:12] head_offset,
   output logic [63:0]  head_be,
   output logic         head_be_low,
   output logic         head_be_high,
@@ -43,15 +44,12 @@ module lpcb_ingress (
   input  logic         head_pop,
   output logic         write_waiting,
 
-  output logic [47:0]  mem_addr_mask,
-  output logic [31:0]  mmio_addr_mask,
-
   output logic         dat_head_valid,
   output logic [255:0] dat_head_data,
   input  logic         dat_pop
 );
 
-  localparam int ENTRY_WIDTH = 148;
+  localparam int ENTRY_WIDTH = 184;
 
   // window masks, clipped to the legal sizes
   logic [5:0]  mem_bits;
@@ -71,9 +69,6 @@ module lpcb_ingress (
       mmio_high_mask <= ~64'd0 << mmio_bits;
     end
   end
-
-  assign mem_addr_mask = ~mem_high_mask[47:0];
-  assign mmio_addr_mask = ~mmio_high_mask[31:0];
 
   // command decode, ahead of the input register
   // the flit is decoded on its way in, so the merge decision starts from a
@@ -154,6 +149,12 @@ module lpcb_ingress (
 
   assign fail = fail_code != 4'h0;
 
+  // the address is sent with the window of the decode cycle, so a later
+  // write to a window register cannot move a command already decoded
+  logic [47:12] offset;
+
+  assign offset = mmio_hit ? {16'd0, pa[31:12] & ~mmio_high_mask[31:12]} : pa[47:12] & ~mem_high_mask[47:12];
+
   // byte enables within the line
   always_comb begin
     case (pl)
@@ -204,7 +205,7 @@ module lpcb_ingress (
 
   assign decoded_entry = {
     decoded_write, decoded_full, decoded_null, decoded_read, decoded_read_part, decoded_mmio, decoded_mmio_write,
-    fail, decoded_fail_write, decoded_beats, in_flit[23:8], pl, pa[47:0], line_be,
+    fail, decoded_fail_write, decoded_beats, in_flit[23:8], pl, pa[47:0], offset, line_be,
     |line_be[31:0], |line_be[63:32], fail_code
   };
 
@@ -307,7 +308,7 @@ module lpcb_ingress (
 
   assign {
     head_write, head_full, head_null, head_read, head_read_part, head_mmio, head_mmio_write,
-    head_fail, head_fail_write, head_beats, head_capptag, head_pl, head_addr, head_be,
+    head_fail, head_fail_write, head_beats, head_capptag, head_pl, head_addr, head_offset, head_be,
     head_be_low, head_be_high, head_fail_code
   } = head_entry;
 

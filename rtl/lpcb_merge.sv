@@ -19,14 +19,13 @@ module lpcb_merge #(
   input  logic [15:0]  head_capptag,
   input  logic [2:0]   head_pl,
   input  logic [47:0]  head_addr,
+  input  logic [47:12] head_offset,
   input  logic [63:0]  head_be,
   input  logic         head_be_low,
   input  logic         head_be_high,
   input  logic [3:0]   head_fail_code,
   output logic         head_pop,
   input  logic         write_waiting,
-  input  logic [47:0]  mem_addr_mask,
-  input  logic [31:0]  mmio_addr_mask,
 
   input  logic         dat_head_valid,
   input  logic [255:0] dat_head_data,
@@ -133,8 +132,12 @@ module lpcb_merge #(
   logic             hit_any;
   logic [5:0]       hit_index;
 
+  logic [47:6] head_line;
+
+  assign head_line = {head_offset, head_addr[11:6]};
+
   for (genvar i = 0; i < LINES; i++) begin : g_compare
-    assign addr_equal[i] = line_addr[i] == head_addr[47:6];
+    assign addr_equal[i] = line_addr[i] == head_line;
   end
 
   assign merge_mask = line_open & ~(close_slot & {LINES{!head_full}});
@@ -227,7 +230,7 @@ module lpcb_merge #(
     logic [41:0] addr;
 
     always_ff @(posedge addr_clk) begin
-      addr <= head_addr[47:6];
+      addr <= head_line;
     end
 
     assign line_addr[i] = addr;
@@ -470,7 +473,7 @@ module lpcb_merge #(
   assign aw_done = aw_valid && dr_aw_ready;
   assign aw_load = (!aw_valid || dr_aw_ready) && aw_number[6:0] != drain_count[6:0] && !outstanding[7];
   assign aw_line = drain_entry[aw_number[5:0]];
-  assign aw_line_addr = line_addr[aw_line] & mem_addr_mask[47:6];
+  assign aw_line_addr = line_addr[aw_line];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -686,9 +689,9 @@ module lpcb_merge #(
     s1_beats <= head_beats;
     s1_line <= write_index;
     s1_tag <= tag_next;
-    s1_addr <= head_addr;
+    s1_addr <= {head_offset, head_addr[11:0]};
     s1_pl <= head_pl;
-    s1_hash <= line_hash(head_addr[47:6] & mem_addr_mask[47:6]);
+    s1_hash <= line_hash(head_line);
     s1_be <= head_be;
   end
 
@@ -752,7 +755,7 @@ module lpcb_merge #(
   assign cq_enq_valid = s1_valid && (s1_read || s1_mmio);
   assign cq_enq_tag = s1_tag;
   assign cq_enq_kind = s1_mmio ? {1'b1, s1_mmio_write} : {1'b0, s1_read_part};
-  assign cq_enq_addr = s1_mmio ? {16'd0, s1_addr[31:0] & mmio_addr_mask} : s1_addr & mem_addr_mask;
+  assign cq_enq_addr = s1_addr;
   assign cq_enq_wait = s1_mmio || s1_match || outstanding_any;
   assign cq_enq_wait_seq = s1_mmio || s1_match ? drain_count : outstanding_seq;
   assign cq_enq_wdata = dat_head_data[64*s1_addr[4:3] +: 64];
