@@ -91,8 +91,8 @@ proc clear_of_macros {x y width height} {
 }
 
 # cells in rows, one tie cell leading each row
-# spare flops are scan flops on scan_en, so the chains take them in when they
-# are stitched and the ECO's registers need no stitching of their own
+# spare flops are scan flops on scan_en with SI left for the stitching, which
+# follows, so the chains take them in and the ECO's registers need no stitching
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set site_step [site_width]
@@ -138,7 +138,7 @@ foreach {group anchor} $anchors {
                     $iterm connect $clock_net
                 } elseif {$pin eq "SE"} {
                     $iterm connect $scan_enable_net
-                } else {
+                } elseif {$pin ne "SI"} {
                     $iterm connect $tie_net
                 }
             }
