@@ -91,8 +91,9 @@ proc clear_of_macros {x y width height} {
 }
 
 # cells in rows, one tie cell leading each row
-# spare flops are scan flops on scan_en with SI left for the stitching, which
-# follows, so the chains take them in and the ECO's registers need no stitching
+# spare flops are scan flops on scan_en, with SI left open and a net on QN for
+# the stitching that follows, so the chains take them in and the ECO's
+# registers need no stitching
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set site_step [site_width]
@@ -141,6 +142,9 @@ foreach {group anchor} $anchors {
                 } elseif {$pin ne "SI"} {
                     $iterm connect $tie_net
                 }
+            }
+            if {[is_flop $inst]} {
+                [$inst findITerm QN] connect [odb::dbNet_create $block [$inst getName]_qn]
             }
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
