@@ -339,6 +339,7 @@ module lpcb_tb;
   } request_t;
 
   request_t    aw_log[$];
+  request_t    ar_log[$];
   longint      ar_first_cycle = -1;
   longint      aw_first_cycle = -1;
   longint      axil_first_cycle = -1;
@@ -347,6 +348,7 @@ module lpcb_tb;
   bit          axil_open = 0;
   int unsigned aw_count = 0;
   int unsigned w_beats_seen = 0;
+  int unsigned b_responses_seen = 0;
 
   function automatic void check_fence(int unsigned at);
     longint unsigned confirmed[$];
@@ -418,7 +420,13 @@ module lpcb_tb;
       aw_count = 0;
     end else begin
       if (axi_arvalid && !ar_waiting) begin
+        request_t request;
         ar_first_cycle = cycle;
+        request.cycle = cycle;
+        request.address = axi_araddr;
+        request.length = axi_arlen;
+        request.number = ar_log.size();
+        ar_log.push_back(request);
         read_requested();
       end
       ar_waiting = axi_arvalid && !axi_arready;
@@ -436,6 +444,8 @@ module lpcb_tb;
       aw_waiting = axi_awvalid && !axi_awready;
       if (axi_wvalid && axi_wready)
         w_beats_seen++;
+      if (axi_bvalid && axi_bready)
+        b_responses_seen++;
 
       if ((axil_bvalid && axil_bready) || (axil_rvalid && axil_rready))
         axil_open = 0;
@@ -1699,6 +1709,162 @@ module lpcb_tb;
       if (command_queue.size() == 0)
         bench_fail("the write stream ended before the read was answered");
     end
+
+    wait_behind_read();
+  endtask
+
+  // waits behind a held queue head
+
+  // A read that waits for a drain number sits behind the queue head while more
+  // lines drain than its 16-bit number spans, so a compare at the head alone
+  // would find the number wrapped and hold the read until 65,536 lines drain.
+  localparam int HELD_WRITES = 36000;
+  localparam int HELD_WRAP = 32768;
+  localparam int HELD_DEVICE_LATENCY = 76000;
+  localparam int HELD_ISSUE_LIMIT = 8;
+  localparam int HELD_ANSWER_LIMIT = 2000;
+
+  function automatic int request_at(const ref request_t log[$], input int from, input logic [47:0] address);
+    for (int i = from; i < log.size(); i++)
+      if (log[i].address == address)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void held_write_stream(logic [63:0] base);
+    for (int i = 0; i < HELD_WRITES; i++)
+      send(OP_WRITE_MEM, base + 64 * (i % 1024), 3'd0, 1);
+  endfunction
+
+  // the slave answers the first MMIO read 76,000 cycles after its request
+  task automatic wait_behind_mmio();
+    command_t first;
+    command_t second;
+    command_t read;
+    logic [63:0] line;
+    longint first_request;
+    longint second_request;
+    int unsigned drained_before;
+    int ar_from;
+    int found;
+
+    line = 64'h0000_0B10_0000_0000;
+    memory.b_latency = 7;
+    memory.r_latency = 20;
+    wait_quiet();
+
+    device.latency_min = HELD_DEVICE_LATENCY;
+    device.latency_max = HELD_DEVICE_LATENCY;
+    axil_first_cycle = -1;
+    first = make_command(OP_PR_RD_MEM, MMIO_BASE + 64'h600, 3'd3);
+    queue_command(first);
+    for (int i = 0; i < 200 && device.due == 0; i++)
+      @(posedge clk);
+    if (device.due == 0) begin
+      bench_fail("held MMIO read: the first MMIO read was never issued");
+      return;
+    end
+    first_request = axil_first_cycle;
+    device.latency_min = 1;
+    device.latency_max = 8;
+
+    second = make_command(OP_PR_RD_MEM, MMIO_BASE + 64'h608, 3'd3);
+    queue_command(second);
+    send(OP_PR_WR_MEM, line + 8, 3'd3);
+    read = make_command(OP_RD_MEM, line);
+    queue_command(read);
+    wait_sent();
+    drained_before = b_responses_seen;
+    ar_from = ar_log.size();
+    held_write_stream(64'h0000_0B11_0000_0000);
+
+    second_request = -1;
+    for (int i = 0; i < HELD_DEVICE_LATENCY + 1000 && second_request < 0; i++) begin
+      @(posedge clk);
+      if (axil_first_cycle != first_request)
+        second_request = axil_first_cycle;
+    end
+    if (second_request < 0) begin
+      bench_fail("held MMIO read: the second MMIO read was never issued");
+      return;
+    end
+    if (b_responses_seen - drained_before <= HELD_WRAP)
+      bench_fail($sformatf("held MMIO read: %0d lines drained while the read waited, the case needs more than %0d",
+                           b_responses_seen - drained_before, HELD_WRAP));
+
+    found = -1;
+    for (int i = 0; i < HELD_ANSWER_LIMIT && found < 0; i++) begin
+      @(posedge clk);
+      found = request_at(ar_log, ar_from, line[47:0]);
+    end
+    if (found < 0)
+      bench_fail($sformatf("held MMIO read: no AR for the read of %h within %0d cycles of the second MMIO read's request",
+                           line, HELD_ANSWER_LIMIT));
+    else begin
+      $display("held MMIO read: second MMIO request %0d cycles after the first, %0d lines drained meanwhile, AR of %h %0d cycles later",
+               second_request - first_request, b_responses_seen - drained_before, line, ar_log[found].cycle - second_request);
+      if (ar_log[found].cycle - second_request > HELD_ISSUE_LIMIT)
+        bench_fail($sformatf("held MMIO read: AR of %h %0d cycles after the second MMIO read's request, expected at most %0d",
+                             line, ar_log[found].cycle - second_request, HELD_ISSUE_LIMIT));
+    end
+    wait_quiet();
+  endtask
+
+  // six reads and then the read of a written line wait for ARREADY
+  task automatic wait_behind_read();
+    command_t reads[7];
+    logic [63:0] line;
+    int unsigned drained_before;
+    longint released;
+    int waited;
+    int ar_from;
+
+    line = 64'h0000_0B20_0000_0000;
+    memory.b_latency = 7;
+    memory.r_latency = 20;
+    wait_quiet();
+
+    memory.ar_ready_percent = 0;
+    ar_from = ar_log.size();
+    for (int i = 0; i < 6; i++) begin
+      reads[i] = make_command(OP_RD_MEM, line + 64'h1000 + 64 * i);
+      answered_cycle.delete(int'(reads[i].capptag));
+      queue_command(reads[i]);
+    end
+    send(OP_PR_WR_MEM, line + 8, 3'd3);
+    reads[6] = make_command(OP_RD_MEM, line);
+    answered_cycle.delete(int'(reads[6].capptag));
+    queue_command(reads[6]);
+    wait_sent();
+    drained_before = b_responses_seen;
+    held_write_stream(64'h0000_0B21_0000_0000);
+
+    waited = 0;
+    while ((command_queue.size() > 0 || b_responses_seen - drained_before < HELD_WRITES) && waited < 4 * HELD_WRITES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (b_responses_seen - drained_before <= HELD_WRAP)
+      bench_fail($sformatf("held reads: %0d lines drained while the reads waited, the case needs more than %0d",
+                           b_responses_seen - drained_before, HELD_WRAP));
+
+    memory.ar_ready_percent = 100;
+    released = cycle;
+    for (int i = 0; i < HELD_ANSWER_LIMIT && !answered_cycle.exists(int'(reads[6].capptag)); i++)
+      @(posedge clk);
+    foreach (reads[i])
+      if (!answered_cycle.exists(int'(reads[i].capptag))) begin
+        string issued;
+        issued = "its AR was seen";
+        if (request_at(ar_log, ar_from, reads[i].pa[47:0]) < 0)
+          issued = "no AR";
+        bench_fail($sformatf("held reads: read %0d of %h not answered within %0d cycles after ARREADY rose, %s", i, reads[i].pa,
+                             HELD_ANSWER_LIMIT, issued));
+      end
+    if (answered_cycle.exists(int'(reads[6].capptag)))
+      $display("held reads: %0d lines drained while ARREADY was low, the read of %h answered %0d cycles after it rose",
+               b_responses_seen - drained_before, line, answered_cycle[int'(reads[6].capptag)] - released);
+    wait_quiet();
   endtask
 
   // MMIO
@@ -1777,6 +1943,112 @@ module lpcb_tb;
     reg_write(REG_MEM_SIZE, 32'h8000_0030);
     send(OP_RD_MEM, 64'h0000_0012_3456_7800);
     send(OP_PR_RD_MEM, MMIO_BASE + 64'h1000, 3'd3);
+
+    windows_after_decode();
+    wait_behind_mmio();
+  endtask
+
+  // window registers written after decode
+
+  localparam logic [63:0] WINDOW_WRITE = 64'h0000_1234_5678_9000;
+  localparam logic [63:0] WINDOW_READ = 64'h0000_0000_4567_8280;
+
+  task automatic reset_windows();
+    reg_write(REG_MEM_BASE_LO, 32'h0);
+    reg_write(REG_MEM_BASE_HI, 32'h0);
+    reg_write(REG_MEM_SIZE, 32'h8000_0030);
+    reg_write(REG_MMIO_BASE_LO, 32'h0);
+    reg_write(REG_MMIO_BASE_HI, 32'h0001_0000);
+    reg_write(REG_MMIO_SIZE, 32'h8000_0020);
+  endtask
+
+  function automatic void expect_line_bytes(logic [47:0] line);
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < 64; i++)
+      if (memory.read_byte(line + i) != model.expected_byte(line + i))
+        wrong++;
+    if (wrong != 0)
+      bench_fail($sformatf("line %h: %0d bytes differ in memory", line, wrong));
+  endfunction
+
+  // Each command behind an MMIO write without its beat was decoded under the
+  // reset windows, before the registers were written.
+  task automatic windows_after_decode();
+    command_t command;
+    int ar_from;
+
+    memory.b_latency = 20;
+    memory.r_latency = 20;
+    device.latency_min = 1;
+    device.latency_max = 8;
+    wait_quiet();
+    reset_windows();
+
+    // memory window moved and cut to 20 bits, MMIO window moved
+    ar_from = ar_log.size();
+    queue_command(make_command(OP_PR_WR_MEM, MMIO_BASE + 64'h80, 3'd3), 0, 1);
+    send(OP_WRITE_MEM, WINDOW_WRITE);
+    send(OP_RD_MEM, WINDOW_READ);
+    send(OP_RD_MEM, 64'h0002_0000_0000_3000);
+    wait_sent();
+    wait_cycles(8);
+    reg_write(REG_MEM_BASE_LO, 32'h4560_0000);
+    reg_write(REG_MEM_BASE_HI, 32'h0);
+    reg_write(REG_MEM_SIZE, 32'h8000_0014);
+    reg_write(REG_MMIO_BASE_HI, 32'h0002_0000);
+    data_release = 1;
+    wait_quiet();
+    if (request_at(ar_log, ar_from, WINDOW_READ[47:0]) < 0)
+      bench_fail($sformatf("windows: no AR to %h for a read decoded before MEM_SIZE.N became 20", WINDOW_READ[47:0]));
+    expect_drains(WINDOW_WRITE[47:0], '{64'hFFFF_FFFF_FFFF_FFFF}, '{8'd1});
+    expect_line_bytes(WINDOW_WRITE[47:0]);
+
+    // MMIO window cut from 32 to 16 bits
+    reset_windows();
+    queue_command(make_command(OP_PR_WR_MEM, MMIO_BASE + 64'h88, 3'd3), 0, 1);
+    send(OP_PR_RD_MEM, MMIO_BASE + 64'h1234_5678, 3'd3);
+    wait_sent();
+    wait_cycles(8);
+    reg_write(REG_MMIO_SIZE, 32'h8000_0010);
+    data_release = 1;
+    wait_quiet();
+
+    // the same for an access error, which ERROR_ADDR records as pa[47:0]
+    reset_windows();
+    reg_write(REG_MMIO_BASE_HI, 32'h0001_0005);
+    queue_command(make_command(OP_PR_WR_MEM, MMIO_BASE + 64'h5_0000_0090, 3'd3), 0, 1);
+    send(OP_PR_RD_MEM, MMIO_BASE + 64'h5_0000_0000 + 64'(MMIO_ERROR_BASE) + 64'h40, 3'd3);
+    wait_sent();
+    wait_cycles(8);
+    reg_write(REG_MMIO_SIZE, 32'h8000_0010);
+    reg_write(REG_MMIO_BASE_HI, 32'h0001_0000);
+    data_release = 1;
+    wait_quiet();
+    expected_status[STATUS_MMIO_ERROR] = 1;
+    reg_expect(REG_STATUS, expected_status);
+    check_error_address();
+    reg_expect(REG_ERROR_ADDR_HI, 32'h0000_0005);
+    clear_status(32'h4);
+
+    // an answered write waits in an open line while the memory window moves
+    reset_windows();
+    set_window(0);
+    occupy_aw();
+    command = make_command(OP_PR_WR_MEM, WINDOW_WRITE + 64'h48, 3'd3);
+    answered_cycle.delete(int'(command.capptag));
+    queue_command(command);
+    for (int i = 0; i < 200 && !answered_cycle.exists(int'(command.capptag)); i++)
+      @(posedge clk);
+    if (!answered_cycle.exists(int'(command.capptag)))
+      bench_fail("windows: partial write not answered while AW was held");
+    reg_write(REG_MEM_BASE_LO, 32'h4560_0000);
+    reg_write(REG_MEM_SIZE, 32'h8000_0014);
+    free_aw();
+    wait_quiet();
+    expect_drains(WINDOW_WRITE[47:0] + 48'h40, '{byte_mask(8, 8)}, '{8'd0});
+    reset_windows();
+    set_window(8'h40);
   endtask
 
   // errors
@@ -2114,16 +2386,40 @@ module lpcb_tb;
     end
   endtask
 
+  // Both memory windows hold the random lines but send them with different
+  // addresses, so a command decoded before a move must leave with the address
+  // of its own window. No command is on the pins while the registers change,
+  // which keeps the model's windows exact.
+  bit window_moved = 0;
+  int window_moves = 0;
+  bit registers_running = 0;
+
+  task automatic move_memory_window(bit moved);
+    command_pause = 1;
+    @(posedge clk);
+    reg_write(REG_MEM_BASE_HI, moved ? 32'h0000_0900 : 32'h0);
+    reg_write(REG_MEM_SIZE, moved ? 32'h8000_0028 : 32'h8000_0030);
+    window_moved = moved;
+    window_moves++;
+    command_pause = 0;
+  endtask
+
   task automatic random_registers();
+    int pause;
     while (!background_stop) begin
-      wait_cycles($urandom_range(800, 200));
+      pause = $urandom_range(800, 200);
+      for (int i = 0; i < pause && !background_stop; i++)
+        @(posedge clk);
       if (background_stop)
         break;
       if (chance(50))
+        move_memory_window(!window_moved);
+      else if (chance(50))
         flush();
       else
         set_window(chance(30) ? 8'd0 : 8'($urandom_range(80, 4)));
     end
+    registers_running = 0;
   endtask
 
   task automatic test_random();
@@ -2134,6 +2430,7 @@ module lpcb_tb;
     device.latency_min = 1;
     device.latency_max = 20;
     background_stop = 0;
+    registers_running = 1;
     fork
       random_pressure();
       random_registers();
@@ -2141,7 +2438,12 @@ module lpcb_tb;
     random_traffic(1500, 12, 64'h0000_0900_0000_0000, 1, 10);
     wait_sent();
     background_stop = 1;
+    while (registers_running)
+      @(posedge clk);
     restore_defaults();
+    $display("random: memory window moved %0d times under traffic", window_moves);
+    if (window_moved)
+      move_memory_window(0);
     memory.latency_jitter = 0;
   endtask
 
@@ -2624,9 +2926,14 @@ module lpcb_tb;
     end
   end
 
+  // the mmio and hazards runs each drain 36,000 lines behind a held queue head
   real watchdog_us = 150.0;
 
   initial begin
+    string name;
+    void'($value$plusargs("test=%s", name));
+    if (name == "mmio" || name == "hazards")
+      watchdog_us = 300.0;
     #(watchdog_us * 1000.0);
     bench_fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
     $finish;
