@@ -248,7 +248,7 @@ def remap(eco, cells, spares, work, label, flow_home, late=None):
             with gzip.open(packed, 'rb') as handle, open(plain, 'wb') as target:
                 target.write(handle.read())
         libraries.append(plain)
-    allowed = {master for master in spares if not master.startswith('DFF')}
+    allowed = {master for master in spares if not master.startswith(('DFF', 'SDF'))}
     barred = sorted(master for master in eco.library.cells
                     if master.endswith('_ASAP7_75t_L') and master not in allowed)
     mapped = os.path.join(work, f'{label}.mapped.v')

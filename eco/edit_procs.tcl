@@ -39,15 +39,45 @@ proc eco::new_net {} {
     return [odb::dbNet_create $block eco_net_$count]
 }
 
-# a spare is free while its output is open and every input sits on a spare tie net
+# A spare logic cell is free while its output is open and every input sits on a
+# spare tie net. A spare scan flop was stitched into a chain with the rest, so
+# it is free while D sits on a spare tie net and QN feeds nothing but the chain.
 proc eco::spare_free {inst} {
+    if {[function_of [$inst getMaster]] eq "SDFH"} {
+        set d [[$inst findITerm D] getNet]
+        if {$d eq "NULL" || ![tie_net $d]} { return 0 }
+        set qn [[$inst findITerm QN] getNet]
+        return [expr {$qn eq "NULL" || [chain_only $qn]}]
+    }
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
         if {[$iterm isOutputSignal]} {
             if {$net ne "NULL" && [llength [$net getITerms]] > 1} { return 0 }
         } elseif {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
-            if {$net eq "NULL" || ![string match spare_*_tie_* [$net getName]]} { return 0 }
+            if {$net eq "NULL" || ![tie_net $net]} { return 0 }
+        }
+    }
+    return 1
+}
+
+proc eco::tie_net {net} {
+    return [string match spare_*_tie_* [$net getName]]
+}
+
+# loads on SI pins and scan_out ports only, through the buffers and delay cells
+# that port buffering and hold repair put on the chain
+proc eco::chain_only {net} {
+    foreach bterm [$net getBTerms] {
+        if {![string match {scan_out\[*\]} [$bterm getName]]} { return 0 }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} continue
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} { return 0 }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![chain_only [$output getNet]]} { return 0 }
         }
     }
     return 1
@@ -73,15 +103,17 @@ proc eco::pick_spare {group function pins} {
 }
 
 # The spare and its tie net are dont_touch, which refuses any change of pins,
-# so both are cleared first. The tie net is marked again in eco::finish.
+# so both are cleared first. The tie net is marked again in eco::finish. Only
+# inputs on a tie net are let go, and never SE or SI, so a scan flop keeps its
+# place in the chain.
 proc eco::release {inst} {
     variable tie_nets
     variable reused
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SE SI}} continue
         set net [$iterm getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || ![tie_net $net]} continue
         $net setDoNotTouch 0
         dict set tie_nets [$net getName] $net
         $iterm disconnect
@@ -89,18 +121,19 @@ proc eco::release {inst} {
     dict set reused [$inst getName] [[$inst getMaster] getName]
 }
 
+# The new register keeps the chain net on QN, which then carries the new loads
+# as well, so the chain and its length stay those of the frozen layout.
 proc eco::new_register {key group name} {
     variable registers
-    variable nets
-    set inst [pick_spare $group DFFHQN {CLK D QN}]
-    if {$inst eq "NULL"} { error "eco: no free spare flop in group $group for $key" }
+    set inst [pick_spare $group SDFH {CLK D SE SI QN}]
+    if {$inst eq "NULL"} { error "eco: no free spare scan flop in group $group for $key" }
     set spare [$inst getName]
     release $inst
     $inst rename $name
-    set net [new_net]
-    [$inst findITerm QN] connect $net
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} { $output connect [new_net] }
     dict set registers $key $inst
-    puts "eco: register $key on spare $spare, renamed $name"
+    puts "eco: register $key on spare $spare, renamed $name, QN on [[$output getNet] getName]"
 }
 
 # An existing net, found through the first of the given pins whose instance is

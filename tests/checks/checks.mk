@@ -35,20 +35,28 @@ $(CHECKS_DIR)/cells/.done: $(wildcard $(CELL_MODELS)/*.v)
 	done
 	touch $@
 
+# The chain walk on the database and the shift run both go ahead, and the
+# target fails if either fails.
 scan-shift: $(CHECKS_DIR)/cells/.done
 	@test -f $(SCAN_DB) || (echo "SCAN FAIL $(SCAN_DB) is missing"; exit 1)
 	@test -f $(SCAN_LOG) || (echo "SCAN FAIL $(SCAN_LOG) is missing"; exit 1)
 	@test $$(grep -c '^scan: chain' $(SCAN_LOG)) -eq 16 || (echo "SCAN FAIL $(SCAN_LOG) does not list 16 chains"; exit 1)
-	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_NETLIST) openroad -threads 4 -exit -no_init tests/checks/write_netlist.tcl \
-	  > $(CHECKS_DIR)/write_netlist.log 2>&1 || (tail -n 20 $(CHECKS_DIR)/write_netlist.log; exit 1)
+	@status=0; \
+	rm -f $(SCAN_NETLIST); \
+	SCAN_DB=$(SCAN_DB) SCAN_LOG=$(SCAN_LOG) SCAN_NETLIST=$(SCAN_NETLIST) timeout $(CHECKS_TIMEOUT) \
+	  openroad -threads 4 -exit -no_init tests/checks/write_netlist.tcl > $(CHECKS_DIR)/write_netlist.log 2>&1; \
+	grep '^SCAN' $(CHECKS_DIR)/write_netlist.log; \
+	grep -qx 'SCAN CHAINS PASS' $(CHECKS_DIR)/write_netlist.log || status=1; \
+	test -s $(SCAN_NETLIST) || { tail -n 20 $(CHECKS_DIR)/write_netlist.log; echo "SCAN FAIL no netlist written"; exit 1; }; \
 	iverilog -g2012 -o $(CHECKS_DIR)/scan_shift.vvp -s scan_shift_tb tests/checks/scan_shift_tb.sv \
 	  $(SCAN_NETLIST) models/fakeregfile_64x64.sv models/fakeregfile_128x64.sv $(CHECKS_DIR)/cells/*.v \
-	  > $(CHECKS_DIR)/scan_shift_build.log 2>&1 || (tail -n 20 $(CHECKS_DIR)/scan_shift_build.log; exit 1)
+	  > $(CHECKS_DIR)/scan_shift_build.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/scan_shift_build.log; exit 1; }; \
 	timeout $(CHECKS_TIMEOUT) vvp -n $(CHECKS_DIR)/scan_shift.vvp \
 	  $$(sed -n -E 's/^scan: chain ([0-9]+), ([0-9]+) flip-flops$$/+length\1=\2/p' $(SCAN_LOG)) \
 	  > $(CHECKS_DIR)/scan_shift.log 2>&1; \
 	grep '^SCAN' $(CHECKS_DIR)/scan_shift.log; \
-	grep -qx 'SCAN PASS' $(CHECKS_DIR)/scan_shift.log
+	grep -qx 'SCAN PASS' $(CHECKS_DIR)/scan_shift.log || status=1; \
+	exit $$status
 
 # The flow's makefile defaults CHECK_DB to the placed database. Here it counts
 # only when given on the command line or in the environment, and the final
