@@ -28,7 +28,9 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/gplace/lpcb.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/gplace/lpcb.odb
 
-ci: signoff-function flow-ci signoff-early
+# the ECO version's function checks run on its patched copy, so a patch that
+# no longer applies or an ECO bench that fails stops CI as well
+ci: signoff-function eco-function flow-ci signoff-early
 
 # The whole sign-off from the sources to the GDS, for the frozen and the ECO version,
 # then the project's own checks and the hand-off views of both. The ECO build starts
