@@ -170,13 +170,13 @@ The bridge has 16 scan chains, stitched by location. Chain n runs from
      - length
    * - 0 to 14
      - ``clk``
-     - about 725 each, balanced within 10% (estimate)
+     - 904 or 905 each
    * - 15
      - ``hclk``
-     - about 150 (estimate)
+     - 88
 
-The lengths become fixed at the first scan insertion and are then stated in
-the Specification, section Test and clock gating.
+Every flop but the four of the two reset synchronizers is on a chain, the 20
+spare flops included.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -411,8 +411,9 @@ the frozen DEF, so the LEF abstract and the floorplan rules above hold for
 both versions. The change uses the spare cells that the frozen layout carries
 beside the credit registers and the line buffer's write staging registers
 (Specification, section Spare cells), and adds a few cells on free sites
-next to them. The two new registers are plain flip-flops outside the scan
-chains, so the chains and their lengths are those of the frozen version.
+next to them. The two new registers take two of the spare scan flops, which
+the frozen layout's chains already hold, so the chains and their lengths are
+those of the frozen version.
 The detailed router runs over the whole die from the frozen wires, and a
 second round adds a few delay cells where the new routing left a hold or
 slew miss, so wires of unchanged nets can differ from the frozen version's:

@@ -285,7 +285,8 @@ to its length. ``end`` must be 0. A command that breaks one of these rules, an
 address outside both windows, a full-line command to the MMIO window or any
 other opcode is answered with a fail response and reaches no AXI port. Data
 beats that belong to a failed write are taken from the data channel and
-dropped. An unknown opcode is taken to carry no data.
+dropped. A failed write carries the beats of its opcode's row, whatever ``dl``
+and ``pl`` say. An unknown opcode is taken to carry no data.
 
 Where a command breaks several rules, one code is given, in this order:
 unsupported opcode (0xE), ``end`` set or no window hit (0xB), bad ``dl`` or
@@ -476,8 +477,15 @@ the frozen version. The x8 link delivers 30.1 bytes per ``clk`` cycle, so with
 d = 3 or less no stream of partial writes is limited by the credits. With a
 larger d, a stream of ``pr_wr_mem`` is limited only when each takes less than
 30.1 (5 + d) / 8 bytes of the link, which is 41 bytes at d = 6. A partial
-``write_mem.be`` needs one command every two cycles and is not limited up to
-d = 10.
+``write_mem.be`` needs one command every two cycles for its two beats. Its
+credit comes back 6 + d cycles after the link received it, so the credits
+carry 8 / (6 + d) of them per cycle, more than one every two cycles up to
+d = 9 and exactly one every two cycles at d = 10. At d = 10 every decision
+stall listed under Decision in the Specification (the byte-valid read port
+reserved by the drain of a partly filled line) is lost to the stream. A stream
+of two ``write_mem.be`` to each line, the low 32 enables and then the high 32,
+runs at 0.500 commands per cycle at d = 9 and at 15 commands every 32 cycles
+(0.469) at d = 10.
 
 The link is reset by ``rst_n`` together with the bridge. While ``rst_n`` is
 asserted it clears its command and data credits and discards every command and
@@ -497,7 +505,9 @@ Address windows
 
 A command's address is decoded against two windows, each set by a base and a
 size of 2 to the power N bytes. The MMIO window is checked first, so it wins
-where the two overlap. Base bits below N are ignored.
+where the two overlap. Base bits below N are ignored. Both the class of a
+command and the address it is sent with are fixed when it is decoded, and a
+later write to a window register changes neither.
 
 .. list-table::
    :header-rows: 1
@@ -529,8 +539,13 @@ and records its write's drain sequence number. ``bready`` and ``rready`` are hig
 except in reset.
 
 The bridge sustains one 64-byte line every two cycles in each direction, reads
-and full-line writes together, while the memory's latencies stay within these
-bounds. Each is counted from the cycle of the first event to the cycle of the
+and full-line writes together, while the memory's latencies stay within the
+bounds below. One line every two cycles holds for full-line writes and for partial
+writes that fill their lines. A line that drains with some bytes invalid holds
+the decision for one cycle of the byte-valid port, so partial writes to
+separate lines run slower.
+
+Each latency is counted from the cycle of the first event to the cycle of the
 second, with the ready inputs high.
 
 .. list-table::
@@ -663,11 +678,15 @@ Register map
      - 0
      - [15:0] address bits 47:32 of the recorded command
 
-A value of N outside its range is clipped to the range when it is written,
-so a read returns the clipped value. Writes to read-only registers are ignored
-with an OKAY response. Offsets 0x01C, 0x02C, 0x03C and 0x048 upward are
-unmapped. An event in the same cycle as a write of 1 to its ``STATUS`` bit
-wins, and the bit stays set.
+Bits outside a register's named fields read 0 and ignore writes. A value of N
+outside its range is clipped to the range when it is written, so a read
+returns the clipped value. Writes to read-only registers are ignored with an
+OKAY response. Offsets 0x01C, 0x02C, 0x03C and 0x048 upward are unmapped.
+
+``STATUS.read_error`` is set when the last R beat of a read with an error
+arrives, and ``mmio_error`` when the AXI4-Lite error response arrives, both
+before the fail response leaves. An event in the same cycle as a write of 1 to
+its ``STATUS`` bit wins, and the bit stays set.
 
 ``ERROR_ADDR_LO`` and ``ERROR_ADDR_HI`` record ``pa[47:0]`` of the first
 command answered with fail code 0x8 since ``STATUS`` bits 1 (read_error) and 2
@@ -688,7 +707,8 @@ address or resource the outcome is as follows.
    * - case
      - outcome
    * - write, then read of an overlapping address
-     - the read returns every byte of every write accepted before it
+     - the read returns every byte of every write accepted before it. For
+       ``pr_rd_mem`` the rule covers the whole 32-byte half that it returns.
    * - read, then write of an overlapping address
      - free: the read may or may not see the write
    * - overlapping writes
@@ -700,7 +720,9 @@ address or resource the outcome is as follows.
    * - reads, then an MMIO command
      - the reads' AR requests are issued before the AXI4-Lite request, and their data may return later
    * - an MMIO command, then a read or MMIO command
-     - issued in order, after the MMIO request
+     - the later request is first valid after the MMIO request is first valid.
+       A read does not wait for the MMIO response, and a second MMIO command
+       does.
    * - an MMIO command, then a write
      - free: the write may reach memory before the AXI4-Lite request
    * - responses

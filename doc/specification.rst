@@ -36,6 +36,13 @@ A line that closes is queued for draining and leaves as one AXI4 write burst
 (AW, then one or two W beats). Its B response arrives later and is matched to
 the line by its drain number, not to the host command.
 
+In the decode cycle (cycle 0) the ingress masks ``pa`` with the size of the
+window that it hits and carries the result, bits 47:12 of the address within
+the window, in the decoded entry beside ``pa[47:0]``. A decoded entry is 184
+bits. Lines are keyed on that address, the outstanding-write hash and the
+read's hash are taken from it, and the command queue gets it, so the AW, AR and
+AXI4-Lite addresses are those of the decode window.
+
 A memory read is written into the tag table and the command queue and issues
 as an AXI4 read with the tag as ARID. Read data returns on R, out of order
 between tags, and is written into the response buffer at row {tag, beat}. The
@@ -45,9 +52,9 @@ AXI4-Lite master, one at a time. A command that fails decode takes a tag, is
 answered with a fail response and reaches no AXI port.
 
 The tag table keeps each tag's capptag, kind and fail code in one macro and
-the command's address in the other. The scheduler reads both when the response
-leaves, and the address of a response with fail code 0x8 is loaded into
-``ERROR_ADDR_LO`` and ``ERROR_ADDR_HI`` under the rule of the Interface
+the command's ``pa[47:0]`` in the other. The scheduler reads both when the
+response leaves, and the address of a response with fail code 0x8 is loaded
+into ``ERROR_ADDR_LO`` and ``ERROR_ADDR_HI`` under the rule of the Interface
 document.
 
 .. list-table:: Units
@@ -203,18 +210,21 @@ memory, which takes 6, so ``command_latency_cycles`` is 6 against the limit of
 Throughput
 ~~~~~~~~~~
 
-Writes reach one line every two cycles. At that rate the command channel is
-half used and the data channel is fully used. The decision takes one command
+One line every two cycles holds for full-line writes and for partial writes
+that fill their lines. At that rate a stream of full-line writes uses half of
+the command channel and all of the data channel. The decision takes one command
 per cycle. Each of the eight line data macros has its own write port, and beat
 0 of a line is written to macros 0 to 3 while beat 1 goes to macros 4 to 7, so
 one beat enters per cycle. The drain reads one beat per cycle through the read
 ports of the same macros. The byte-valid macro's single read port serves the
 byte-enable check of a write that merges, and the drain of a partial line, once
 per line. A full-line write allocates its line and needs no read, so a stream
-of full lines leaves the port to the drain. AW carries one burst per line and W
-one beat per cycle. A line is freed when its last W beat has been read from the
-line buffer, so a line is held for about eight cycles without contention and
-64 lines do not limit the rate.
+of full lines leaves the port to the drain. A line that drains with some bytes
+invalid holds the decision for one cycle of the byte-valid port, so partial
+writes to separate lines run slower. AW carries one burst per line and W one
+beat per cycle. A line is freed when its last W beat has been read from the
+line buffer, so a line is held for about eight cycles without contention and 64
+lines do not limit the rate.
 
 Writes awaiting their B response are tracked outside the lines, in the
 outstanding-write FIFO of 128 entries, and AW stalls while it is full. At one
@@ -227,11 +237,12 @@ workload run both have a B latency of 151 cycles and measure 2.000 write cycles
 per line. The write stream measures 2.000 up to a B latency of 248 cycles and
 2.007 at 249 cycles.
 
-A beat whose command has been accepted leaves the data FIFO, and its credit is
-returned, at most 3 cycles after the beat was on the pins. The 8 data credits
-therefore sustain one beat per cycle only if the link sends a beat within 5
-cycles of receiving a credit. The command channel needs one command every two
-cycles and has the same 8 credits, so it has twice the margin.
+A beat whose command is accepted no later than the cycle in which the beat is
+on the pins leaves the data FIFO, and its credit is returned, at most 3 cycles
+after the beat was on the pins. The 8 data credits therefore sustain one beat
+per cycle only if the link sends a beat within 5 cycles of receiving a credit.
+The command channel needs one command every two cycles and has the same 8
+credits, so it has twice the margin.
 
 Reads reach one line every two cycles while their round trip fits the tags. AR
 carries one request per line, R delivers one beat per cycle, and the response
@@ -364,7 +375,8 @@ The head command stalls in these cases:
 * no tag is free,
 * the drain has reserved the byte-valid read port for the next cycle,
 * a command with data beats finds fewer than three free entries in the
-  8-entry queue of writes waiting for their data,
+  8-entry queue of writes waiting for their data, counted without the write in
+  the decision register, so at most seven writes wait for their data beats,
 * a read or MMIO command finds the command queue full,
 * an MMIO command finds a line open, while the fence closes them, or finds an
   earlier command still waiting for data beats,
@@ -565,10 +577,22 @@ numbers, because AWs leave in drain order. The AXI4 master counts B responses
 in a second 16-bit counter. Since bursts and B responses stay in order, the
 k-th B response belongs to line k. A waiting queue entry with number S is
 satisfied when ``b_count - S``, taken as a signed 16-bit value, is zero or
-more. The command queue evaluates only its head and keeps a satisfied flag
-once the head has been satisfied. The comparison holds while fewer than 32,768
-lines drain between a command's acceptance and its turn at the head of the
-queue.
+more. An entry waits only for a number at most 176 ahead of ``b_count``
+(192 at 64 lines), because at most the 48 lines are closed with their AW not
+yet loaded and at most 128 AWs are without a B response. No comparison
+therefore holds early.
+
+The command queue compares its head and keeps a satisfied flag once the head
+has been satisfied. It also keeps the latest drain number that any entry it has
+taken waits for, which it compares with ``b_count`` in every cycle until it is
+reached, and a counter of the entries at the front of the queue that are known
+to be satisfied. While the latest number is reached the counter is loaded with
+the number of entries in the queue, and it counts down as entries leave. The
+head issues when it does not wait, when its own comparison holds, when it has
+been satisfied, or when the counter is not zero. The latest number is compared
+while its distance is small, and an entry that stays behind the head until its
+own distance wraps is covered by the counter, so no entry waits for writes that
+drain after the one it waits for, however long it stays behind the head.
 
 A B response with ``bresp`` other than OKAY, or with a ``bid`` other than 0,
 sets ``STATUS.write_error`` and records its drain number in ``ERROR_SEQ``,
@@ -1087,7 +1111,11 @@ Test and clock gating
 ---------------------
 
 Every flop except those of the two reset synchronizers is a scan flop. The
-flops are stitched into 16 chains by location after placement.
+flops are stitched into 16 chains by location after placement. The spare flops
+that the layout places for the ECO (section Spare cells) are scan flops
+(``SDFHx1``) with SE on ``scan_en``, stitched into the chains with the other
+flops, so the ECO version's two new registers (``cmd_landed`` and
+``u_merge.first_half_partial`` in the netlist) are scan flops in the chains.
 
 .. list-table::
    :header-rows: 1
@@ -1097,16 +1125,15 @@ flops are stitched into 16 chains by location after placement.
      - length
    * - 0 to 14
      - ``clk``
-     - balanced, the longest at most 10% longer than the shortest, about 725
-       each (estimate)
+     - balanced, the longest at most 10% longer than the shortest; 904 or 905
+       each
    * - 15
      - ``hclk``
-     - every scan flop of the ``hclk`` domain, about 150 (estimate)
+     - every scan flop of the ``hclk`` domain, 88
 
 Chain 15 cannot be balanced with the others, because the ``hclk`` domain is
-small and its flops must shift on their own clock. Its length is fixed by the
-first scan insertion and recorded here. No chain ends on the first stage of a
-synchronizer.
+small and its flops must shift on their own clock. No chain ends on the first
+stage of a synchronizer.
 
 The two modes are func (``scan_en`` = 0, ``test_mode`` = 0) and shift
 (``scan_en`` = 1, ``test_mode`` = 1). Clock gates are the kit's ICG cells behind
@@ -1299,7 +1326,7 @@ hold twice the logic that the change needs.
 
    * - cell
      - count
-   * - DFFHQNx1
+   * - SDFHx1
      - 10
    * - AND2x2
      - 10
@@ -1353,10 +1380,9 @@ Each spare flop has D tied low and its clock pin on the ungated ``clk`` net,
 so the tree builder gives it a leaf like any other register. An unclocked
 flop would be a register without a clock for the flow's timing checks and for
 sign-off's constraint checks, and the ECO can use a clocked spare without
-changing the clock tree. The spare flops are plain flops. Apart from the reset
-synchronizers they are the only flops outside the scan chains, because
-stitching takes scan flops only, and the chain lengths do not change. The 150
-cells add 18 um2 of cell area and are included in the placed cell count.
+changing the clock tree. The spare flops are in the scan chains (section Test
+and clock gating). The 150 cells add 19 um2 of cell area and are included in
+the placed cell count.
 
 Power grid and IR drop
 ----------------------
@@ -1617,7 +1643,7 @@ cells.
      - basis
    * - scan flops
      - 11,000
-     - line table 3,200 (64 x 50), ingress FIFOs 3,232 (8 x 148 decoded +
+     - line table 3,200 (64 x 50), ingress FIFOs 3,520 (8 x 184 decoded +
        8 x 256), outstanding-write FIFO 1,664 (128 x 13), about 2,900 in pin
        and skid registers, drain FIFO, queues and registers
    * - other logic

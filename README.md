@@ -71,16 +71,16 @@ runs/signoff.csv holds the figures that `clean-5` recorded for both (`--record`)
 
 | target | specification | frozen version | run | ECO version | run |
 |---|---|---|---|---|---|
-| clock | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | passes; worst +12.0 ps at SS, +171.4 at TT, +244.0 at FF | `signoff-14` | passes; worst +10.6 ps at SS, +168.6 at TT, +243.8 at FF | `signoff-eco-10` |
-| hold | no negative slack | passes; +7.2 ps at FF, +16.9 at TT, +18.6 at SS | `signoff-14` | passes; +10.0 ps at FF, +16.9 at TT, +18.3 at SS | `signoff-eco-10` |
+| clock\* | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | passes; worst +12.0 ps at SS, +171.4 at TT, +244.0 at FF | `signoff-14` | passes; worst +10.6 ps at SS, +168.6 at TT, +243.8 at FF | `signoff-eco-10` |
+| hold\* | no negative slack | passes; +7.2 ps at FF, +16.9 at TT, +18.6 at SS | `signoff-14` | passes; +10.0 ps at FF, +16.9 at TT, +18.3 at SS | `signoff-eco-10` |
 | slew, capacitance | Liberty's limits | passes at every corner; worst slew 299.4 ps against 320 at SS, worst load 18.1 fF against 23.0 | `signoff-14` | passes; worst slew 299.4 ps, worst load 18.1 fF | `signoff-eco-10` |
 | clock quality | sign-off's clock slew and port skew | port skew 52.4 ps against 58.8 at SS, clock slew 53.3 ps against 60 at TT; register-file clock pins 20.4 to 23.4 ps at TT (own check, limit 60) | `signoff-14`, `make check-layout` | port skew 53.2 ps, clock slew 53.4 ps; register-file clock pins 20.4 to 23.4 ps at TT | `signoff-eco-10`, `make check-layout` |
 | routing, DRC, LVS | no marker, no open or short | pass; 0 router violations | `route-16`, `signoff-14` | pass; both rounds rerouted the whole die to 0 violations | `route-eco-10`, `signoff-eco-10` |
 | equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-14` | pass, against the resynthesized patched RTL | `signoff-eco-10` |
 | frozen layout | pins, pin order, outline and placement of the frozen DEF | | | pass, with the removed cells and renamed spare flops listed | `signoff-eco-10` |
-| power | at the workload | not measured: signoff 1.6d stops on the locked zero register-file power (tool row); the power run's instance table gives 23.6 mW of logic and 80.5 mW of register files | `signoff-14` | not measured (tool row) | `signoff-eco-10` |
-| static IR drop | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: not run (tool row); own check at the required macro power VDD 1.24%, VSS 1.44%; at the register files' Liberty power VDD 1.91%, VSS 2.97% | `signoff-14`, `make check-ir` | signoff: not run (tool row); own check at the required macro power VDD 1.24%, VSS 1.44%; at Liberty power VDD 1.91%, VSS 2.97% | `signoff-eco-10`, `make check-ir` |
-| write throughput | at most 2.0 cycles per line | 2.000 (B latency 150, R latency 96) | bench `test=workload` | 2.000 | `eco-bench-1` |
+| power\* | at the workload | not measured: signoff 1.6d stops on the locked zero register-file power (tool row); the power run's instance table gives 23.6 mW of logic and 80.5 mW of register files | `signoff-14` | not measured (tool row) | `signoff-eco-10` |
+| static IR drop\* | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: not run (tool row); own check at the required macro power VDD 1.24%, VSS 1.44%; at the register files' Liberty power VDD 1.91%, VSS 2.97% | `signoff-14`, `make check-ir` | signoff: not run (tool row); own check at the required macro power VDD 1.24%, VSS 1.44%; at Liberty power VDD 1.91%, VSS 2.97% | `signoff-eco-10`, `make check-ir` |
+| write throughput | at most 2.0 cycles per line for full-line writes and for partial writes that fill their lines | 2.000 for full-line writes (B latency 150, R latency 96) | bench `test=workload` | 2.000 | `eco-bench-1` |
 | read throughput | at most 2.0 cycles per line | 2.000 (R latency 96); 2.753 at R latency 150, the tag-bound rate that `test=tag_bound` asserts | bench `test=workload`, `test=tag_bound` | 2.000 | `eco-bench-1` |
 | command latency | at most 8 cycles | 6 | bench `test=latency` | 6 | `eco-bench-1` |
 | partial-write credit | returned once the bytes are in the line buffer (ECO) | not applicable | | every schedule of `test=credits` and the credit ledger in every run pass; rows E1 to E8, E10 and E11 of the change review passed | `eco-bench-2` |
@@ -89,9 +89,14 @@ runs/signoff.csv holds the figures that `clean-5` recorded for both (`--record`)
 | SLVT share | at most 25% of cells | 2.5% (1,644 of 65,317 cells) | `make check-layout` on `route-16` | 2.6% (1,666 of 65,360 cells) | `make check-layout` on `route-eco-10` |
 | clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 90.4 ps at SS and 65.7 ps at FF, latest 449.9 ps; `hclk` 15.0 ps and 161.5 ps | `make check-layout` on `route-16` | `clk` spread 91.5 ps at SS and 66.6 ps at FF, latest 451.2 ps | `make check-layout` on `route-eco-10` |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass | `signoff-14` | pass | `signoff-eco-10` |
-| scan | 16 chains, 0 to 14 within 10% | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist | `make scan-shift` on `route-16` | every chain shifts at its length on the ECO netlist | `make scan-shift` on `route-eco-10` |
+| scan | 16 chains, 0 to 14 within 10%; every flop but the reset synchronizers' on a chain, the spare flops and the ECO's two new registers included | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist; the 20 spare flops of this layout are plain flops off the chains | `make scan-shift` on `route-16` | every chain shifts at its length on the ECO netlist; its two new registers, spare flops of the frozen layout, are off the chains | `make scan-shift` on `route-eco-10` |
 | reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` in `clean-5` | 0 unknown in 26,712 samples | `make four-state` on the ECO RTL in `clean-5` |
 | hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back | `clean-5` (frozen branch) | written and read back | `clean-5` (ECO branch) |
+
+\* Estimates. The register files have a typical-only Liberty view, derated
+by 10% at every corner, so setup and hold on register-file paths, the
+register files' power and the drop taken at that power rest on it
+(Specification, section Memories).
 
 The power and IR rows are tool items. The locked limits take each register
 file at its own Liberty power on the workload (4.70 to 4.76 mW, more than the
@@ -117,8 +122,11 @@ um2 of macros at 52% of the L, and is fixed in `flow/settings.tcl`:
 | L | 24,690.3 um2 |
 | starting utilization of the L | 51.6% |
 
-After the freeze, an RTL change names its reason in its commit. Two have been
-made: the drain FIFO write was staged one cycle (commit 6181798), because the
+After the freeze, an RTL change names its reason in its commit. Three have been
+made. Commit 57ad1be sends each command with the window of its decode cycle
+and keeps a waiting read or MMIO command from being held by its 16-bit drain
+number behind a held queue head; both change the frozen and the ECO version.
+Earlier, the drain FIFO write was staged one cycle (commit 6181798), because the
 FIFO's entries held the worst setup path at global routing
 (`runs/global-route-2.rst`), and each merge line's age became a register of
 its own (commit 227b23a), because synthesis had packed the ages into wide
@@ -133,7 +141,7 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff run signoff/lpcb.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with its own checks (unconstrained
+the same checks on the ECO version's patched copy (`make eco-function`), the flow through global placement with its own checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), `flow/check_floorplan.tcl` on the placed database and `signoff run
 --early` on it.
