@@ -641,3 +641,19 @@ repair.
      -
      - 0
      -
+   * - ``old-rtl-1``
+     - global routing of the RTL of 7e26982 with the flow of 4168b8e, an experiment beside ``route-17``
+     - -59.4 ps (scan-enable pins only)
+     -
+     - -23.8 ps
+     - 0
+     -
+     -
+   * - ``route-17``
+     - ``make final`` at 4168b8e, the first layout of the RTL of 57ad1be; stopped in the first repair round: the command FIFO and the line table were placed 100 um apart
+     - -126.1 ps after detailed routing (global routing -140.9 ps)
+     - -25.9 ns
+     - -80.4 ps
+     - 0
+     - 0
+     -

@@ -19,6 +19,17 @@ at the northeast corner.
 
 **Release 1.0 has not been made, and the block is not signed off.**
 
+**The current RTL has no layout that meets timing.** Commit 57ad1be changed
+the RTL of both versions (the address sent is taken from the window of the
+decode cycle, and a waiting command is no longer held behind a held queue
+head), and the spare flops became scan flops in the chains. The first layout
+of it, `route-17`, missed setup by 126.1 ps after detailed routing and was
+stopped in its first repair round: global placement put the command FIFO and
+the line table about 100 um apart, where the Specification's floorplan puts
+both around the inner corner (run `route-17`). The ECO version has not been
+built on it. Everything below this paragraph, the targets table included, is
+of `clean-5`, which laid out the RTL of commit b6d6798 with plain spare flops.
+
 The last clean run is `clean-5`: one `make signoff SIGNOFF_ARGS=--record`
 from a fresh clone of commit b6d6798, with an empty build folder, an empty
 HOME and the Makefile's default thread counts, started as one invocation with
@@ -44,7 +55,7 @@ passing but power and ir:
   views of both were written and read back.
 
 `signoff run --release` was not run, because neither configuration ends
-SIGNOFF PASS, and it cannot while power and ir stay open. That is all that is
+SIGNOFF PASS, and it cannot while power and ir stay open. For `clean-5`, that is all that was
 open.
 
 Since `clean-5`, commit bc50562 runs placement's mirroring in a process of its
@@ -66,7 +77,7 @@ from +0.5 to +47.4 ps (run `relocate-1`). That rule is not in the flow yet.
 Figures for the frozen version are from `signoff-14` and `make own-checks` on
 the layout of `route-16`; those of the ECO version from `signoff-eco-10` on
 `route-eco-10` and the own checks on it. All come from the one invocation of
-`clean-5` (commit b6d6798).
+`clean-5` (commit b6d6798), whose RTL is older than the current one.
 runs/signoff.csv holds the figures that `clean-5` recorded for both (`--record`).
 
 | target | specification | frozen version | run | ECO version | run |
