@@ -657,3 +657,11 @@ repair.
      - 0
      - 0
      -
+   * - ``power-lock-6``
+     - sign-off's power and ir on ``route-17``'s routed database tried again: signoff 1.6d stops in the same place (tool rows)
+     -
+     -
+     -
+     -
+     -
+     -
