@@ -47,7 +47,7 @@ passing but power and ir:
   `mmio_req_wdata[12]`), hold +10.0 ps at FF; the changed credit registers
   read +42.9 ps of setup at SS.
 - **Power and ir stay open on their tool rows** in both (runs `power-lock-1`
-  to `power-lock-5`): signoff 1.6d stops its power check on the locked zero
+  to `power-lock-6`): signoff 1.6d stops its power check on the locked zero
   register-file power, so neither power nor the drop is measured by sign-off.
   `make check-ir` stands in: VDD 1.24% and VSS 1.44% at the required macro
   power, VDD 1.91% and VSS 2.97% at the register files' Liberty power.
