@@ -665,3 +665,11 @@ repair.
      -
      -
      -
+   * - ``region-1``
+     - experiment on the RTL of ``route-17``: the decision's registers in an exclusive region under the inner corner; placed around the corner, but global routing had not converged after an hour; not in the flow
+     -
+     -
+     -
+     - not converged
+     -
+     -

@@ -26,8 +26,11 @@ head), and the spare flops became scan flops in the chains. The first layout
 of it, `route-17`, missed setup by 126.1 ps after detailed routing and was
 stopped in its first repair round: global placement put the command FIFO and
 the line table about 100 um apart, where the Specification's floorplan puts
-both around the inner corner (run `route-17`). The ECO version has not been
-built on it. Everything below this paragraph, the targets table included, is
+both around the inner corner (run `route-17`). An experiment that held the
+decision's registers in an exclusive region under the corner placed them as
+planned, but its global routing had not converged after an hour (run
+`region-1`, not in the flow). The ECO version has not been built on the new
+RTL. Everything below this paragraph, the targets table included, is
 of `clean-5`, which laid out the RTL of commit b6d6798 with plain spare flops.
 
 The last clean run is `clean-5`: one `make signoff SIGNOFF_ARGS=--record`
