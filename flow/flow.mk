@@ -1,5 +1,9 @@
 FLOW_DIR := build/flow
 FLOW_THREADS ?= 12
+# The stages from the floorplan to global routing run on a thread count of
+# their own, pinned, since the placers' results move with it; the seeded
+# placement was chosen at this count (runs/seed-1.rst).
+PLACE_THREADS ?= 6
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/platform.tcl flow/settings.tcl flow/lib.tcl
 FLOW_SDC := constraints/flow.sdc constraints/func.sdc
@@ -65,22 +69,23 @@ $(FLOW_DIR)/floorplan.key: $(FLOW_DIR)/synth/lpcb.v FORCE
 	$(call flow_key,$< flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/floorplan/lpcb.odb: $(FLOW_DIR)/floorplan.key
-	$(call flow_run,floorplan,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) NETLIST=$(FLOW_DIR)/synth/lpcb.v \
-		openroad -no_init -threads $(FLOW_THREADS) -exit flow/floorplan.tcl)
+	$(call flow_run,floorplan,$@,FLOW_THREADS=$(PLACE_THREADS) STAGE_DIR=$(dir $@) NETLIST=$(FLOW_DIR)/synth/lpcb.v \
+		openroad -no_init -threads $(PLACE_THREADS) -exit flow/floorplan.tcl)
 
 $(FLOW_DIR)/gplace.key: $(FLOW_DIR)/floorplan/lpcb.odb FORCE
-	$(call flow_key,$< flow/global_place.tcl flow/spares.tcl flow/scan.tcl $(FLOW_SDC) $(FLOW_COMMON))
+	$(call flow_key,$< flow/global_place.tcl flow/global_place_repair.tcl flow/regions.tcl flow/spares.tcl flow/scan.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/gplace/lpcb.odb: $(FLOW_DIR)/gplace.key
-	$(call flow_run,global placement,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) FLOORPLAN_DB=$(FLOW_DIR)/floorplan/lpcb.odb \
-		openroad -no_init -threads $(FLOW_THREADS) -exit flow/global_place.tcl)
+	$(call flow_run,global placement,$@,FLOW_THREADS=$(PLACE_THREADS) STAGE_DIR=$(dir $@) FLOORPLAN_DB=$(FLOW_DIR)/floorplan/lpcb.odb \
+		bash -c 'openroad -no_init -threads $(PLACE_THREADS) -exit flow/global_place.tcl && \
+		openroad -no_init -threads $(PLACE_THREADS) -exit flow/global_place_repair.tcl')
 
 $(FLOW_DIR)/place.key: $(FLOW_DIR)/gplace/lpcb.odb FORCE
 	$(call flow_key,$< flow/place.tcl flow/place_mirror.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/place/lpcb.odb: $(FLOW_DIR)/place.key
-	$(call flow_run,detailed placement,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) GLOBAL_PLACE_DB=$(FLOW_DIR)/gplace/lpcb.odb \
-		openroad -no_init -threads $(FLOW_THREADS) -exit flow/place.tcl)
+	$(call flow_run,detailed placement,$@,FLOW_THREADS=$(PLACE_THREADS) STAGE_DIR=$(dir $@) GLOBAL_PLACE_DB=$(FLOW_DIR)/gplace/lpcb.odb \
+		openroad -no_init -threads $(PLACE_THREADS) -exit flow/place.tcl)
 
 # PLACE_DB lets the later stages start from a placement built elsewhere
 PLACE_DB ?= $(FLOW_DIR)/place/lpcb.odb
@@ -89,15 +94,15 @@ $(FLOW_DIR)/cts.key: $(PLACE_DB) FORCE
 	$(call flow_key,$< flow/cts.tcl flow/tree.tcl flow/scan.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/cts/lpcb.odb: $(FLOW_DIR)/cts.key
-	$(call flow_run,clock tree and hold repair,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) PLACE_DB=$(PLACE_DB) \
-		openroad -no_init -threads $(FLOW_THREADS) -exit flow/cts.tcl)
+	$(call flow_run,clock tree and hold repair,$@,FLOW_THREADS=$(PLACE_THREADS) STAGE_DIR=$(dir $@) PLACE_DB=$(PLACE_DB) \
+		openroad -no_init -threads $(PLACE_THREADS) -exit flow/cts.tcl)
 
 $(FLOW_DIR)/groute.key: $(FLOW_DIR)/cts/lpcb.odb FORCE
 	$(call flow_key,$< flow/global_route.tcl flow/hold.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 $(FLOW_DIR)/groute/lpcb.odb: $(FLOW_DIR)/groute.key
-	$(call flow_run,global routing,$@,FLOW_THREADS=$(FLOW_THREADS) STAGE_DIR=$(dir $@) CTS_DB=$(FLOW_DIR)/cts/lpcb.odb \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(FLOW_THREADS) -exit flow/global_route.tcl)
+	$(call flow_run,global routing,$@,FLOW_THREADS=$(PLACE_THREADS) STAGE_DIR=$(dir $@) CTS_DB=$(FLOW_DIR)/cts/lpcb.odb \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(PLACE_THREADS) -exit flow/global_route.tcl)
 
 $(FLOW_DIR)/droute.key: $(FLOW_DIR)/groute/lpcb.odb FORCE
 	$(call flow_key,$< flow/detail_route.tcl $(FLOW_COMMON))

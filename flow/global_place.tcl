@@ -1,5 +1,6 @@
 source flow/lib.tcl
 source flow/scan.tcl
+source flow/regions.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 set out_dir $::env(STAGE_DIR)
@@ -10,28 +11,16 @@ read_constraints constraints/flow.sdc $out_dir/constraints.log
 set_parasitic_model
 set_flow_dont_use
 
-global_placement -timing_driven -density $place_density
-source flow/spares.tcl
+# Timing-driven global placement weights the nets of the worst paths by their
+# slack against the worst one. Before the port buffers and repair_design of
+# the stage's second session, scan_en reaches 13,656 scan-enable pins on one net, and its paths, at -2.8 ns,
+# took that weight from every functional path. The enables switch at the 10 ns
+# shift clock and are timed in shift mode, so global placement holds them low
+# as the functional mode does. The rest of the stage leaves them free again in
+# a session of its own (flow/global_place_repair.tcl): a case released in the
+# same session left 708 endpoints that tie cells drive (the macros' constant
+# write masks, constant port bits) reported as unconstrained.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# chains by location, then port buffers and electrical repair, legalized
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-stitch_scan_chains $clock_chains [expr {round($chain_band * $dbu)}]
-# synthesis leaves one tie cell for each constant, and a tie cell driving loads
-# across the die had 6 ns of slew on its net; each load gets its own, beside it
-foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
-    repair_tie_fanout [lindex [get_lib_pins */$port] 0]
-}
-buffer_ports
-estimate_parasitics -placement
-repair_design
-detailed_placement
-
-# checks
-check_constraints $out_dir/unconstrained.log
-check_macros
-global_connect
-check_supplies $out_dir/supply
-estimate_parasitics -placement
-report_timing_summary $out_dir/timing.rpt
-report_cells $out_dir/cells.rpt
-write_db $out_dir/lpcb.odb
+seeded_global_placement $out_dir
+write_db $out_dir/global.odb

@@ -29,6 +29,20 @@ set corner_clearance 3.0
 # placement
 set place_density 0.62
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+# Registers of the merge decision seed global placement in an exclusive box
+# under the inner corner (flow/regions.tcl). Both placers keep every other
+# cell out of a region of any type in this release, so the box is sized for
+# its members alone; it is released before the second global placement.
+set corner_region_type EXCLUSIVE
+set corner_region_density 0.70
+set corner_region_members {
+    u_ingress.cmd_* u_ingress.g_cmd_slot* u_ingress.in_*
+    u_merge.g_line* u_merge.line_* u_merge.s1_* u_merge.u_s1_gate*
+    u_merge.drain_count* u_merge.beats_owed* u_merge.force_close* u_merge.free_*
+    u_merge.close_* u_merge.stage_index* u_merge.stage_valid*
+    tag_available* tag_next* u_tag_table.free* tl_cmd_credit* u_credit.cmd_*
+}
+set seed_overflow 0.05
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
