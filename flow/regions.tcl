@@ -164,14 +164,15 @@ proc seeded_global_placement {out_dir} {
     # The release. Incremental mode does nothing once every cell is placed, so
     # the second placement starts from the first one's positions by skipping
     # the initial placement, and runs to an overflow of 0.05 (the first one
-    # stops at 0.10). Its initial density penalty is ten times the default, so
-    # that its first iterations do not pull the cells together again: at the
-    # default the line table's state and the tag free list moved about 80 um
-    # east (runs/seed-1.rst, runs a1 and b2).
+    # stops at 0.10). Its first iterations pull the cells together again and
+    # move the small registers most: the line table's state and the tag free
+    # list went about 80 um east, while the slots and the line addresses kept
+    # to the corner. A run with a tenfold initial density penalty ended global
+    # routing 19 ps worse (runs/seed-1.rst, runs b2 and b3).
     foreach inst [$group getInsts] { $group removeInst $inst }
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
     write_db $out_dir/seed.odb
     puts "region: released, placement continues from $out_dir/seed.odb"
-    global_placement -skip_initial_place -timing_driven -density $place_density -overflow $seed_overflow -init_density_penalty 8e-4
+    global_placement -skip_initial_place -timing_driven -density $place_density -overflow $seed_overflow
 }
