@@ -1186,6 +1186,19 @@ end of that edge, and the line-buffer stacks stand west and north of the line
 table, so that their write data does not cross it. A line's data then flows
 from east to west, in at the TL data pins and out at the AXI4 W pins.
 
+Global placement alone did not keep the command FIFO and the line table
+together at the corner (run ``route-17``). The flow therefore seeds it: a
+first global placement holds the decision's registers (command FIFO and
+control, input register, line table, decision, tag free list and command
+credit) in an exclusive box under the inner corner, from the tag table and
+command queue macros to the response buffer's, with its top on the notch's
+south edge and its rows sized for the registers at 70%. The box is then
+released, and a
+second global placement continues from those positions, so that the
+decision's logic may join its registers (``flow/regions.tcl``; runs
+``seed-1``). During both, the flow holds ``scan_en`` and ``test_mode`` low, as
+the functional mode does.
+
 Macros
 ~~~~~~
 

@@ -673,3 +673,11 @@ repair.
      - not converged
      -
      -
+   * - ``seed-1``
+     - experiments through global routing on the RTL of ``route-17``: the exclusive box seeds a first global placement and is released for a second; scan_en and test_mode held low during global placement; run ``b2`` into the flow
+     - -41.4 ps (``b2``, global routing)
+     - -0.8 ns
+     - -10.4 ps
+     - 0
+     -
+     -

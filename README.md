@@ -29,8 +29,15 @@ the line table about 100 um apart, where the Specification's floorplan puts
 both around the inner corner (run `route-17`). An experiment that held the
 decision's registers in an exclusive region under the corner placed them as
 planned, but its global routing had not converged after an hour (run
-`region-1`, not in the flow). The ECO version has not been built on the new
-RTL. Everything below this paragraph, the targets table included, is
+`region-1`, not in the flow). The flow now uses that region as a seed: a first
+global placement holds the registers in it, and a second one, without the
+region, continues from those positions; global placement also holds `scan_en`
+and `test_mode` low, whose unbuffered paths had taken the timing-driven
+weights from every functional path. Global routing of the current RTL then
+ended at setup -41.4 ps and hold -10.4 ps with no overflow (runs `seed-1`,
+run `b2`). `route-18`, a `make final` from that global route, has not
+reached the final stage (its record says how far it got), so neither version
+has a layout of the new RTL, and the ECO version has not been built on it. Everything below this paragraph, the targets table included, is
 of `clean-5`, which laid out the RTL of commit b6d6798 with plain spare flops.
 
 The last clean run is `clean-5`: one `make signoff SIGNOFF_ARGS=--record`
@@ -170,8 +177,9 @@ version on the frozen database (`make eco-source eco-final`, on
 `ECO_FLOW_THREADS=8`), runs `signoff run signoff/lpcb_eco.toml`, the own checks
 on it (`make own-checks OWN_VERSION=eco`) and its views. Each branch logs to
 build/logs, every part runs, and the target fails if any part failed. The
-flow runs on `FLOW_THREADS=12` and sign-off on `SIGNOFF_JOBS=4` unless given
-otherwise. Placement's mirroring, run in the same process after its repair,
+flow runs on `FLOW_THREADS=12`, its stages from the floorplan to global
+routing on `PLACE_THREADS=6` (the count at which the seeded placement was
+chosen), and sign-off on `SIGNOFF_JOBS=4` unless given otherwise. Placement's mirroring, run in the same process after its repair,
 did not repeat from run to run at the same thread count, and every later stage
 differed with it (run `repeat-1`); it now runs in a process of its own, and two
 runs each of the placement, tree and global routing stages then gave the same
