@@ -681,3 +681,11 @@ repair.
      - 0
      -
      -
+   * - ``route-18``
+     - ``make final`` at e21a29c from ``seed-1``'s ``b2``; stopped in the second repair round: after round 1 every failing endpoint but one (-1.2 ps) is a scan-enable pin
+     - -35.3 ps after round 1 (functional -1.2 ps); -81.2 ps after detailed routing
+     - -0.9 ns
+     - +6.0 ps
+     - 0
+     - 0
+     -
