@@ -16,12 +16,10 @@ top_supply_layer = "M9"
 # for each 128x64. Their Liberty views draw more than that at the workload:
 # 1.345 pJ on each edge of each of the two clock pins, about 4.6 mW at 850 MHz
 # for either size while both clocks run every cycle. [power.macro_mw] is added
-# on top of the Liberty power, so nothing is added here and sign-off takes each
-# register file at its own Liberty power. Gating the register-file clocks would
-# take that power below the budget, and this table would then carry the rest.
-[power.macro_mw]
-fakeregfile_64x64 = 0.0
-fakeregfile_128x64 = 0.0
+# on top of the Liberty power and must be above zero where it is given, so the
+# table is left out and sign-off takes each register file at its own Liberty
+# power. Gating the register-file clocks would take that power below the
+# budget, and a [power.macro_mw] table would then carry the rest.
 
 [timing]
 max_delay_ns = 1.176
