@@ -682,10 +682,10 @@ repair.
      -
      -
    * - ``route-18``
-     - ``make final`` at e21a29c from ``seed-1``'s ``b2``; stopped in the second repair round: after round 1 every failing endpoint but one (-1.2 ps) is a scan-enable pin
-     - -35.3 ps after round 1 (functional -1.2 ps); -81.2 ps after detailed routing
-     - -0.9 ns
-     - +6.0 ps
+     - ``make final`` at e21a29c from ``seed-1``'s ``b2``, resumed in a second working session at round 3's reroute; final database, every failing endpoint in the flow's reading a scan-enable pin
+     - -33.1 ps (scan-enable pins only); -81.2 ps after detailed routing
+     - -0.46 ns
+     - +10.1 ps
      - 0
      - 0
-     -
+     - 10,723 um2
