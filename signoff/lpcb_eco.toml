@@ -19,8 +19,8 @@ sources.VSS = [["M9", 30.0, 30.0], ["M9", 80.0, 30.0], ["M9", 130.0, 30.0], ["M9
 [frozen]
 start = "build/flow/final/lpcb.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_88682_", "_77003_", "_77002_", "place6326", "place6312", "_77001_", "_77000_", "_76999_", "_76998_", "_88686_", "_88685_", "_76997_", "_76996_", "_76995_", "_76994_", "_76993_", "_76992_", "spare_line_buffer_sdfhx1_0", "spare_line_buffer_sdfhx1_1"]
-reason = "the old next-state logic of tl_cmd_credit and u_credit.cmd_initial, which the ECO's cones replace, and the two spare scan flops of the line-buffer group, which stay in place and on their chain and are renamed cmd_landed and u_merge.first_half_partial"
+except = ["_92020_", "place11838", "_80389_", "_80388_", "place11829", "_80387_", "_80386_", "place11797", "_80385_", "_80384_", "_92027_", "_92026_", "_80383_", "_80382_", "_80381_", "_80380_", "_80379_", "place11879", "_80378_", "spare_line_buffer_sdfhx1_0", "spare_line_buffer_sdfhx1_1"]
+reason = "the old next-state logic of tl_cmd_credit and u_credit.cmd_initial, which the ECO's cones replace, with the placement buffers on its nets, and the two spare scan flops of the line-buffer group, which stay in place and on their chain and are renamed cmd_landed and u_merge.first_half_partial"
 
 [[mode]]
 name = "func"
