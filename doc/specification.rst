@@ -237,9 +237,9 @@ workload run both have a B latency of 151 cycles and measure 2.000 write cycles
 per line. The write stream measures 2.000 up to a B latency of 248 cycles and
 2.007 at 249 cycles.
 
-A beat whose command is accepted no later than the cycle in which the beat is
-on the pins leaves the data FIFO, and its credit is returned, at most 3 cycles
-after the beat was on the pins. The 8 data credits therefore sustain one beat
+While every write is accepted no later than the cycle in which its first beat
+is on the pins, each beat leaves the data FIFO, and its credit is returned, at
+most 3 cycles after the beat was on the pins. The 8 data credits therefore sustain one beat
 per cycle only if the link sends a beat within 5 cycles of receiving a credit.
 The command channel needs one command every two cycles and has the same 8
 credits, so it has twice the margin.
