@@ -20,9 +20,9 @@ frozen testbench and all passed, from the model runs recorded in the Model
 check document, section Results (both models ran without error and every fault
 variant stopped with an error trace), from ``make check-layout`` and ``make
 scan-shift`` on the same layout, and from the flow runs named in each row.
-Rows R8, R11, R12 and R15 also give the readings of the last clean run,
-``clean-5`` (layouts ``route-16`` and ``route-eco-10``, sign-off runs
-``signoff-14`` and ``signoff-eco-10``).
+Rows R8, R11, R12 and R15 also give the readings of the current layouts,
+``route-18`` and ``route-eco-11`` (sign-off runs ``signoff-15`` and
+``signoff-eco-11``).
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ Rows R8, R11, R12 and R15 also give the readings of the last clean run,
      - passed: ``flow/check_floorplan.tcl`` passes every item on the final
        databases of ``route-11`` (``make check-layout`` in the own checks of
        ``clean-2``) and ``route-eco-6`` (in those of ``signoff-eco-6``), and
-       on ``route-16`` and ``route-eco-10`` in the own checks of ``clean-5``
+       on ``route-18`` and ``route-eco-11``
    * - R9
      - A registered AXI ready takes each W beat twice, or halves the rate to
        13.6 GB/s.
@@ -145,10 +145,10 @@ Rows R8, R11, R12 and R15 also give the readings of the last clean run,
        four repair rounds on the routed database (9,719 and 7,552 in the
        second pass), above the 48,000 of the plan (corrected in the
        Specification, section Size); hold passes at every corner in
-       ``signoff-7``. In ``clean-5``, ``route-16`` has 65,317 cells routed,
-       with 218 hold buffers at the tree, 1,076 delay cells at global routing
-       and 167 in the four repair rounds; hold passes at every corner in
-       ``signoff-14`` (+7.2 ps at FF)
+       ``signoff-7``. ``route-18`` has 67,929 cells routed, with 15 hold
+       buffers at the tree, 1,284 delay cells at global routing and 439 in
+       the repair rounds; hold passes at every corner in ``signoff-15``
+       (+10.1 ps at FF)
    * - R12
      - The ``hclk`` domain has about 150 flops, so chain 15 cannot come within
        10% of the ``clk`` chains of about 725.
@@ -156,9 +156,9 @@ Rows R8, R11, R12 and R15 also give the readings of the last clean run,
      - Chains 0 to 14 are balanced within 10%, and chain 15's length is
        stated.
      - scan check in CI (chains), scan shift simulation
-     - passed: chains of 881 or 882 flops on ``clk`` and 88 on ``hclk``, all
-       shifted at their exact lengths by ``make scan-shift`` on ``route-9``,
-       and on ``route-16`` and ``route-eco-10`` in ``clean-5``
+     - passed: chains of 904 or 905 flops on ``clk`` and 88 on ``hclk``,
+       the spare flops included, all shifted at their exact lengths by
+       ``make scan-shift`` on ``route-18`` and ``route-eco-11``
    * - R13
      - A write hits line L in cycle 1 and a read closes L in cycle 2. The
        drain reads L before the write lands and frees it, and the answered
@@ -190,7 +190,7 @@ Rows R8, R11, R12 and R15 also give the readings of the last clean run,
        sign-off
      - passed: ``signoff-7`` reads shift-mode hold +5.9 ps at FF, +17.1 ps
        at TT and +30.3 ps at SS (-7.4 ps at FF in ``signoff-2``);
-       ``signoff-14`` reads +7.2 ps at FF, +16.9 ps at TT and +18.6 ps at SS
+       ``signoff-15`` reads +10.1 ps at FF, +17.3 ps at TT and +28.3 ps at SS
    * - S1
      - Window expiry and a forced close mark lines A and C closed in one
        cycle. While A waits for the drain FIFO, a full-line write to A's
@@ -261,9 +261,10 @@ the ECO testbench: ``make eco-bench`` passes 12 of 12 runs, whose run
 ``test=credits`` holds a case for each row but E9 (run ``eco-bench-2``). Row E9
 rests on the ECO layout ``route-eco-6``, built on ``route-9``, and its sign-off
 run ``signoff-eco-6``, on ``route-eco-8`` and ``signoff-eco-8``, and on
-``route-eco-9`` and ``signoff-eco-9`` of the clean run ``clean-4``, and on
-``route-eco-10`` and ``signoff-eco-10`` of the clean run ``clean-5``. A directed simulation of the ECO RTL outside the
-testbench was used to decide the findings and is not counted as coverage.
+``route-eco-9`` and ``signoff-eco-9`` of the clean run ``clean-4``, on
+``route-eco-10`` and ``signoff-eco-10`` of the clean run ``clean-5``, and on
+``route-eco-11`` and ``signoff-eco-11``, built on ``route-18``. A directed
+simulation of the ECO RTL outside the testbench was used to decide the findings and is not counted as coverage.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +421,11 @@ testbench was used to decide the findings and is not counted as coverage.
        registers at +42.9 to +93.1 ps of setup at SS
        (``u_credit.cmd_initial[3]`` +42.9 ps, as the flow read after
        routing), and passes its rtl check (6 of 6 items) and the frozen-layout
-       check (5 of 5). No bench case applies.
+       check (5 of 5). On ``route-eco-11``, ``signoff-eco-11`` passes every
+       setup and hold item (worst +13.0 ps at SS, +8.8 ps at FF), its rtl
+       check (6 of 6 items) and the frozen-layout check (5 of 5), and the
+       flow reads the changed registers at +71.0 ps of setup and +38.8 ps of
+       hold at SS after the second round's routing. No bench case applies.
    * - E10
      - "Within 3 cycles of its pulse" reads as cycle p + 2 or p + 3, and one
        ``pr_wr_mem`` per cycle is more than the x8 link's 30.1 bytes a cycle,

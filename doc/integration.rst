@@ -239,41 +239,29 @@ these are the sites. VSS has fewer, because its lattice column and row at
 The block's limit is a static drop of 3% per rail, from the bump sites to every
 cell and macro pin inside it. Drop ahead of the sites, in the bumps and the
 package, is the chip's share and comes on top. The logic is taken at the power
-of the sign-off workload run (23.6 mW on ``route-16``). The register files are
-taken at two powers, which give two readings:
+of the sign-off workload run (24.3 mW on ``route-18``), and the register files
+at their typical Liberty power on that workload (4.70 to 4.76 mW each, 80.5 mW
+in all), 104.7 mW for the block at TT.
 
-.. list-table:: Static drop of the block (``make check-ir`` on ``route-16``, run ``clean-5``)
+.. list-table:: Static drop of the block (sign-off on the final databases of both versions)
    :header-rows: 1
 
-   * - register-file power
+   * - version
      - VDD
      - VSS
-   * - as required, 1.5 mW for each 64x64 and 2.5 mW for each 128x64, 29.5 mW
-       in all
-     - 1.24%
-     - 1.44%
-   * - from their typical Liberty views on the workload, 4.70 to 4.76 mW each,
-       80.5 mW in all
-     - 1.91%
-     - 2.97%
+   * - frozen (``route-18``, ``signoff-15``)
+     - 1.72%
+     - 2.88%
+   * - ECO (``route-eco-11``, ``signoff-eco-11``)
+     - 1.72%
+     - 2.88%
 
-The block's own drop at the register files' Liberty power is the figure to
-add to the chip's share: VDD 1.91% and VSS 2.97% on ``route-16``, 0.03 points
-inside the block's 3%. Its worst VSS point is the clock tap buffer of the
-north-west line-buffer register file (``u_line_buffer.g_data[0]``) at (9.07,
-178.2) um, in the top row, about 48 um north of the nearest VSS site at (30,
-130); no VSS bump site lies north of y = 130 um. The earlier layouts read
-2.97% (``route-14``), 2.98% (``route-11``), 2.94% (``route-9``, worst at that register file itself) and 3.39%
-(``route-10``, at two tap buffers on a rail end at a channel's edge, which the
-tree stage no longer makes). At the required power the block leaves 1.56
-points on VSS. On the ECO database of the same run (``route-eco-10``), ``make
-check-ir`` reads the same four figures to the hundredth of a point.
-
-Sign-off's own power and IR checks give no figure for either version, because
-the installed sign-off stops its power check on the zero macro power that the
-locked limits add to each register file's Liberty power. The figures above
-come from the project's own check, which solves the same grid from the same
-sites.
+The block's own drop is the figure to add to the chip's share. Its worst VSS
+point is the clock tap buffer of the north-west line-buffer register file
+(``u_line_buffer.g_data[0]``) at (9.07, 178.2) um, in the top row, about 48 um
+north of the nearest VSS site at (30, 130); no VSS bump site lies north of
+y = 130 um. At the 1.5 and 2.5 mW that the requirements give the register
+files, ``make check-ir`` reads VDD 1.27% and VSS 1.53% on ``route-18``.
 
 Views
 -----

@@ -936,12 +936,9 @@ as every register clock pin, although sign-off's clock slew figure counts only
 the registers' clock pins. ``make check-layout`` reads every register-file
 clock pin at TT, SS and FF. It fails a pin over 60 ps at TT, or a pin outside
 the 9 to 227 ps over which the macros' Liberty tables are characterized at any
-corner. On the final database of ``route-9``, whose pins each had one tap
-buffer at its feed, 14 of the 34 pins fail at TT, the worst at 157.8 ps. On
-``route-10``, with the chains, every pin reads 19.0 to 20.1 ps at TT, and on
-``route-11``, with the last buffer set back into the channel, 20.5 to 23.3 ps;
-on ``route-14`` (run ``clean-4``), 20.4 to 23.5 ps; on ``route-16`` (run
-``clean-5``), 20.4 to 23.4 ps.
+corner. With one tap buffer at its feed, 14 of the 34 pins failed at TT on
+``route-9``, the worst at 157.8 ps, which the chains of BUFx12 cured. On the
+final database of ``route-18`` every pin reads 20.4 to 24.8 ps at TT.
 
 Spread and arrivals
 ^^^^^^^^^^^^^^^^^^^
@@ -951,42 +948,35 @@ pin, each write clock at its arrival plus its planned lead, so that it
 measures how far the tree departs from its plan. ``make check-layout``
 reports it with the arrivals themselves.
 
-.. list-table:: ``clk`` arrivals of ``route-16`` (``make check-layout`` on its final database, port skew and clock slew from ``signoff-14``)
+.. list-table:: ``clk`` arrivals of ``route-18`` (``make check-layout`` on its final database, port skew and clock slew from ``signoff-15``)
    :header-rows: 1
 
    * - figure
      - slow corner
      - fast corner
-   * - register and macro clock pins (13,277 of ``clk``): earliest, mean,
+   * - register and macro clock pins (13,604 of ``clk``): earliest, mean,
        latest arrival
-     - 304.5, 397.4, 449.9 ps
-     - 182.2, 240.6, 282.5 ps
+     - 294.5, 389.0, 434.9 ps
+     - 178.1, 235.9, 275.1 ps
    * - spread, write clocks counted with their planned lead (budget 120 ps)
-     - 90.4 ps
-     - 65.7 ps
+     - 104.9 ps
+     - 75.3 ps
    * - latest arrival (budget 500 ps)
-     - 449.9 ps
-     - 282.5 ps
-   * - port skew of the 1,560 ``clk`` port registers (sign-off limit 58.8 ps)
-     - 52.4 ps
-     - 41.8 ps
+     - 434.9 ps
+     - 275.1 ps
+   * - port skew of the 1,593 ``clk`` port registers (sign-off limit 58.8 ps)
+     - 52.5 ps
+     - 38.9 ps
    * - clock slew, worst register clock pin (sign-off limit 60 ps at TT)
-     - 53.3 ps at TT
+     - 56.2 ps at TT
      -
    * - register-file clock pins (own limit 60 ps at TT)
-     - 28.4 to 31.3 ps; 20.4 to 23.4 ps at TT
-     - 16.4 to 19.4 ps
+     - 28.4 to 32.8 ps; 20.4 to 24.8 ps at TT
+     - 16.4 to 20.6 ps
 
-``route-16`` is the frozen flow of the clean run ``clean-5``. On ``route-14``,
-the frozen flow of ``clean-4``, the spread was 92.2 ps at SS and 70.0 ps at
-FF, the port skew 58.1 ps (0.7 ps inside its limit) and the clock slew
-56.7 ps. On ``route-11``, the flow of ``clean-2``, the spread was 89.8 ps
-at SS and 65.7 ps at FF, the port skew 53.4 ps and the clock slew 56.6 ps.
-On ``route-10``, the
-first layout built with these rules, the spread was 85.8 ps at SS and 58.4 ps
-at FF, the latest arrival 443.8 ps, the port skew 46.0 ps and the clock slew
-54.9 ps. The first repair round of ``route-11`` put six clock-slew buffers on
-leaf nets; one of them, ahead of 11 registers of the ``u_merge.aw_clk`` bank,
+The earlier layouts of the same tree rules read spreads of 85.8 to 92.2 ps at
+SS (``route-10`` to ``route-16``). The first repair round of ``route-11``
+put six clock-slew buffers on leaf nets; one of them, ahead of 11 registers of the ``u_merge.aw_clk`` bank,
 made their clock 26 ps later at FF (run ``hold-slew-1``).
 On ``route-9``, with one tap buffer at each feed and named edits, the spread
 was 105.8 ps at SS and 66.1 ps at FF, and the port skew 50.5 ps.
@@ -1461,57 +1451,44 @@ each 64x64 and 2.5 mW for each 128x64, 29.5 mW in all. The line-buffer stacks
 then carry 13.5 mW in 2,107 um\ :sup:`2` (6.4 W/mm\ :sup:`2`) and the
 response buffer 10 mW in 1,124 um\ :sup:`2` (8.9 W/mm\ :sup:`2`), so the M5
 and M7 straps are denser over them. The logic's power comes from sign-off's
-power analysis of the workload run, 23.5 mW on ``route-9``.
+power analysis of the workload run, 24.3 mW on ``route-18``.
 
 The register files' typical Liberty views draw more on the same workload,
-4.70 to 4.76 mW each and 80.5 mW in all, so the drop is read at both powers.
-The grid was not changed for the higher one, because both readings pass:
+4.70 to 4.76 mW each and 80.5 mW in all. Sign-off takes each register file at
+that Liberty power, and ``make check-ir`` reads the drop at both powers from
+the same bump sites. The grid was not changed for the higher power, because
+every reading passes:
 
-.. list-table:: Static drop of ``route-9`` (``make check-ir``, run ``power-lock-1``)
+.. list-table:: Static drop of ``route-18`` (``signoff-15`` and ``make check-ir`` on its final database)
    :header-rows: 1
 
    * - register-file power
+     - reading
      - VDD
      - VSS
-     - worst VSS point
-   * - required, 29.5 mW
-     - 1.39%
-     - 1.63%
-     - a register-file tap buffer at (66.69, 112.86)
    * - Liberty on the workload, 80.5 mW
-     - 1.90%
-     - 2.94%
-     - ``u_line_buffer.g_data[0]`` at (18.22, 166.27)
+     - sign-off
+     - 1.72%
+     - 2.88%
+   * - Liberty on the workload, 80.5 mW
+     - ``make check-ir``
+     - 1.79%
+     - 3.00%
+   * - required, 29.5 mW
+     - ``make check-ir``
+     - 1.27%
+     - 1.53%
 
-At Liberty power VSS keeps 0.06 points of margin on ``route-9``. Its worst
-point is the north-west line-buffer register file, 36 um north of the nearest
-VSS bump site. On ``route-10`` (run ``signoff-8``) the same readings are VDD
-1.40% and VSS 1.97% at the required power, and VDD 1.92% and VSS 3.39% at
-Liberty power, which misses the limit. The worst point there is the pair of
-pin-end tap buffers of ``u_line_buffer.g_data[3]`` at (45.36, 178.2), at the
-edge of that macro's channel in its top row, on a rail end 3.5 um from the
-first strap. The tree stage now sets those buffers 5.4 um into the channel
-(section Clock tree, run ``taps-ir-1``). On ``route-11`` (run ``clean-2``)
-the readings are VDD 1.32% and VSS 1.44% at the required power, and VDD 1.99%
-and VSS 2.98% at Liberty power, 0.02 points inside the limit, at the pin-end
-tap of ``u_line_buffer.g_data[0]`` (9.07, 178.2) in the top row of the
-north-west corner. On ``route-14`` (run ``clean-4``) they are VDD 1.36% and
-VSS 1.44%, and VDD 2.03% and VSS 2.97% at Liberty power, 0.03 points inside
-the limit, at the same tap (``clkbuf_macro_5_1``); the ECO database of that
-run reads the same. On ``route-16`` (run ``clean-5``) they are VDD 1.24% and
-VSS 1.44%, and VDD 1.91% and VSS 2.97% at Liberty power, the VSS worst again
-at ``clkbuf_macro_5_1``. No VSS site lies north of y = 130 um, because the row at
-180 um falls within the 4 um edge clearance.
-
-Sign-off takes each register file at its own Liberty power, since the locked
-limits add 0.0 mW to it. The installed sign-off (1.6d) refuses those zero
-entries and stops its power check once the power analysis has written its
-instance power, so neither the power check nor the IR check, which takes its
-power from it, gives a figure for either version (run ``power-lock-1``). Both
-stand as tool faults, and ``make check-ir`` stands in for the drop. It reads
-the instance power that the stopped check wrote and solves the grid from the
-same bump sites. On the final database of ``route-4`` it read nearly the
-same figures and the same worst points as sign-off (run ``grid-1``).
+The worst VSS point is the pin-end tap buffer of the north-west line-buffer
+register file (``clkbuf_macro_5_1``, ``u_line_buffer.g_data[0]``) at (9.07,
+178.2) um, in the top row, about 48 um north of the nearest VSS site at (30,
+130). No VSS site lies north of y = 130 um, because the row at 180 um falls
+within the 4 um edge clearance, so sign-off leaves 0.12 points of margin
+there. A pair of such taps on a rail end at a channel's edge read 3.39% on
+``route-10``, and the tree stage therefore sets the last buffer 5.4 um into
+the channel (section Clock tree, run ``taps-ir-1``). The own check reads a
+little above sign-off, as its calibration in run ``grid-1`` showed, and the
+figure that is signed off is sign-off's.
 
 Budgets
 -------

@@ -689,3 +689,35 @@ repair.
      - 0
      - 0
      - 10,723 um2
+   * - ``signoff-15``
+     - sign-off of ``route-18`` with the corrected limits, verdict PASS: every check passes, power and ir among them (104.7 mW; VDD 1.72%, VSS 2.88%); own checks pass
+     - +14.0 ps
+     - 0
+     - +10.1 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,723 um2
+   * - ``route-eco-11``
+     - the ECO build on ``route-18``: the edit and a second round, both rerouted on the whole die
+     - -37.0 ps (scan-enable pins only)
+     - -0.58 ns
+     - +8.8 ps
+     - 0
+     - 0
+     - 10,730 um2
+   * - ``signoff-eco-11``
+     - sign-off of ``route-eco-11``, verdict PASS: every check passes, the frozen-layout check, power and ir among them; own checks pass
+     - +13.0 ps
+     - 0
+     - +8.8 ps
+     -
+     - routing, DRC and LVS pass
+     - 10,730 um2
+   * - ``rebuild-1``
+     - a fresh clone through global routing: every stage database equal to ``route-18``'s
+     - -41.4 ps (global routing)
+     - -0.8 ns
+     - -10.4 ps
+     - 0
+     -
+     -

@@ -8,127 +8,105 @@ AXI4-Lite; the bridge's registers are reached over AHB-Lite on the fabric clock.
 It is one flat ASAP7 block at 850 MHz with 17 register-file macros in an
 L-shaped outline, and the chip has one at each of its two host ports.
 
-![routed lpcb](runs/route-16.png)
+![routed lpcb](runs/route-18.png)
 
-The picture is the final layout of run `route-16`, the frozen flow of
-`clean-5` (macros red, standard cells blue, clock gates green, fill and taps
-grey), drawn by `flow/layout_picture.py` from the final DEF. The transaction layer's link controller sits in the notch
-at the northeast corner.
+The picture is the final layout of run `route-18`, the frozen version of the
+current RTL (macros red, standard cells blue, clock gates green, fill and taps
+grey), drawn by `flow/layout_picture.py` from the final DEF. The transaction
+layer's link controller sits in the notch at the northeast corner.
 
 ## Release 1.0
 
-**Release 1.0 has not been made, and the block is not signed off.**
+**Both versions are signed off: SIGNOFF PASS for the frozen version and for
+the ECO version.** `signoff run --release` has not been run, so Release 1.0
+has not been made.
 
-**The current RTL has no layout that meets timing.** Commit 57ad1be changed
-the RTL of both versions (the address sent is taken from the window of the
-decode cycle, and a waiting command is no longer held behind a held queue
-head), and the spare flops became scan flops in the chains. The first layout
-of it, `route-17`, missed setup by 126.1 ps after detailed routing and was
-stopped in its first repair round: global placement put the command FIFO and
-the line table about 100 um apart, where the Specification's floorplan puts
-both around the inner corner (run `route-17`). An experiment that held the
-decision's registers in an exclusive region under the corner placed them as
-planned, but its global routing had not converged after an hour (run
-`region-1`, not in the flow). The flow now uses that region as a seed: a first
-global placement holds the registers in it, and a second one, without the
-region, continues from those positions; global placement also holds `scan_en`
-and `test_mode` low, whose unbuffered paths had taken the timing-driven
-weights from every functional path. Global routing of the current RTL then
-ended at setup -41.4 ps and hold -10.4 ps with no overflow (runs `seed-1`,
-run `b2`). `route-18`, a `make final` from that global route, has not
-reached the final stage (its record says how far it got), so neither version
-has a layout of the new RTL, and the ECO version has not been built on it. Everything below this paragraph, the targets table included, is
-of `clean-5`, which laid out the RTL of commit b6d6798 with plain spare flops.
+The layout is `route-18`, a `make final` of the RTL of commit 57ad1be (the
+address sent is taken from the window of the decode cycle, a waiting command
+is no longer held behind a held queue head, and the spare flops are scan flops
+on the chains). Its global placement is seeded: a first global placement holds
+the decision's 4,349 registers in an exclusive box under the inner corner, and
+a second one, without the box, continues from those positions, with `scan_en`
+and `test_mode` held low as in the functional mode (run `seed-1`, whose run
+`b2` gave `route-18`'s stages up to global routing). The ECO version
+(`route-eco-11`) was built on its final database.
 
-The last clean run is `clean-5`: one `make signoff SIGNOFF_ARGS=--record`
-from a fresh clone of commit b6d6798, with an empty build folder, an empty
-HOME and the Makefile's default thread counts, started as one invocation with
-no second detailed router beside it. It reached the frozen final database
-(`route-16`) in 3 h 31 min and ended both branches after 5 h 24 min
-(exit status 0). Both versions end **SIGNOFF OPEN**, with every check
-passing but power and ir:
-
-- **Frozen** (`signoff-14`): 26 checks pass. Setup +12.0 ps at SS
-  (`u_merge.stage_slot[1]` to `dr_aw_addr[27]`), hold +7.2 ps at FF, no pin
-  over its slew or capacitance limit, port skew 52.4 ps against 58.8, clock
-  slew 53.3 ps against 60, routing, DRC and LVS clean.
-- **ECO** (`signoff-eco-10`): 27 checks pass, the frozen-layout check among
-  them. Setup +10.6 ps at SS (`u_ingress.dat_rd_ptr[0]` to
-  `mmio_req_wdata[12]`), hold +10.0 ps at FF; the changed credit registers
-  read +42.9 ps of setup at SS.
-- **Power and ir stay open on their tool rows** in both (runs `power-lock-1`
-  to `power-lock-6`): signoff 1.6d stops its power check on the locked zero
-  register-file power, so neither power nor the drop is measured by sign-off.
-  `make check-ir` stands in: VDD 1.24% and VSS 1.44% at the required macro
-  power, VDD 1.91% and VSS 2.97% at the register files' Liberty power.
+- **Frozen** (`signoff-15`): SIGNOFF PASS, 28 checks pass. Setup +14.0 ps at
+  SS (`u_merge.s1_hash[8]` to the command queue's low register file), hold
+  +10.1 ps at FF, no pin over its slew or load limit, port skew 52.5 ps
+  against 58.8, clock slew 56.2 ps against 60, power 104.7 mW at TT on the
+  workload, static drop VDD 1.72% and VSS 2.88% against 3%, routing, DRC and
+  LVS clean.
+- **ECO** (`signoff-eco-11`): SIGNOFF PASS, 29 checks pass, the
+  frozen-layout check among them. Setup +13.0 ps at SS on the same path,
+  hold +8.8 ps at FF, power 104.8 mW, static drop VDD 1.72% and VSS 2.88%;
+  the changed registers read +71.0 ps of setup and +38.8 ps of hold at SS in
+  the flow's timing after its second round's routing.
 - Every own check passes on both final databases (`make own-checks`), and the
   views of both were written and read back.
 
-`signoff run --release` was not run, because neither configuration ends
-SIGNOFF PASS, and it cannot while power and ir stay open. For `clean-5`, that is all that was
-open.
+Sign-off's power and ir checks run since the locked limits leave the
+register-file power table out, so each register file is taken at its own
+Liberty power on the workload (4.70 to 4.76 mW, above the required 1.5 and
+2.5 mW). The VSS drop has 0.12 points of margin, worst at the tap buffer of
+the north-west line-buffer register file.
 
-Since `clean-5`, commit bc50562 runs placement's mirroring in a process of its
-own, because in the stage's process it did not repeat from run to run (run
-`repeat-1`). It changes the placement, so a clean run of it lays out
-differently from `clean-5`. Setup margin across rebuilds: the same family of
-paths into the `dr_aw_addr` registers, behind the `u_merge.aw_clk` gate, was
-worst in `clean-4` (ECO -0.5 ps; frozen +0.5 ps in `route-15`, its last round
-run again with the fix of 28edb8b) and
-in `clean-5` (+12.0 ps); its margin is set by the skew between that gated
-branch and the tree's latest leaves (87 ps of the 90.4 ps spread in
-`clean-5`), so a rebuild may again land near zero. In `clean-4`'s layout that
-path's long stage was a repeater placed away from all its loads; a trial
-round that moved it to its loads' median point and rerouted took the path
-from +0.5 to +47.4 ps (run `relocate-1`). That rule is not in the flow yet.
+`route-18` is not a clean run. Its stages up to global routing were built in a
+scratch clone at `PLACE_THREADS=6` and copied into the build folder, and its
+repair rounds ran across two working sessions from the stage databases kept
+there. A fresh clone of the current commit rebuilt every stage from synthesis to
+global routing to the same databases (checksums equal, run `rebuild-1`).
+Detailed routing and the repair rounds have not been
+run twice, so a rebuild may still differ from there on.
+
+The worst setup paths lie within 3.1 ps of each other at SS: the read-hash
+compare into the command queue's register file, and the AW address paths into
+`dr_aw_addr` behind the `u_merge.aw_clk` gate, whose margin is set by the skew
+between that gated branch and the tree's latest leaves and which were worst in
+`clean-4` and `clean-5`. A rebuild may land near zero on either. In `clean-4`'s layout the AW path's long stage was a repeater placed
+away from all its loads; a trial round that moved it to its loads' median
+point and rerouted took the path from +0.5 to +47.4 ps (run `relocate-1`).
+That rule is not in the flow.
 
 ## Targets and results
 
-Figures for the frozen version are from `signoff-14` and `make own-checks` on
-the layout of `route-16`; those of the ECO version from `signoff-eco-10` on
-`route-eco-10` and the own checks on it. All come from the one invocation of
-`clean-5` (commit b6d6798), whose RTL is older than the current one.
-runs/signoff.csv holds the figures that `clean-5` recorded for both (`--record`).
+Figures for the frozen version are from `signoff-15` and `make own-checks` on
+the final database of `route-18`; those of the ECO version from
+`signoff-eco-11` on `route-eco-11` and the own checks on it. runs/signoff.csv
+holds the figures that both sign-off runs recorded (`--record`).
 
 | target | specification | frozen version | run | ECO version | run |
 |---|---|---|---|---|---|
-| clock\* | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | passes; worst +12.0 ps at SS, +171.4 at TT, +244.0 at FF | `signoff-14` | passes; worst +10.6 ps at SS, +168.6 at TT, +243.8 at FF | `signoff-eco-10` |
-| hold\* | no negative slack | passes; +7.2 ps at FF, +16.9 at TT, +18.6 at SS | `signoff-14` | passes; +10.0 ps at FF, +16.9 at TT, +18.3 at SS | `signoff-eco-10` |
-| slew, capacitance | Liberty's limits | passes at every corner; worst slew 299.4 ps against 320 at SS, worst load 18.1 fF against 23.0 | `signoff-14` | passes; worst slew 299.4 ps, worst load 18.1 fF | `signoff-eco-10` |
-| clock quality | sign-off's clock slew and port skew | port skew 52.4 ps against 58.8 at SS, clock slew 53.3 ps against 60 at TT; register-file clock pins 20.4 to 23.4 ps at TT (own check, limit 60) | `signoff-14`, `make check-layout` | port skew 53.2 ps, clock slew 53.4 ps; register-file clock pins 20.4 to 23.4 ps at TT | `signoff-eco-10`, `make check-layout` |
-| routing, DRC, LVS | no marker, no open or short | pass; 0 router violations | `route-16`, `signoff-14` | pass; both rounds rerouted the whole die to 0 violations | `route-eco-10`, `signoff-eco-10` |
-| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-14` | pass, against the resynthesized patched RTL | `signoff-eco-10` |
-| frozen layout | pins, pin order, outline and placement of the frozen DEF | | | pass, with the removed cells and renamed spare flops listed | `signoff-eco-10` |
-| power\* | at the workload | not measured: signoff 1.6d stops on the locked zero register-file power (tool row); the power run's instance table gives 23.6 mW of logic and 80.5 mW of register files | `signoff-14` | not measured (tool row) | `signoff-eco-10` |
-| static IR drop\* | at most 3% per rail, from the bump sites, macros at 1.5 and 2.5 mW | signoff: not run (tool row); own check at the required macro power VDD 1.24%, VSS 1.44%; at the register files' Liberty power VDD 1.91%, VSS 2.97% | `signoff-14`, `make check-ir` | signoff: not run (tool row); own check at the required macro power VDD 1.24%, VSS 1.44%; at Liberty power VDD 1.91%, VSS 2.97% | `signoff-eco-10`, `make check-ir` |
-| write throughput | at most 2.0 cycles per line for full-line writes and for partial writes that fill their lines | 2.000 for full-line writes (B latency 150, R latency 96) | bench `test=workload` | 2.000 | `eco-bench-1` |
-| read throughput | at most 2.0 cycles per line | 2.000 (R latency 96); 2.753 at R latency 150, the tag-bound rate that `test=tag_bound` asserts | bench `test=workload`, `test=tag_bound` | 2.000 | `eco-bench-1` |
-| command latency | at most 8 cycles | 6 | bench `test=latency` | 6 | `eco-bench-1` |
-| partial-write credit | returned once the bytes are in the line buffer (ECO) | not applicable | | every schedule of `test=credits` and the credit ledger in every run pass; rows E1 to E8, E10 and E11 of the change review passed | `eco-bench-2` |
-| cells | about 48,000 placed | 58,730 before the tree (120 spares included); 65,317 routed | `route-16` | 65,360 | `route-eco-10`, `signoff-eco-10` |
-| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 59.3% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-16`, `make check-layout` | same outline, pins and macros | `signoff-eco-10` |
-| SLVT share | at most 25% of cells | 2.5% (1,644 of 65,317 cells) | `make check-layout` on `route-16` | 2.6% (1,666 of 65,360 cells) | `make check-layout` on `route-eco-10` |
-| clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 90.4 ps at SS and 65.7 ps at FF, latest 449.9 ps; `hclk` 15.0 ps and 161.5 ps | `make check-layout` on `route-16` | `clk` spread 91.5 ps at SS and 66.6 ps at FF, latest 451.2 ps | `make check-layout` on `route-eco-10` |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass | `signoff-14` | pass | `signoff-eco-10` |
-| scan | 16 chains, 0 to 14 within 10%; every flop but the reset synchronizers' on a chain, the spare flops and the ECO's two new registers included | 881 or 882 flops on `clk`, 88 on `hclk`; every chain shifts at its length on the final netlist; the 20 spare flops of this layout are plain flops off the chains | `make scan-shift` on `route-16` | every chain shifts at its length on the ECO netlist; its two new registers, spare flops of the frozen layout, are off the chains | `make scan-shift` on `route-eco-10` |
-| reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` in `clean-5` | 0 unknown in 26,712 samples | `make four-state` on the ECO RTL in `clean-5` |
-| hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back | `clean-5` (frozen branch) | written and read back | `clean-5` (ECO branch) |
+| clock\* | 850 MHz (1.176 ns), setup in both modes at SS, TT and FF | passes; worst +14.0 ps at SS, +168.6 at TT, +243.5 at FF | `signoff-15` | passes; worst +13.0 ps at SS, +168.7 at TT, +241.7 at FF | `signoff-eco-11` |
+| hold\* | no negative slack | passes; +10.1 ps at FF, +17.3 at TT, +28.3 at SS | `signoff-15` | passes; +8.8 ps at FF, +17.3 at TT, +26.4 at SS | `signoff-eco-11` |
+| slew, capacitance | Liberty's limits | passes at every corner; worst slew 298.6 ps against 320 at SS, worst load 21.9 fF against 23.04 | `signoff-15` | passes; worst slew 298.6 ps, worst load 21.9 fF | `signoff-eco-11` |
+| clock quality | sign-off's clock slew and port skew | port skew 52.5 ps against 58.8 at SS, clock slew 56.2 ps against 60 at TT; register-file clock pins 20.4 to 24.8 ps at TT (own check, limit 60) | `signoff-15`, `make check-layout` | port skew 53.0 ps, clock slew 54.1 ps; register-file clock pins 20.4 to 24.8 ps at TT | `signoff-eco-11`, `make check-layout` |
+| routing, DRC, LVS | no marker, no open or short | pass; 0 router violations | `route-18`, `signoff-15` | pass; both rounds rerouted the whole die to 0 violations | `route-eco-11`, `signoff-eco-11` |
+| equivalence, RTL, structure, crossings, gate-level simulation | sign-off | pass | `signoff-15` | pass, against the resynthesized patched RTL | `signoff-eco-11` |
+| frozen layout | pins, pin order, outline and placement of the frozen DEF | | | pass, with the 19 removed cells and 2 renamed spare flops listed | `signoff-eco-11` |
+| power\* | at the workload | 104.7 mW at TT, 80.5 mW of it in the register files at their Liberty power | `signoff-15` | 104.8 mW | `signoff-eco-11` |
+| static IR drop\* | at most 3% per rail, from the bump sites | VDD 1.72%, VSS 2.88%, register files at their Liberty power; own check at the required 1.5 and 2.5 mW VDD 1.27%, VSS 1.53% | `signoff-15`, `make check-ir` | VDD 1.72%, VSS 2.88%; own check at the required power VDD 1.27%, VSS 1.53% | `signoff-eco-11`, `make check-ir` |
+| write throughput | at most 2.0 cycles per line for full-line writes and for partial writes that fill their lines | 2.000 for full-line writes (B latency 150, R latency 96) | `signoff-15` (bench `test=workload`) | 2.000 | `signoff-eco-11` |
+| read throughput | at most 2.0 cycles per line | 2.000 (R latency 96); 2.753 at R latency 150, the tag-bound rate that `test=tag_bound` asserts | `signoff-15` (bench `test=workload`, `test=tag_bound`) | 2.000; 2.753 tag-bound | `signoff-eco-11` |
+| command latency | at most 8 cycles | 6 | `signoff-15` (bench `test=latency`) | 6 | `signoff-eco-11` |
+| partial-write credit | returned once the bytes are in the line buffer (ECO) | not applicable | | every schedule of `test=credits` and the credit ledger in every run pass | `signoff-eco-11` (bench) |
+| cells | about 48,000 placed | 60,639 before the tree (120 spares included); 67,929 routed | `route-18` | 68,023 | `route-eco-11`, `signoff-eco-11` |
+| outline | L at 52% starting utilization, frozen with the RTL | 181.44 um box (32,920.5 um2), 90.72 um notch; 60.3% of the L routed (ceiling 62%); no wire, via or cell in the notch | `route-18`, `make check-layout` | same outline, pins and macros | `signoff-eco-11` |
+| SLVT share | at most 25% of cells | 3.6% (2,451 of 67,929 cells) | `make check-layout` on `route-18` | 3.6% (2,463 of 68,023 cells) | `make check-layout` on `route-eco-11` |
+| clock spread and insertion | 120 ps and 500 ps per clock, each write clock counted with its planned lead (Specification, Budgets and Clock tree) | `clk` spread 104.9 ps at SS and 75.3 ps at FF, latest 434.9 ps; `hclk` 11.4 ps and 161.9 ps | `make check-layout` on `route-18` | `clk` spread 105.5 ps at SS and 75.6 ps at FF, latest 435.4 ps | `make check-layout` on `route-eco-11` |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of the drawn mutants | pass; 100% of lines, 99.5% of branches, 96.7% and 100% of the mutants | `signoff-15` | pass | `signoff-eco-11` |
+| scan | 16 chains, 0 to 14 within 10%; every flop but the reset synchronizers' on a chain, the spare flops and the ECO's two new registers included | 904 or 905 flops on `clk`, 88 on `hclk`; 13,656 of the 13,660 flops on the chains, the 20 spare flops among them; every chain shifts at its length on the final netlist | `make scan-shift` on `route-18` | the frozen version's chains; its two new registers, spare flops of the frozen layout, stay on their chain; every chain shifts at its length on the ECO netlist | `make scan-shift` on `route-eco-11` |
+| reset state | no control output unknown after reset | 0 unknown in 26,712 samples | `make four-state` | 0 unknown in 26,712 samples | `make four-state` on the ECO RTL |
+| hand-off views | GDS, netlist, SDC, LEF, Liberty, SPEF, each read back | written and read back | `make views` on `route-18` | written and read back | `make views VIEWS_VERSION=eco` on `route-eco-11` |
 
 \* Estimates. The register files have a typical-only Liberty view, derated
 by 10% at every corner, so setup and hold on register-file paths, the
 register files' power and the drop taken at that power rest on it
 (Specification, section Memories).
 
-The power and IR rows are tool items. The locked limits take each register
-file at its own Liberty power on the workload (4.70 to 4.76 mW, more than the
-required 1.5 and 2.5 mW), and signoff 1.6d refuses the zero that the lock adds
-for that. Until then sign-off added the required figures to the Liberty power
-and read VSS 3.61% on `route-9` (`signoff-7`), after the three grid changes of
-run `grid-1`. `make check-ir` reads the drop at both powers; its calibration
-against sign-off is in `grid-1`. The design is flat, so flat timing across a
-hierarchy does not apply. One line every two cycles is sustained up to an R
-latency of 102 cycles and a B latency of 248 cycles at the pins, because 64
-tags bound a read's round trip.
+The design is flat, so flat timing across a hierarchy does not apply. One
+line every two cycles is sustained up to an R latency of 102 cycles and a B
+latency of 248 cycles at the pins, because 64 tags bound a read's round trip.
 
 ## RTL freeze and outline
 
@@ -179,21 +157,21 @@ on it (`make own-checks OWN_VERSION=eco`) and its views. Each branch logs to
 build/logs, every part runs, and the target fails if any part failed. The
 flow runs on `FLOW_THREADS=12`, its stages from the floorplan to global
 routing on `PLACE_THREADS=6` (the count at which the seeded placement was
-chosen), and sign-off on `SIGNOFF_JOBS=4` unless given otherwise. Placement's mirroring, run in the same process after its repair,
-did not repeat from run to run at the same thread count, and every later stage
-differed with it (run `repeat-1`); it now runs in a process of its own, and two
-runs each of the placement, tree and global routing stages then gave the same
-databases. Detailed routing and the repair rounds have not been run twice, so
-a rebuild may still differ from there on. In `clean-4`,
-from a fresh clone, synthesis to the tree took 20 minutes, global routing 14,
-detailed routing 79, the four repair rounds 24, 24, 23 and 7 minutes with
-their rerouting, and the final stage 3: 194 minutes to the final database.
-Its frozen sign-off run took 30 minutes on 4 jobs (`signoff-12`), and the ECO
-branch ended 5 h 12 min after the start. In `clean-5`, with trial stages of 2
-to 4 threads beside it but no second detailed router, the final database came
-after 3 h 31 min and the ECO branch ended after 5 h 24 min. A detailed router holds about 25 GB, so two cannot run
-side by side on this machine's 47 GB: in `clean-2` a second one, started by
-hand beside the ECO branch, got that branch's router killed. `make signoff
+chosen), and sign-off on `SIGNOFF_JOBS=4` unless given otherwise.
+Placement's mirroring runs in a process of its own, because in the stage's
+process it did not repeat from run to run at the same thread count
+(run `repeat-1`). A fresh clone rebuilds every stage up to global routing to
+the same databases (run `rebuild-1`); detailed routing and the repair rounds
+have not been shown to repeat. In `rebuild-1`, niced beside the ECO build and
+its sign-off, synthesis to the end of global routing took 52 minutes (global
+placement 14, the tree 10, global routing 18). In `route-18` detailed routing
+took 1 h 25 min, the three repair rounds that changed anything 4 to 5
+minutes each with reroutes of 39, 13 and 14 minutes, and the final stage 3 minutes. Its frozen
+sign-off took 32 minutes on 4 jobs (`signoff-15`), and the ECO build 71
+minutes from the netlist edit to the GDS (`route-eco-11`), beside it. A
+detailed router holds about 25 to 28 GB, so two cannot run side by side on
+this machine's 47 GB: in `clean-2` a second one, started by hand beside the
+ECO branch, got that branch's router killed. `make signoff
 SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
 
 The project's own checks cover what `signoff` does not measure:
