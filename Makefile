@@ -18,7 +18,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 FINAL_DB := $(FLOW_DIR)/final/lpcb.odb
 
-.PHONY: ci signoff signoff-function signoff-early own-checks clean
+.PHONY: ci ci-parts signoff signoff-function signoff-early own-checks clean
 
 # function checks on the RTL and its testbench
 signoff-function:
@@ -29,8 +29,12 @@ signoff-early: $(FLOW_DIR)/gplace/lpcb.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/gplace/lpcb.odb
 
 # the ECO version's function checks run on its patched copy, so a patch that
-# no longer applies or an ECO bench that fails stops CI as well
-ci: signoff-function eco-function flow-ci signoff-early
+# no longer applies or an ECO bench that fails stops CI as well; the function
+# checks run beside the flow, each part's output printed when it ends
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-parts
+
+ci-parts: signoff-function eco-function flow-ci signoff-early
 
 # The whole sign-off from the sources to the GDS, for the frozen and the ECO version,
 # then the project's own checks and the hand-off views of both. The ECO build starts

@@ -143,7 +143,8 @@ It runs `signoff run signoff/lpcb.toml --only lock,design,bench,coverage,mutants
 the same checks on the ECO version's patched copy (`make eco-function`), the flow through global placement with its own checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), `flow/check_floorplan.tcl` on the placed database and `signoff run
---early` on it.
+--early` on it. The function checks run beside the flow (three parts at a
+time), and each part's output is printed when it ends.
 
     make signoff
 
