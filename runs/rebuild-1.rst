@@ -39,4 +39,23 @@ placement, with its two sessions and its release of the box, repeats exactly
 at 6 threads, and so does every stage to global routing.
 
 ``make final`` was then started in the same clone at 01:43, with no other
-detailed router running.
+detailed router running, beside the ECO sign-off, a CI run and the frozen
+version's release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - database checksum against ``route-18``
+   * - detailed routing (12 threads, 79 min)
+     - 03:00:55
+     - equal; 0 violations
+   * - first repair round
+     - 03:05:49
+     - equal; same cell counts
+
+The run was stopped in the first round's whole-die reroute, to free the
+cores for a CI run, so the reroutes, the later rounds and the final stage were
+not compared. Detailed routing at 12 threads and the first repair round
+repeat exactly.

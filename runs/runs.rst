@@ -714,7 +714,7 @@ repair.
      - routing, DRC and LVS pass
      - 10,730 um2
    * - ``rebuild-1``
-     - a fresh clone through global routing: every stage database equal to ``route-18``'s
+     - a fresh clone through detailed routing and the first repair round: every stage database equal to ``route-18``'s; stopped in that round's reroute
      - -41.4 ps (global routing)
      - -0.8 ns
      - -10.4 ps

@@ -51,13 +51,21 @@ Liberty power on the workload (4.70 to 4.76 mW, above the required 1.5 and
 2.5 mW). The VSS drop has 0.12 points of margin, worst at the tap buffer of
 the north-west line-buffer register file.
 
+One drawn mutant survives in both versions' mutant check (survivor 22 of the
+frozen run, 23 of the ECO run): `dr_rd_half == 1'(k / 4)` stuck at 1 in the
+read enable of `u_line_buffer.g_data[3]` (`rtl/lpcb_line_buffer.sv`, line 77).
+It makes that register file read on every drain read, and run `eco-bench-2`
+reads the extra reads' data as never selected, which was not proved. No test
+kills it yet, and both runs pass the bar (29 of 30 drawn mutants caught,
+96.7% against 85%).
+
 `route-18` is not a clean run. Its stages up to global routing were built in a
 scratch clone at `PLACE_THREADS=6` and copied into the build folder, and its
 repair rounds ran across two working sessions from the stage databases kept
-there. A fresh clone of the current commit rebuilt every stage from synthesis to
-global routing to the same databases (checksums equal, run `rebuild-1`).
-Detailed routing and the repair rounds have not been
-run twice, so a rebuild may still differ from there on.
+there. A fresh clone rebuilt every stage from synthesis through detailed routing
+and the first repair round to the same databases (checksums equal, run
+`rebuild-1`). It was stopped in that round's reroute, so the later rounds and
+the final stage have not been run twice.
 
 The worst setup paths lie within 3.1 ps of each other at SS: the read-hash
 compare into the command queue's register file, and the AW address paths into
@@ -161,9 +169,9 @@ routing on `PLACE_THREADS=6` (the count at which the seeded placement was
 chosen), and sign-off on `SIGNOFF_JOBS=4` unless given otherwise.
 Placement's mirroring runs in a process of its own, because in the stage's
 process it did not repeat from run to run at the same thread count
-(run `repeat-1`). A fresh clone rebuilds every stage up to global routing to
-the same databases (run `rebuild-1`); detailed routing and the repair rounds
-have not been shown to repeat. In `rebuild-1`, niced beside the ECO build and
+(run `repeat-1`). A fresh clone rebuilds every stage through detailed routing
+and the first repair round to the same databases (run `rebuild-1`); the later
+rounds have not been shown to repeat. In `rebuild-1`, niced beside the ECO build and
 its sign-off, synthesis to the end of global routing took 52 minutes (global
 placement 14, the tree 10, global routing 18). In `route-18` detailed routing
 took 1 h 25 min, the three repair rounds that changed anything 4 to 5
