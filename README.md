@@ -54,10 +54,12 @@ the north-west line-buffer register file.
 One drawn mutant survives in both versions' mutant check (survivor 22 of the
 frozen run, 23 of the ECO run): `dr_rd_half == 1'(k / 4)` stuck at 1 in the
 read enable of `u_line_buffer.g_data[3]` (`rtl/lpcb_line_buffer.sv`, line 77).
-It makes that register file read on every drain read, and run `eco-bench-2`
-reads the extra reads' data as never selected, which was not proved. No test
-kills it yet, and both runs pass the bar (29 of 30 drawn mutants caught,
-96.7% against 85%).
+It makes that register file read on every drain read. Every drain read also
+loads `out_half`, and the W data is `half_data[out_half]`, so the register
+file's output reaches a pin only after a read of half 0, which reads it at the
+same row with or without the mutant. By that reasoning, which is not a formal
+proof, the mutant is equivalent at the ports and no test can kill it. Both
+runs pass the bar (29 of 30 drawn mutants caught, 96.7% against 85%).
 
 `route-18` is not a clean run. Its stages up to global routing were built in a
 scratch clone at `PLACE_THREADS=6` and copied into the build folder, and its
