@@ -721,3 +721,11 @@ repair.
      - 0
      -
      -
+   * - ``release-1``
+     - ``signoff run --release`` on ``route-18`` and ``route-eco-11``: both SIGNOFF PASS, the record of each within 2% of runs/signoff.csv
+     - +14.0 ps, +13.0 ps
+     - 0
+     - +10.1 ps, +8.8 ps
+     -
+     - routing, DRC and LVS pass
+     -

@@ -18,8 +18,8 @@ layer's link controller sits in the notch at the northeast corner.
 ## Release 1.0
 
 **Both versions are signed off: SIGNOFF PASS for the frozen version and for
-the ECO version.** `signoff run --release` has not been run, so Release 1.0
-has not been made.
+the ECO version, and both pass the release bars** (`signoff run --release`,
+run `release-1`). No release has been tagged.
 
 The layout is `route-18`, a `make final` of the RTL of commit 57ad1be (the
 address sent is taken from the window of the decode cycle, a waiting command
