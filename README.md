@@ -15,11 +15,21 @@ current RTL (macros red, standard cells blue, clock gates green, fill and taps
 grey), drawn by `flow/layout_picture.py` from the final DEF. The transaction
 layer's link controller sits in the notch at the northeast corner.
 
-## Release 1.0
+## Status
 
-**Both versions are signed off: SIGNOFF PASS for the frozen version and for
-the ECO version, and both pass the release bars** (`signoff run --release`,
-run `release-1`). No release has been tagged.
+**The design is not signed off.** Sign-off is one `make signoff` from a clean
+checkout that ends with SIGNOFF PASS for both versions and with every own check
+passing, and no such run of the current commit has ended.
+
+The best routed databases are those of `route-18` (frozen version) and
+`route-eco-11` (ECO version). `signoff run` gives SIGNOFF PASS on both, and so
+does `signoff run --release` (run `release-1`), but neither database came out
+of one invocation. The stages of `route-18` up to global routing were built in
+a scratch clone at `PLACE_THREADS=6` and copied into the build folder, and its
+repair rounds ran across two working sessions from the stage databases kept
+there. A fresh clone rebuilt every stage from synthesis through detailed
+routing and the first repair round to the same databases (checksums equal, run
+`rebuild-1`), and was stopped in that round's reroute.
 
 The layout is `route-18`, a `make final` of the RTL of commit 57ad1be (the
 address sent is taken from the window of the decode cycle, a waiting command
@@ -60,14 +70,6 @@ file's output reaches a pin only after a read of half 0, which reads it at the
 same row with or without the mutant. By that reasoning, which is not a formal
 proof, the mutant is equivalent at the ports and no test can kill it. Both
 runs pass the bar (29 of 30 drawn mutants caught, 96.7% against 85%).
-
-`route-18` is not a clean run. Its stages up to global routing were built in a
-scratch clone at `PLACE_THREADS=6` and copied into the build folder, and its
-repair rounds ran across two working sessions from the stage databases kept
-there. A fresh clone rebuilt every stage from synthesis through detailed routing
-and the first repair round to the same databases (checksums equal, run
-`rebuild-1`). It was stopped in that round's reroute, so the later rounds and
-the final stage have not been run twice.
 
 The worst setup paths lie within 3.1 ps of each other at SS: the read-hash
 compare into the command queue's register file, and the AW address paths into
