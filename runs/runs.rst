@@ -729,3 +729,11 @@ repair.
      -
      - routing, DRC and LVS pass
      -
+   * - ``clean-6``
+     - one ``make signoff`` from a fresh clone of 9b97d31: the tree stage's mirroring did not repeat, so the layout differs from ``route-18``; frozen sign-off SIGNOFF PASS (28 checks), own check ``check-ir`` fails at Liberty register-file power (VSS 3.01%); the ECO branch did not finish
+     - +8.9 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - routing, DRC and LVS pass
+     - 10,702 um2

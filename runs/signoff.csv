@@ -3,19 +3,19 @@ lpcb,bench_command_latency_cycles,6
 lpcb,bench_read_cycles_per_line,2
 lpcb,bench_tag_bound_read_cycles_per_line,2.753
 lpcb,bench_write_cycles_per_line,2
-lpcb,cell_area_um2,10722.8
+lpcb,cell_area_um2,10701.7
 lpcb,core_area_um2,32141.3
 lpcb,die_area_um2,32920.5
 lpcb,excepted_endpoints,3532
 lpcb,exceptions,16
-lpcb,hold_slack_ns,0.010122
+lpcb,hold_slack_ns,0.010008
 lpcb,max_delays_ns,1.176
 lpcb,period_ns,1.176
-lpcb,power_mw,104.75
-lpcb,setup_slack_ns,0.014014
+lpcb,power_mw,104.648
+lpcb,setup_slack_ns,0.008885
 lpcb,synth_cells,55776
 lpcb,timed_endpoints,60538
-lpcb,wire_length_um,657046
+lpcb,wire_length_um,652636
 lpcb_eco,bench_command_latency_cycles,6
 lpcb_eco,bench_line_halves_stream_delay_10_commands_per_cycle,0.468
 lpcb_eco,bench_line_halves_stream_delay_9_commands_per_cycle,0.5

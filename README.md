@@ -19,7 +19,12 @@ layer's link controller sits in the notch at the northeast corner.
 
 **The design is not signed off.** Sign-off is one `make signoff` from a clean
 checkout that ends with SIGNOFF PASS for both versions and with every own check
-passing, and no such run of the current commit has ended.
+passing. The one such run of commit 9b97d31 (run `clean-6`) gave SIGNOFF PASS
+for the frozen version (setup +8.9 ps at SS, hold +10.0 ps at FF), but its
+`check-ir` failed with the register files at their Liberty power (VSS 3.01%
+against 3%, listed in signoff/pending), and its ECO branch did not finish. Its
+tree stage mirrored one cell more than in `route-18`, so its layout is not
+`route-18`'s. The figures below are those of the best routed databases.
 
 The best routed databases are those of `route-18` (frozen version) and
 `route-eco-11` (ECO version). `signoff run` gives SIGNOFF PASS on both, and so
@@ -173,9 +178,13 @@ routing on `PLACE_THREADS=6` (the count at which the seeded placement was
 chosen), and sign-off on `SIGNOFF_JOBS=4` unless given otherwise.
 Placement's mirroring runs in a process of its own, because in the stage's
 process it did not repeat from run to run at the same thread count
-(run `repeat-1`). A fresh clone rebuilds every stage through detailed routing
-and the first repair round to the same databases (run `rebuild-1`); the later
-rounds have not been shown to repeat. In `rebuild-1`, niced beside the ECO build and
+(run `repeat-1`). The tree stage still mirrors in its own process, and that
+step does not repeat either: a fresh clone rebuilt every stage through the
+first repair round to the same databases in run `rebuild-1`, while in run
+`clean-6` the tree stage mirrored one cell more and every stage from the tree
+on differed. In `clean-6` the frozen flow took 4 h 47 min to its final
+database (detailed routing 1 h 26 min, the round-1 reroute 59 min with two
+DRT-1231 restarts) and its sign-off under 30 minutes. In `rebuild-1`, niced beside the ECO build and
 its sign-off, synthesis to the end of global routing took 52 minutes (global
 placement 14, the tree 10, global routing 18). In `route-18` detailed routing
 took 1 h 25 min, the three repair rounds that changed anything 4 to 5
