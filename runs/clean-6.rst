@@ -9,8 +9,8 @@ ran beside it, apart from three timing sessions on 2 threads that read the
 rerouted databases. The frozen branch ended with exit status 1: sign-off
 passes, and one own check fails (``check-ir`` at the register files' Liberty
 power, VSS 3.01% against 3%). The design is therefore not signed off by this
-run. The ECO branch was in its second round's reroute when the working
-session ended, so its sign-off, own checks and views did not run.
+run. The ECO branch built its final database, and the working session ended
+while its sign-off was running.
 
 Stage databases against ``route-18``
 ------------------------------------
@@ -141,8 +141,9 @@ The edit applied to the new frozen database with the same 19 removed cells
 and 2 renamed spare flops that signoff/lpcb_eco.toml lists. Its first round
 rerouted 163 nets and read setup +7.6 ps and hold +9.9 ps after routing, the
 changed registers +54.2 ps of setup and +39.4 ps of hold at SS. The second
-round put in 1 delay cell and started its reroute of 17 nets; the working
-session ended there, so the ECO version was not signed off in this run.
+round put in 1 delay cell and rerouted 17 nets, and the ECO final database
+was written. The working session ended while the ECO sign-off was running, so
+the ECO version's sign-off, own checks and views did not finish in this run.
 
 Open
 ----
